@@ -1,0 +1,37 @@
+{
+  "top": "icecap_me",
+  "files": [
+    "rtl/icecap_sync.sv",
+    "rtl/icecap_reset_sync.sv",
+    "rtl/icecap_clock_gate.sv",
+    "rtl/icecap_sram.sv",
+    "rtl/icecap_me.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 13.33, "target_ns": 13.33},
+    {"port": "reg_clk", "period_ns": 26.66, "target_ns": 26.66},
+    {"port": "pix_clk", "period_ns": 39.68, "target_ns": 39.68}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "reg_rst_n", "active": "low", "sync": false},
+    {"port": "pix_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "icecap_me_tb",
+    "files": ["tb/icecap_me_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/icecap_me_model.sv",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/icecap_me/setup.tcl", "sdc": ["constraints/icecap_me.sdc"]},
+  "goal": {"figure": "bench_row_latency_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
