@@ -1,0 +1,80 @@
+module icecap_vector_out (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // beats from the refinement
+    input  logic        beat_valid,
+    output logic        beat_ready,
+    input  logic [31:0] beat_data,
+    input  logic [5:0]  beat_mb_x,
+    input  logic [4:0]  beat_mb_y,
+
+    input  logic [4:0]  frame_rows,
+
+    // vector stream
+    output logic [31:0] mv_tdata,
+    output logic        mv_tvalid,
+    input  logic        mv_tready,
+    output logic        mv_tuser,
+    output logic        mv_tlast,
+
+    // events
+    output logic        frame_done,
+    output logic        beat_skipped
+);
+
+    localparam logic [5:0] LAST_COLUMN = 6'd39;
+
+    logic [33:0] entries [8];
+    logic [2:0]  write_pointer;
+    logic [2:0]  read_pointer;
+    logic [3:0]  count;
+    logic        push;
+    logic        pop;
+    logic        last_macroblock;
+
+    assign beat_ready = ~count[3];
+    assign push = beat_valid & beat_ready;
+    assign pop = mv_tvalid & mv_tready;
+    assign last_macroblock = (beat_mb_x == LAST_COLUMN) & (beat_mb_y == frame_rows - 5'd1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= 3'd0;
+            read_pointer <= 3'd0;
+            count <= 4'd0;
+        end else begin
+            if (push) begin
+                write_pointer <= write_pointer + 3'd1;
+            end
+
+            if (pop) begin
+                read_pointer <= read_pointer + 3'd1;
+            end
+
+            count <= count + {3'd0, push} - {3'd0, pop};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (push) begin
+            entries[write_pointer] <= {(beat_mb_x == 6'd0) & (beat_mb_y == 5'd0),
+                                       beat_mb_x == LAST_COLUMN,
+                                       beat_data};
+        end
+    end
+
+    assign mv_tvalid = count != 4'd0;
+    assign {mv_tuser, mv_tlast, mv_tdata} = entries[read_pointer];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_done <= 1'b0;
+            beat_skipped <= 1'b0;
+        end else begin
+            frame_done <= push & last_macroblock;
+            beat_skipped <= push & beat_data[30];
+        end
+    end
+
+endmodule
