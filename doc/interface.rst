@@ -342,9 +342,10 @@ The configuration in force is loaded from the programmed registers at each
 accepted start of frame, and only while ``CTRL.UPDATE`` is set. Software
 clears ``UPDATE`` before it changes registers and sets it again after the last
 write, so a frame never starts with half of an update. The registers are
-copied into a staging set at the start of frame and committed four core
-cycles later, and the commit is skipped if the register domain was in reset
-at any time in between. ``ENABLE``, ``FRAME_ROWS``, ``REF_BASE``,
+copied into a staging set when the start of frame is accepted and committed
+four core cycles later. A register reset near that moment either leaves the
+previous configuration in force or lets the values programmed before the
+reset load, complete, and never loads cleared or mixed values. ``ENABLE``, ``FRAME_ROWS``, ``REF_BASE``,
 ``REF_STRIDE``, ``DEC_BASE0`` and ``DEC_BASE1`` are all loaded together.
 
 Acceptance

@@ -61,8 +61,8 @@ that keeps running.
   both are released, the delayed copy follows the synchronized copy and no
   command is issued. A reset of either domain alone therefore never issues a
   command, whatever the toggle's parity.
-* Configuration. At an accepted start of frame the programmed registers are
-  copied into a staging set. Four core cycles later the staging set is
+* Configuration. When a start of frame is accepted the programmed registers
+  are copied into a staging set. Four core cycles later the staging set is
   committed to the configuration in force if ``UPDATE`` was set and the
   register reset synchronized into the core was inactive in every one of
   those cycles.
@@ -319,9 +319,11 @@ raster order. A token is skipped if its row is expired when the coarse engine
 reaches it, and of kind no reference in a frame without a reference, sent
 once the macroblock is ready. ``u_patch_fetch`` turns a search token into a
 skipped one if its row is expired before its first read is issued, and
-``u_refine`` does so if the row is expired before the refinement starts. The
-patch token also carries ``patch_token_read_error``, set when any beat of its
-patch returned an error.
+``u_refine`` does so if the row is expired when it accepts the token. Read
+errors travel with the patch lines rather than the token, since they are
+known only once the last line has landed: each ring line carries an error
+flag, set when any beat of its read returned an error, and ``u_refine`` marks
+the beat ``read_error`` if any of its 20 lines has the flag.
 
 Patch lines
 ~~~~~~~~~~~
@@ -339,8 +341,9 @@ Ring read
 
 ``u_refine`` requests line ``l`` (through its slot ``l mod 20``) and
 macroblock column x from ``u_ring``, and receives the 16 pixels p(16x .. 16x +
-15, l) three cycles later. The ring reads the 32-pixel word of all eight
-banks and selects the half.
+15, l) three cycles later. The ring reads the four banks that hold the
+requested half of the 32-pixel word, and one crossbar stage on the registered
+bank data selects it.
 
 Beats
 ~~~~~
