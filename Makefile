@@ -1,0 +1,116 @@
+PDK_ROOT ?= /opt/pdk
+PYTHON ?= python3 -B
+OPENROAD ?= openroad
+
+TOP := icecap_me
+CLOCKS := core_clk reg_clk pix_clk
+REFINE_LANES ?= 80
+UNITS := icecap_pixel_fifo icecap_line_counter icecap_ring icecap_decimator \
+	icecap_row_writer icecap_reference_reader icecap_coarse icecap_patch_fetch \
+	icecap_refine icecap_vector_out icecap_axi_master icecap_registers
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# kit views
+CELL_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SLOW_LIB := $(CELL_VIEWS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TYPICAL_LIB := $(CELL_VIEWS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+FAST_LIB := $(CELL_VIEWS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIB := $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := $(SRAM_VIEWS)/lef/$(SRAM).lef
+TECH_LEF := $(CELL_VIEWS)/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(CELL_VIEWS)/lef/sky130_fd_sc_hd.lef
+EXTRA_CELL_LEF := $(CELL_VIEWS)/lef/sky130_ef_sc_hd.lef
+
+FUNC_SDC := constraints/icecap_me.sdc
+SHIFT_SDC := constraints/icecap_me_shift.sdc
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+CELL_DIR := build/cells
+SYNTH_DIR ?= build/synth
+EQ_DIR ?= build/equivalence/synth
+EQ_SCAN ?= 0
+NETLIST ?= $(SYNTH_DIR)/icecap_me.v
+EQ_NETLIST ?= $(SYNTH_DIR)/icecap_me.v
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: cell-list synth synth-lanes check-cells check-cells-selftest equivalence equivalence-selftest \
+	worst-paths early tool-versions
+
+# approved cells
+cell-list: $(CELL_DIR)/approved.txt
+
+$(CELL_DIR)/approved.txt $(CELL_DIR)/dont_use.txt $(CELL_DIR)/physical.txt &: scripts/cell_list.py $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB)
+	$(PYTHON) scripts/cell_list.py --out $(CELL_DIR) --lef $(CELL_LEF) --lef $(EXTRA_CELL_LEF) --forbid-layer met5 \
+		$(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB)
+
+CHECK_CELLS = $(PYTHON) scripts/check_cells.py --approved $(CELL_DIR)/approved.txt \
+	--physical $(CELL_DIR)/physical.txt --macro $(SRAM)
+
+check-cells: $(CELL_DIR)/approved.txt check-cells-selftest
+	$(CHECK_CELLS) $(NETLIST)
+
+# the check must reject the bad cases
+check-cells-selftest: $(CELL_DIR)/approved.txt
+	$(PYTHON) scripts/expect_failure.py $(CHECK_CELLS) tests/cases/cells_bad.v
+	$(PYTHON) scripts/expect_failure.py $(CHECK_CELLS) tests/cases/cells_bad.def
+	$(CHECK_CELLS) tests/cases/cells_good.v tests/cases/cells_good.def
+
+# synthesis; REFINE_LANES=64 selects the narrower refinement engine
+synth: $(SYNTH_DIR)/icecap_me.v
+
+# a new lane count or file list starts synthesis again
+SYNTH_SETTINGS = REFINE_LANES=$(REFINE_LANES) FILES=$(RTL_FILES)
+
+$(SYNTH_DIR)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(SYNTH_SETTINGS)" | cmp -s - $@ || echo "$(SYNTH_SETTINGS)" > $@
+
+$(SYNTH_DIR)/icecap_me.v: $(RTL_FILES) design.json $(FUNC_SDC) $(CELL_DIR)/dont_use.txt tools/synth.tcl $(SYNTH_DIR)/settings.txt
+	$(SYNTHESIZE)
+	$(CHECK_CELLS) $@
+	$(PYTHON) scripts/unit_report.py --lib $(SLOW_LIB) --lib $(SRAM_LIB) $@ > $(SYNTH_DIR)/units.txt
+	cat $(SYNTH_DIR)/units.txt
+
+# both refinement widths side by side
+synth-lanes:
+	$(MAKE) synth REFINE_LANES=80 SYNTH_DIR=build/synth/lanes80
+	$(MAKE) synth REFINE_LANES=64 SYNTH_DIR=build/synth/lanes64
+
+# worst slow-corner paths of the netlist, by unit
+worst-paths: $(SYNTH_DIR)/worst_paths.txt
+
+$(SYNTH_DIR)/worst_paths.txt: $(SYNTH_DIR)/icecap_me.v $(FUNC_SDC) scripts/worst_paths.tcl
+	NETLIST=$< TOP=$(TOP) LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" LIBS="$(SLOW_LIB) $(SRAM_LIB)" \
+		SDC=$(FUNC_SDC) DONT_USE=$(CELL_DIR)/dont_use.txt REPORT=$@ \
+		$(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/worst_paths.tcl > $(SYNTH_DIR)/worst_paths.log 2>&1 \
+		|| { tail -n 20 $(SYNTH_DIR)/worst_paths.log; exit 1; }
+	grep -A 20 '^unit summary' $@
+
+# equivalence of the netlist with the RTL
+equivalence: $(SYNTH_DIR)/icecap_me.v
+	$(EQUIVALENCE)
+
+# the check must reject a netlist with one gate swapped
+equivalence-selftest: $(SYNTH_DIR)/icecap_me.v
+	mkdir -p build/equivalence/mutant
+	sed '0,/sky130_fd_sc_hd__and2_1 /s//sky130_fd_sc_hd__or2_1 /' $< > build/equivalence/mutant/icecap_me.v
+	if cmp -s $< build/equivalence/mutant/icecap_me.v; then echo "error: no gate to swap"; exit 2; fi
+	$(PYTHON) scripts/expect_failure.py $(EQUIVALENCE)
+
+equivalence-selftest: EQ_DIR = build/equivalence/mutant/run
+equivalence-selftest: EQ_NETLIST = build/equivalence/mutant/icecap_me.v
+
+# constraints of the synthesized netlist in every mode
+early: $(SYNTH_DIR)/icecap_me.v $(FUNC_SDC) $(SHIFT_SDC)
+	signoff run signoff/icecap_me.toml --early $< --out $(SYNTH_DIR)/early
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+FORCE:
+
+include tools/tools.mk
+-include flow/flow.mk
