@@ -1,0 +1,51 @@
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $threads
+
+read_libraries
+read_db $build_dir/1_floorplan.odb
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Legalization takes the partial blockages at the channel mouths as full
+# ones, so they go once the global placement has spread the cells.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getInstance] eq "NULL"} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+# read data registers level with their macro pins
+set read_cells [place_read_registers $sram_master $macro_halo]
+puts "read data cells at their pins: $read_cells"
+
+# buffers at the SRAM address and mask pins, whose slew limit no cell meets
+set pin_buffers [buffer_sram_pins $sram_master {addr0* wmask0* addr1*} $pin_buffer $macro_halo]
+puts "SRAM pin buffers: $pin_buffers"
+
+# High-fanout nets such as the synchronized resets get buffer trees, not
+# chains: the bound holds in the layout only, the constraints set none.
+estimate_parasitics -placement
+set_max_fanout $max_fanout [current_design]
+repair_design
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+
+# ideal clocks; the tree and its latencies come later
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_unit_slack $build_dir/2_place_units.txt
+
+write_db $build_dir/2_place.odb
+write_def $build_dir/2_place.def

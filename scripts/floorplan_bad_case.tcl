@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] .. flow icecap_me setup.tcl]
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+
+# a ring bank turned with its read port toward the die edge
+set macros [sram_instances $sram_master]
+set bank [dict get $macros bank1]
+$bank setPlacementStatus PLACED
+$bank setOrient R90
+$bank setPlacementStatus FIRM
+
+# an AXI4 port moved to the west edge
+set port [$block findBTerm {m_axi_rdata[0]}]
+set die [$block getDieArea]
+foreach bpin [$port getBPins] {
+    foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+    }
+    odb::dbBPin_destroy $bpin
+}
+set bpin [odb::dbBPin_create $port]
+set y [expr {([$die yMin] + [$die yMax]) / 2}]
+odb::dbBox_create $bpin [[ord::get_db_tech] findLayer met3] [$die xMin] $y [expr {[$die xMin] + $height}] [expr {$y + $width}]
+$bpin setPlacementStatus PLACED
+
+# a cell inside the halo of a macro
+set bbox [[dict get $macros bank0] getBBox]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE"} {
+        $inst setLocation [expr {[$bbox xMax] + 100}] [expr {[$bbox yMin] + 5440}]
+        break
+    }
+}
+
+write_db $::env(BAD_DB)
