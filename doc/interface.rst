@@ -387,7 +387,10 @@ The pixel input is never stalled, and the lines of macroblock row y stay in
 the block only until line 16y + 20 of the same frame arrives. A macroblock row
 is expired when line 16y + 19 has ended, when its frame is cut short, or at
 the next start of frame. A macroblock whose refinement has not started when
-its row expires is not searched, and its beat carries ``skipped``. Its beat is
+its row expires is not searched, and its beat carries ``skipped``. So does a
+macroblock whose refinement, held up by the fabric, reads one of its current
+lines after its row has expired, since that line may already have been
+overwritten. Its beat is
 still sent in order, with ``mv_tlast`` on column 39, so a row always has 40
 beats. Each skipped beat counts in ``SKIP_COUNT`` and sets the sticky
 ``ROW_SKIPPED``. With the fabric and ``mv_tready`` never stalling, no

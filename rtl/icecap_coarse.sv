@@ -21,7 +21,6 @@ module icecap_coarse (
     output logic        reference_read_valid,
     output logic [8:0]  reference_read_address,
     input  logic [31:0] reference_read_data,
-    output logic [4:0]  coarse_rows_done,
 
     // tokens
     output logic        token_valid,
@@ -513,7 +512,6 @@ module icecap_coarse (
     assign token_vector_x = queue[0].vector_x;
     assign token_vector_y = queue[0].vector_y;
     assign token_kind = queue[0].kind;
-    assign coarse_rows_done = push_y;
 
     // invariants
     assert property (@(posedge gated_clk) disable iff (!rst_n)

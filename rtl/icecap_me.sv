@@ -138,7 +138,7 @@ module icecap_me #(
     logic [31:0] decimated_read_data;
 
     // decimated reference frame
-    logic [4:0]  coarse_rows_done;
+    logic [4:0]  rows_searched;
     logic [4:0]  reference_rows_loaded;
     logic        reference_read_valid;
     logic [8:0]  reference_read_address;
@@ -365,7 +365,7 @@ module icecap_me #(
         .frame_rows             (frame_rows),
         .rows_expired           (rows_expired),
         .frame_dec_read_base    (frame_dec_read_base),
-        .coarse_rows_done       (coarse_rows_done),
+        .rows_searched          (rows_searched),
         .reference_rows_loaded  (reference_rows_loaded),
         .reference_read_valid   (reference_read_valid),
         .reference_read_address (reference_read_address),
@@ -399,7 +399,6 @@ module icecap_me #(
         .reference_read_valid   (reference_read_valid),
         .reference_read_address (reference_read_address),
         .reference_read_data    (reference_read_data),
-        .coarse_rows_done       (coarse_rows_done),
         .token_valid            (token_valid),
         .token_ready            (token_ready),
         .token_mb_x             (token_mb_x),
@@ -489,6 +488,7 @@ module icecap_me #(
         .beat_data    (beat_data),
         .beat_mb_x    (beat_mb_x),
         .beat_mb_y    (beat_mb_y),
+        .frame_begin  (frame_begin),
         .frame_rows   (frame_rows),
         .mv_tdata     (mv_tdata),
         .mv_tvalid    (mv_tvalid),
@@ -496,7 +496,8 @@ module icecap_me #(
         .mv_tuser     (mv_tuser),
         .mv_tlast     (mv_tlast),
         .frame_done   (frame_done),
-        .beat_skipped (beat_skipped)
+        .beat_skipped (beat_skipped),
+        .rows_searched (rows_searched)
     );
 
     // fabric

@@ -13,7 +13,7 @@ module icecap_reference_reader (
     input  logic [31:0] frame_dec_read_base,
 
     // coarse engine
-    input  logic [4:0]  coarse_rows_done,
+    input  logic [4:0]  rows_searched,
     output logic [4:0]  reference_rows_loaded,
     input  logic        reference_read_valid,
     input  logic [8:0]  reference_read_address,
@@ -78,19 +78,20 @@ module icecap_reference_reader (
     assign reference_reader_idle = (outstanding == 4'd0) && (hold_state == HOLD_EMPTY) && !row_wanted;
 
     // row selection
-    // Macroblock row r is loaded once the coarse engine has finished row r - 2.
+    // Macroblock row r is loaded once the search of row r - 2 has produced its
+    // last beat, so these reads never compete with the patch reads of a row.
     // Rows stop at the end of the frame. A macroblock row that no unexpired
     // coarse row needs is counted as loaded without a read.
     assign issue_macroblock_row = issue_row[6:2];
-    assign rows_allowed = {1'b0, coarse_rows_done} + 6'd2;
+    assign rows_allowed = {1'b0, rows_searched} + 6'd2;
     assign row_wanted = active && frame_current && (rows_expired < frame_rows)
                      && (issue_macroblock_row < frame_rows)
                      && ({1'b0, issue_macroblock_row} < rows_allowed);
     assign row_unneeded = (issue_row[1:0] == 2'd0)
                        && (({1'b0, issue_macroblock_row} + 6'd1) < {1'b0, rows_expired});
-    assign issue = row_wanted && !row_unneeded && !dec_read_valid
+    assign issue = row_wanted && !row_unneeded && !dec_read_valid && !frame_begin
                 && (outstanding < 4'(MAXIMUM_OUTSTANDING));
-    assign skip = row_wanted && row_unneeded && !dec_read_valid
+    assign skip = row_wanted && row_unneeded && !dec_read_valid && !frame_begin
                && (outstanding == 4'd0) && (hold_state == HOLD_EMPTY);
     assign last_handshake = beat_handshake && read_last;
 

@@ -68,6 +68,7 @@ module icecap_refine #(
     logic [5:0]  slot_mb_x [SLOTS];
     logic [4:0]  slot_mb_y [SLOTS];
     logic [SLOTS-1:0] slot_done;
+    logic [SLOTS-1:0] slot_late;
     logic [1:0]  slot_head;
     logic [1:0]  slot_tail;
     logic [2:0]  slot_count;
@@ -260,6 +261,7 @@ module icecap_refine #(
             slot_tail <= 2'd0;
             slot_count <= 3'd0;
             slot_done <= '0;
+            slot_late <= '0;
         end else begin
             if (slot_pop) begin
                 slot_head <= slot_head + 2'd1;
@@ -268,6 +270,13 @@ module icecap_refine #(
             if (token_accept) begin
                 slot_tail <= slot_tail + 2'd1;
                 slot_done[slot_tail] <= !token_search || token_drain;
+                slot_late[slot_tail] <= 1'b0;
+            end
+
+            // A current line read after its row expired may come from a newer line
+            // in the same ring slot, so the result is sent as skipped.
+            if (load_request && (slot_mb_y[load_slot_index] < rows_expired)) begin
+                slot_late[load_slot_index] <= 1'b1;
             end
             if (scan_done) begin
                 slot_done[finish_slot_index] <= 1'b1;
@@ -283,7 +292,7 @@ module icecap_refine #(
             slot_mb_y[slot_tail] <= patch_token_mb_y;
         end
         if (scan_done) begin
-            slot_data[finish_slot_index] <= result_beat;
+            slot_data[finish_slot_index] <= slot_late[finish_slot_index] ? BEAT_SKIPPED : result_beat;
         end
     end
 

@@ -9,6 +9,7 @@ module icecap_vector_out (
     input  logic [5:0]  beat_mb_x,
     input  logic [4:0]  beat_mb_y,
 
+    input  logic        frame_begin,
     input  logic [4:0]  frame_rows,
 
     // vector stream
@@ -20,7 +21,8 @@ module icecap_vector_out (
 
     // events
     output logic        frame_done,
-    output logic        beat_skipped
+    output logic        beat_skipped,
+    output logic [4:0]  rows_searched
 );
 
     localparam logic [5:0] LAST_COLUMN = 6'd39;
@@ -74,6 +76,17 @@ module icecap_vector_out (
         end else begin
             frame_done <= push & last_macroblock;
             beat_skipped <= push & beat_data[30];
+        end
+    end
+
+    // rows whose last beat is queued, so their reference reads are over
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rows_searched <= 5'd0;
+        end else if (frame_begin) begin
+            rows_searched <= 5'd0;
+        end else if (push && (beat_mb_x == LAST_COLUMN)) begin
+            rows_searched <= rows_searched + 5'd1;
         end
     end
 
