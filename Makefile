@@ -36,7 +36,7 @@ EQ_NETLIST ?= $(SYNTH_DIR)/icecap_me.v
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: cell-list synth synth-lanes check-cells check-cells-selftest equivalence equivalence-selftest \
+.PHONY: cell-list synth synth-lanes check-cells check-cells-selftest equivalence equivalence-selftest function early-placed ci \
 	worst-paths early tool-versions
 
 # approved cells
@@ -114,3 +114,25 @@ FORCE:
 
 include tools/tools.mk
 -include flow/flow.mk
+
+# sign-off of the function: lock, design, testbench and mutants
+SIGNOFF_CONFIG := signoff/icecap_me.toml
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+# constraints and taps of the placed layout in every mode
+early-placed: $(PNR_DIR)/2_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
+
+# continuous integration: function, synthesis, equivalence, the flow through
+# placement and its floorplan targets
+ci:
+	$(MAKE) function
+	$(MAKE) check-cells-selftest
+	$(MAKE) synth
+	$(MAKE) equivalence
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) early-placed

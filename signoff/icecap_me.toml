@@ -1,5 +1,6 @@
 include = "signoff/icecap_me.limits.toml"
 design = "design.json"
+related_clocks = [["core_clk", "reg_clk"]]
 
 [files]
 synth = "build/synth/icecap_me.v"
@@ -8,3 +9,48 @@ gds = "build/pnr/final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/icecap_me.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/icecap_me_shift.sdc"]
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM's address and mask pins carry a 0.04 ns input slew limit that no cell meets; each is driven by a buffer placed at the pin and held to the constraints' limit"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_fifo.write_gray"]
+reason = "Gray write pointer of the pixel FIFO, three stages into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pixel_fifo.entries"]
+reason = "FIFO words, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage", "u_pix_reset_sync.stage"]
+reason = "each side of the pixel FIFO takes the other side's reset as data through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n", "pix_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n", "pix_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronizers pass their pins straight through"
