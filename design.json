@@ -59,6 +59,12 @@
   "bench": {
     "top": "icecap_me_tb",
     "files": [
+      "tb/icecap_me_model.sv",
+      "tb/icecap_fabric.sv",
+      "tb/icecap_stream_checker.sv",
+      "tb/icecap_axil_master.sv",
+      "tb/icecap_pixel_source.sv",
+      "tb/icecap_scoreboard.sv",
       "tb/icecap_me_tb.sv"
     ],
     "inc": [],
@@ -66,7 +72,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=still_stalls",
+      "+test=errors",
+      "+test=edges",
+      "+test=resets",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=config",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",
