@@ -406,7 +406,8 @@ module icecap_patch_fetch #(
                 if (data_line_end) begin
                     line_landed[data_index] <= 1'b1;
                 end
-                if (read_response != 2'b00) begin
+                // SLVERR and DECERR mark the beat; EXOKAY data is good and only counted
+                if (read_response[1]) begin
                     line_error[data_index] <= 1'b1;
                 end
             end
