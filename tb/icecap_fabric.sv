@@ -53,6 +53,7 @@ module icecap_fabric (
     int              response_latency = 2;
     int              response_jitter = 0;
     realtime         address_hold_until = 0;
+    realtime         write_hold_until = 0;
     int              errors = 0;
 
     read_burst_t     reads[$];
@@ -258,8 +259,8 @@ module icecap_fabric (
             end
 
             next_arready = $realtime >= address_hold_until && chance(arready_percent);
-            next_awready = chance(awready_percent);
-            next_wready = chance(wready_percent);
+            next_awready = $realtime >= write_hold_until && chance(awready_percent);
+            next_wready = $realtime >= write_hold_until && chance(wready_percent);
         end
     end
 

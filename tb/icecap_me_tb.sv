@@ -533,6 +533,7 @@ module icecap_me_tb;
     task automatic test_errors();
         bit [31:0] buffer0;
         bit [31:0] buffer1;
+        int starts;
         watchdog = 8.0e6;
         power_up();
         // patch words in every reference slot: two SLVERR, one DECERR, one EXOKAY
@@ -565,7 +566,16 @@ module icecap_me_tb;
         audit("sticky bits cleared");
         command(2'b10);
         audit("counters cleared");
-        send(scene("moving", 4, 1));
+
+        // write channels held over three decimated rows, so two rows wait behind the first burst
+        starts = scoreboard.state.starts_seen;
+        fork
+            send(scene("moving", 4, 1));
+            begin
+                wait_line_settled(starts, 1);
+                fabric.write_hold_until = scoreboard.state.current.start_time + 13.0 * line_time();
+            end
+        join
         command(2'b11);
         audit("both cleared");
     endtask
