@@ -115,9 +115,9 @@ FORCE:
 include tools/tools.mk
 -include flow/flow.mk
 
-# sign-off of the function: lock, design, testbench and mutants
+# sign-off of the function: lock, design, testbench, coverage and mutants
 SIGNOFF_CONFIG := signoff/icecap_me.toml
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function

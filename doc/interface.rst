@@ -417,6 +417,12 @@ follows its address in order. ``m_axi_rready`` is low only while the
 decimated reference path is full, and ``m_axi_bready`` is high whenever the
 core domain is out of reset.
 
+Up to seven finished decimated rows can wait for the write channel. If the
+fabric holds writes back for longer, about 28 line times, later rows are not
+written, so the next frame's coarse search reads stale rows from its
+decimated buffer. Its coarse vectors may then be poor while the SAD sent
+stays exact.
+
 A read response of SLVERR or DECERR on a reference patch marks the
 macroblock's beat ``read_error``. One on a decimated row leaves the data as
 returned, so the coarse vectors of that row may be poor while the SAD sent

@@ -463,3 +463,30 @@ synthesis.
      - Registered next to the pins, in and out.
    * - Configuration in force and counters to the register domain
      - Timed synchronous paths into ``reg_clk`` flops.
+
+Floorplan
+---------
+
+The outline, macro placement, regions with their starting densities, channel
+track budgets, pins and power grid are given in the floorplan document.
+
+Cell list
+---------
+
+Every netlist uses only the approved cells, which a script derives at build
+time from the kit's Liberty by removal alone:
+
+* every cell of drive strength above 8, clock buffers included, so the
+  strongest clock buffer is ``clkbuf_8``
+* the AOI and OAI gates with four transistors in series (the ``a41``,
+  ``o41``, ``a2111`` and ``o2111`` families)
+* the delay cells (``dlygate``, ``dlymetal``, ``clkdlybuf``)
+* the low-power flow cells (``lpflow``)
+
+Of the 428 cells in the Liberty, 347 are approved. Synthesis, tree building,
+repair and ECOs take the removed cells as their don't-use set. The two probe
+cells (``probe_p_8``, ``probec_p_8``) stay on the list but are also kept out
+of the flow, because their output pins are on met5, which carries only power
+here. Well taps, fill and the SRAM macros have no Liberty view, carry no logic
+and are outside the list. Hold is repaired with buffers only. A check rejects
+any netlist, ECOs included, that holds a cell off the list.
