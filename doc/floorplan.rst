@@ -131,13 +131,24 @@ Regions
 -------
 
 Each unit is fenced into a region. The datapath takes the central channel and
-stubs of the vertical channels next to it: the 600 um of a channel's south
-half next to the central channel and, in channels 1, 3 and 4, the first
-150 um of its north half.
-Stubs leave out the read data strips. The port registers and the register file
-take the north ends of the channels. The rest of the vertical channels is kept
-for routing, and the reset synchronizers and the buffers added by repair are
-not fenced.
+stubs of the vertical channels next to it: the 600 um of the south halves of
+channels 0 to 3 next to the central channel, and in channel 4 the first 300 um
+of the south half and the first 150 um of the north half. Stubs leave out the
+read data strips. The port registers and the register file take the north ends
+of the channels. The rest of the vertical channels is kept for routing.
+
+The north halves of channels 1 and 3 carry the AXI4 traffic between the port
+registers and the datapath, so they hold no datapath stub. Channel 4 has two
+write sides, whose shared write bus runs down the channel, and the refinement
+lanes placed in a deep south stub there crowded its mouth. Its datapath area is
+therefore split between a short south stub and a short north stub.
+
+The regions hold through placement and legalization. Cells that belong to no
+region, such as the buffers of repair and of the scan enable tree, join the
+region in which they are placed before each legalization, because the
+legalizer keeps a loose cell out of every region and the regions cover the
+whole central channel. The regions are released before the clock tree is
+built, so that clock, repair and hold buffers stand next to their loads.
 
 .. list-table::
    :header-rows: 1
@@ -158,17 +169,17 @@ not fenced.
    * - coarse
      - ``u_coarse``, ``u_reference_reader``
      - central channel on to 50 um short of column 2's east edge, channel 1
-       stubs
+       south stub
      - 127,168
-     - 227,421
-     - 56%
+     - 220,146
+     - 58%
    * - search
      - ``u_patch_fetch``, ``u_refine``, ``u_ring``
-     - central channel on to 80 um from the east core edge, stubs of channels
-       2 to 4
+     - central channel on to 80 um from the east core edge, south stubs of
+       channels 2 to 4, north stub of channel 4
      - 386,656
-     - 688,833
-     - 56%
+     - 651,408
+     - 59%
    * - output
      - ``u_vector_out``
      - east end of the central channel
@@ -195,8 +206,8 @@ not fenced.
      - 12%
 
 Wires crowd where the vertical channels meet the central channel. During
-global placement, cells within 40 um either side of each meeting are held to
-40% density by partial blockages. The legalizer would treat these as full
+global placement, cells within 100 um either side of each meeting are held to
+30% density by partial blockages. The legalizer would treat these as full
 blockages, so they are removed before legalization.
 
 Vertical channel track budget
@@ -206,8 +217,9 @@ A channel's signals are the nets whose global routes on met2 or met4 cross
 the middle of a channel half and that reach, through any buffers, a pin
 outside that half. Nets wholly inside the half belong to its own cells. The
 usable tracks are those of met2 (0.46 um pitch) and met4 (0.92 um pitch) less
-the met4 straps, scaled by the global-route adjustments of 35% on met2 and
-10% on met4. No half is planned above 70% of its tracks.
+the met4 straps, scaled by the global-route adjustments of 25% on met2 and
+10% on met4. No half is planned above 70% of its tracks. The table is that of
+the global route after the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -219,67 +231,67 @@ the met4 straps, scaled by the global-route adjustments of 35% on met2 and
      - Use
    * - west strip, north
      - 40.5
-     - 48
-     - 92
-     - 52%
+     - 42
+     - 101
+     - 41%
    * - west strip, south
      - 40.5
-     - 25
-     - 92
-     - 27%
+     - 29
+     - 101
+     - 29%
    * - channel 1, north
      - 100.5
-     - 82
-     - 229
-     - 36%
+     - 112
+     - 251
+     - 45%
    * - channel 1, south
      - 100.5
-     - 76
-     - 229
-     - 33%
+     - 87
+     - 251
+     - 35%
    * - channel 2, north
      - 100.5
-     - 127
-     - 229
-     - 55%
+     - 155
+     - 251
+     - 62%
    * - channel 2, south
      - 100.5
-     - 154
-     - 229
-     - 67%
+     - 128
+     - 251
+     - 51%
    * - channel 3, north
      - 100.5
-     - 82
-     - 231
-     - 35%
+     - 126
+     - 253
+     - 50%
    * - channel 3, south
      - 100.5
-     - 85
-     - 231
-     - 37%
+     - 77
+     - 253
+     - 30%
    * - channel 4, north
      - 100.5
-     - 139
-     - 231
-     - 60%
+     - 100
+     - 253
+     - 40%
    * - channel 4, south
      - 100.5
-     - 124
-     - 231
-     - 54%
+     - 36
+     - 253
+     - 14%
    * - east strip, north
      - 39.8
-     - 7
-     - 90
+     - 8
+     - 99
      - 8%
    * - east strip, south
      - 39.8
-     - 10
-     - 90
-     - 11%
+     - 5
+     - 99
+     - 5%
 
-The global route writes this table to ``3_groute_channels.txt`` and the
-overflow by area to ``3_groute_overflow.txt``.
+The global route writes this table to ``4_groute_channels.txt`` and the
+overflow by area to ``4_groute_overflow.txt``.
 
 Pin plan
 --------
@@ -351,6 +363,120 @@ from them.
 Taps (``tapvpwrvgnd_1``) stand every 14 um in each row. The macros sit on the
 core edges, so no row shorter than 14 um is left beside them.
 
+Scan
+----
+
+At the floorplan every flip-flop is replaced by its scan twin (``sdfxtp`` for
+``dfxtp`` and so on) under its own name, with ``SCD`` and ``SCE`` open until
+the chains are stitched after the first global placement. The clock gates
+already take their test enable from ``test_mode`` in the RTL.
+
+The 17,423 scan flip-flops form eight chains, from ``scan_in[n]`` to
+``scan_out[n]``, of 2,177 or 2,178 flip-flops. The flip-flops are ordered by
+location along vertical bands of the core 20 um wide, up one band and down the
+next, and the order is cut into eight equal parts, so each chain covers a
+slice of the block. Within a chain the flip-flops of ``reg_clk`` come first,
+then those of ``core_clk`` with its gated branches, then those of ``pix_clk``.
+A lockup latch (``dlxtn_1``, transparent while the clock of the ending
+domain is low) stands at each change of domain. Because ``reg_clk`` and
+``pix_clk`` never meet, no chain passes from one to the other directly. No
+chain ends on the first stage of a synchronizer. Each ``scan_out`` is driven
+through an ``and2_1`` with ``test_mode``, so it is constant 0 in functional
+use.
+
+``scan_en`` drives the ``SCE`` pins through a tree of ``buf_4`` built by
+location, at most 16 loads a buffer. Repair would take the enable tree, the
+lockup latches and the output gates for constant logic, so they are kept as
+built until routing.
+
+The chain order is written to ``scan_chains.txt`` for shift simulation: a line
+for each chain with its ports and length, then one line for each element in
+shift order with its kind (flop or lockup), instance name and clock.
+
+Clock trees
+-----------
+
+``core_clk``, ``reg_clk`` and ``pix_clk`` each get a tree of ``clkbuf_4`` and
+``clkbuf_8`` with a skew target of 0.5 ns. The registers behind a clock gate
+are spread over their unit (the 160 flip-flops of a patch line stand by bit
+position across the patch line ring), so before the trees are built every
+clock gate with more than 64 registers is copied, one copy for each group of
+up to 64 registers by location. The copies share the gate's inputs and stand
+among their registers, and the main tree reaches them.
+
+``reg_clk`` is timed against ``core_clk`` as one clock, and in shift mode all
+three clocks are. The trees of ``reg_clk`` and ``pix_clk`` are therefore
+delayed at their roots by ``clkbuf_2`` cells until their mean latency matches
+that of ``core_clk`` at the slow corner. The constraints are then read again
+with the trees in place, so that the port budgets count from the mean clock
+arrival, and setup and hold are repaired at both corners. Shift mode keeps
+hold and removal checks that functional mode leaves out (resets and the
+pixel FIFO crossings), so hold is repaired once more with the shift
+constraints. Hold is repaired with buffers only, and the delay cells are not
+on the approved list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Latency, slow (ns)
+     - Spread, slow (ns)
+     - Latency, fast (ns)
+   * - ``core_clk``
+     - 17,079
+     - 7.96 (7.31 to 8.73)
+     - 1.42
+     - 2.71
+   * - ``reg_clk``
+     - 189
+     - 7.49 (7.42 to 7.51)
+     - 0.10
+     - 2.65
+   * - ``pix_clk``
+     - 175
+     - 8.10 (8.09 to 8.11)
+     - 0.02
+     - 2.82
+
+Latencies are the middle of the early and late arrival at the registers and at
+the twenty SRAM clock pins, from the extracted layout. The insertion delay of
+``core_clk`` is well above the planned 3.5 ns, and its spread above the planned
+0.7 ns. The tree is fourteen to nineteen cells deep at about 0.45 ns a cell at
+the slow corner, and the SRAM write clocks (``clk0``) face the die edge, up to
+3 mm of wire from the clock pin. The routed tree is also slower and wider
+spread than the estimate it was built on (5.2 ns and 0.36 ns before routing
+with the unscaled estimate), because the clock wires run through the crowded
+central channel.
+
+Routing and fill
+----------------
+
+Signals route on met1 to met4 and clocks on met3 and met4. The global route
+takes away 20% of the tracks on met1, 25% on met2 and 10% on met3 and met4
+for the detailed router. The central channel is short of horizontal tracks
+(met1 and met3) under larger adjustments: with 45% on met1 and 20% on met3 its
+overflow was about 10,000 tracks, against about 250 over the whole block at
+these values before the clock tree. The clock trees and hold buffers bring
+the global route after the clock tree back to about 8,000 tracks of overflow,
+nearly all horizontal and in the search region, and the detailed router
+clears it to no violation.
+
+Antenna diodes (``diode_2``) are added on the global routes with a margin of
+30% below the ratios, and the detailed router cures what remains. Filler cells
+(``fill_1`` to ``fill_8``) fill the rows after routing, and every cell's
+supply pins are checked again.
+
+Estimates before routing read slews and loads low against the extracted
+layout, so design repair keeps 40% of each slew limit and 20% of each load
+limit in hand, at placement and again on the global routes. Every port has a
+``buf_4`` beside it (``test_mode``, which the functional constraints hold
+constant, gets its own).
+
+The GDS is the routed DEF streamed by KLayout with the kit's layer map, the
+cells taken from the kit's cell library and the SRAM from its own GDS. The
+block's pin shapes are also drawn on the routing layers (datatype 20).
+
 Flow
 ----
 
@@ -364,36 +490,78 @@ Flow
      - outline, macros, rows and taps, regions, scan twins, pins, power grid
      - ``1_floorplan.odb``, ``.def``
    * - ``make place``
-     - global placement, SRAM pin buffers, read registers at their pins,
-       design repair, legalization, timing repair on ideal clocks
-     - ``2_place.odb``, ``.def``, ``2_place_units.txt``
+     - global placement, scan chains and enable tree, port buffers, SRAM pin
+       buffers, read registers at their pins, design repair, legalization,
+       timing repair on ideal clocks
+     - ``2_place.odb``, ``.def``, ``2_place_units.txt``, ``scan_chains.txt``
+   * - ``make cts``
+     - clock gate copies, clock trees, root delays of ``reg_clk`` and
+       ``pix_clk``, setup and hold repair at both corners
+     - ``3_cts.odb``, ``.def``
+   * - (next step of ``make global-route``)
+     - hold repair under the shift constraints
+     - ``3_shift.odb``, ``.def``
    * - ``make global-route``
-     - global route, overflow by area, channel budget, timing on the routes
-     - ``3_groute.odb``, ``.def``, ``.guide``, ``3_groute_overflow.txt``,
-       ``3_groute_channels.txt``, ``3_groute_units.txt``
+     - global route, overflow by area, channel budget, antenna diodes, repair
+       on the routes
+     - ``4_groute.odb``, ``.def``, ``.guide``, ``4_groute_overflow.txt``,
+       ``4_groute_channels.txt``, ``4_groute_units.txt``
+   * - ``make route``
+     - detailed route, filler cells
+     - ``5_route.odb``, ``.def``, ``5_route_drc.rpt``
+   * - ``make final``
+     - extraction at both corners, timing, clock and hold reports, GDS
+     - ``6_final.odb``, ``final.def``, ``final.gds``, ``6_final_*.spef``
    * - ``make picture``
      - cells by unit, regions, straps, congestion markers
      - ``layout.png``, ``congestion.png``
    * - ``make check-floorplan``
-     - the layout against this document
+     - the placed layout against this document
      - ``check_floorplan.log``
 
 Each step starts from the database of the one before, and make reruns only
-the steps whose inputs changed. Timing is reported at the slow corner with the
-constraints' derates and uncertainty, worst paths by the unit of the endpoint.
+the steps whose inputs changed. Until the clock tree, timing is reported at
+the slow corner with ideal clocks. From the clock tree on, both corners are
+loaded: ``ss_100C_1v60`` with the max wire parasitics for setup and
+``ff_n40C_1v95`` with the min ones for hold. The min rules of the kit give
+0.56 of the max rules' resistance and 0.87 of their capacitance, which scale
+the estimates. The slow corner's estimated capacitance is raised by a
+quarter, because extracted clock trees came out 15 to 23% slower than
+estimated. The final step extracts with the kit's own rules. Hold is repaired
+with 0.1 ns in hand after the clock tree and 0.15 ns on the global routes. Probe cells,
+whose output lies on met5, are replaced by ``buf_8`` at the floorplan.
 
-At the floorplan every flip-flop is replaced by its scan twin (``sdfxtp`` for
-``dfxtp`` and so on) under its own name, with ``SCD`` and ``SCE`` open until
-the chains are stitched after a first placement. Probe cells, whose output lies
-on met5, are replaced by ``buf_8``.
+Gates
+-----
 
-The floorplan check (``scripts/check_floorplan.tcl``) holds a placed layout to
+The steps through placement stop the flow with an error, so that
+``make place`` fails, on any of these:
+
+* a constraint that matches nothing while the constraints are read (a port,
+  pin, cell, net or clock not found),
+* anything that ``check_setup`` reports in the functional mode, such as an
+  unconstrained endpoint; at the floorplan before the scan twins, and after
+  the chains are stitched,
+* a macro outside the core, overlapping another, off the manufacturing grid,
+  turned otherwise than planned or not fixed,
+* a supply pin of any instance on a net other than ``vccd1`` or ``vssd1``, or
+  either net failing ``check_power_grid``.
+
+``make flow-gates-selftest`` runs each gate on a bad copy of the input (a
+constraint on a missing port, the vector outputs without output delays, a
+macro moved outside the core, onto another, off the grid by 1 nm, or turned,
+and a cell's power pin left open) and passes only if each stops at its own
+gate.
+
+The floorplan check (``scripts/check_floorplan.tcl``) holds the placed layout to
 the starting utilization (within 1.5 points of 45%) and its placed value (at
 most 55%), each region's starting density (at most 60%) and placed density (at
 most 66%) with every fenced cell inside its boxes, the macros' orientation,
 pin sides, fixed status, core edges, grid phase and spacing, the keep-outs
 around the macros, the side and span of every port, the routing layers of the
 signal pins and wires, the supply straps by layer, every flip-flop as a scan
-twin, and the scan chains once they are stitched. Its self-test runs it on a
-copy of the layout with a turned macro, a moved port and a cell inside a halo,
-which it must reject.
+twin, and the scan chains once they are stitched: every scan input connected,
+the chains complete and within one flip-flop of each other in length, and every
+scan output gated by ``test_mode``. Its self-test runs it on a copy of the
+layout with a turned macro, a moved port, a cell inside a halo, an ungated scan
+output and a broken chain, which it must reject.

@@ -1,13 +1,14 @@
 PNR_DIR ?= build/pnr
 PNR_THREADS ?= 8
 PNR_FLOW := flow/icecap_me
-PNR_COMMON := $(PNR_FLOW)/setup.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl
+PNR_COMMON := $(PNR_FLOW)/setup.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/gates.tcl flow/lib/reports.tcl flow/lib/clock.tcl
 PNR_MACRO_LEF := $(PNR_DIR)/macros/$(SRAM).lef
 PNR_MACRO_LIB := $(PNR_DIR)/macros/$(notdir $(SRAM_LIB))
 
 PNR_ENV = PNR_DIR=$(PNR_DIR) \
 	PNR_NETLIST=$(NETLIST) \
 	PNR_SDC=$(FUNC_SDC) \
+	PNR_SHIFT_SDC=$(SHIFT_SDC) \
 	PNR_DONT_USE=$(CELL_DIR)/dont_use.txt \
 	PNR_SRAM_LEF=$(PNR_MACRO_LEF) \
 	PNR_SRAM_LIB=$(PNR_MACRO_LIB) \
@@ -20,11 +21,14 @@ define PNR_STEP
 		|| { tail -n 30 $(PNR_DIR)/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan place global-route picture check-floorplan check-floorplan-selftest
+.PHONY: floorplan place cts global-route route final picture check-floorplan check-floorplan-selftest flow-gates-selftest
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb
-global-route: $(PNR_DIR)/3_groute.odb
+cts: $(PNR_DIR)/3_cts.odb
+global-route: $(PNR_DIR)/4_groute.odb
+route: $(PNR_DIR)/5_route.odb
+final: $(PNR_DIR)/final.gds
 picture: $(PNR_DIR)/layout.png $(PNR_DIR)/congestion.png
 
 # run-time copies of the SRAM views: each input pin gets the gate area that
@@ -47,28 +51,56 @@ $(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb $(PNR_FLOW)/place.tcl $(PNR_C
 	grep -E '^worst slack|^tns' $(PNR_DIR)/2_place.log
 	head -n 20 $(PNR_DIR)/2_place_units.txt
 
-$(PNR_DIR)/3_groute.odb: $(PNR_DIR)/2_place.odb $(PNR_FLOW)/global_route.tcl $(PNR_COMMON)
-	$(call PNR_STEP,$(PNR_FLOW)/global_route.tcl,3_groute)
-	cat $(PNR_DIR)/3_groute_overflow.txt $(PNR_DIR)/3_groute_channels.txt
+$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/2_place.odb $(PNR_FLOW)/cts.tcl $(PNR_COMMON)
+	$(call PNR_STEP,$(PNR_FLOW)/cts.tcl,3_cts)
+	grep -E '^(slack|clock|hold) ' $(PNR_DIR)/3_cts.log
+
+$(PNR_DIR)/3_shift.odb: $(PNR_DIR)/3_cts.odb $(PNR_FLOW)/shift.tcl $(SHIFT_SDC) $(PNR_COMMON)
+	$(call PNR_STEP,$(PNR_FLOW)/shift.tcl,3_shift)
+	grep -E '^(slack|hold) ' $(PNR_DIR)/3_shift.log
+
+$(PNR_DIR)/4_groute.odb: $(PNR_DIR)/3_shift.odb $(PNR_FLOW)/global_route.tcl $(PNR_COMMON)
+	$(call PNR_STEP,$(PNR_FLOW)/global_route.tcl,4_groute)
+	cat $(PNR_DIR)/4_groute_overflow.txt $(PNR_DIR)/4_groute_channels.txt
+	grep '^slack ' $(PNR_DIR)/4_groute.log
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_groute.odb $(PNR_FLOW)/route.tcl $(PNR_COMMON)
+	$(call PNR_STEP,$(PNR_FLOW)/route.tcl,5_route)
+	grep -E 'DRT-|ANT-' $(PNR_DIR)/5_route.log | tail -n 5
+
+$(PNR_DIR)/final.def: $(PNR_DIR)/5_route.odb $(PNR_FLOW)/final.tcl $(PNR_COMMON)
+	$(call PNR_STEP,$(PNR_FLOW)/final.tcl,6_final)
+	grep -E '^(slack|clock|hold) ' $(PNR_DIR)/6_final.log
+
+# the GDS: the routed DEF with the kit's cell and SRAM layouts
+GDS_LEFS = $(abspath $(TECH_LEF)),$(abspath $(CELL_LEF)),$(abspath $(PNR_MACRO_LEF))
+GDS_CELLS = $(CELL_VIEWS)/gds/sky130_fd_sc_hd.gds,$(SRAM_VIEWS)/gds/$(SRAM).gds
+GDS_MAP = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/def_to_gds.py
+	klayout -zz -r scripts/def_to_gds.py -rd def=$< -rd lefs=$(GDS_LEFS) -rd gds=$(GDS_CELLS) \
+		-rd map=$(GDS_MAP) -rd out=$@ > $(PNR_DIR)/6_gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/6_gds.log; exit 1; }
+	cat $(PNR_DIR)/6_gds.log
 
 # pictures of the placed and globally routed layout
 PICTURE_LEFS = $(abspath $(TECH_LEF)),$(abspath $(CELL_LEF)),$(abspath $(PNR_MACRO_LEF))
 PICTURE = QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd lefs=$(PICTURE_LEFS)
 
-$(PNR_DIR)/layout.png: $(PNR_DIR)/3_groute.odb scripts/layout_picture.py
-	$(PICTURE) -rd def=$(abspath $(PNR_DIR)/3_groute.def) -rd out=$@
+$(PNR_DIR)/layout.png: $(PNR_DIR)/4_groute.odb scripts/layout_picture.py
+	$(PICTURE) -rd def=$(abspath $(PNR_DIR)/4_groute.def) -rd out=$@
 
-$(PNR_DIR)/congestion.png: $(PNR_DIR)/3_groute.odb scripts/layout_picture.py
-	$(PICTURE) -rd def=$(abspath $(PNR_DIR)/3_groute.def) -rd congestion=$(PNR_DIR)/3_groute_congestion.rpt -rd out=$@
+$(PNR_DIR)/congestion.png: $(PNR_DIR)/4_groute.odb scripts/layout_picture.py
+	$(PICTURE) -rd def=$(abspath $(PNR_DIR)/4_groute.def) -rd congestion=$(PNR_DIR)/4_groute_congestion.rpt -rd out=$@
 
 # the placed layout against the floorplan targets
-CHECK_FLOORPLAN_DB ?= $(PNR_DIR)/3_groute.odb
+CHECK_FLOORPLAN_DB ?= $(PNR_DIR)/2_place.odb
 
-check-floorplan: $(CHECK_FLOORPLAN_DB) scripts/check_floorplan.tcl check-floorplan-selftest
+check-floorplan: $(CHECK_FLOORPLAN_DB) scripts/check_floorplan.tcl check-floorplan-selftest flow-gates-selftest
 	CHECK_DB=$(CHECK_FLOORPLAN_DB) $(PNR_ENV) $(PNR) -exit scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.log 2>&1; \
 		status=$$?; grep -E '^(pass|FAIL|note) ' $(PNR_DIR)/check_floorplan.log; tail -n 1 $(PNR_DIR)/check_floorplan.log; exit $$status
 
-# the check must reject a layout with a turned macro, a stray port and a cell in a halo
+# the check must reject a layout with a turned macro, a stray port, a cell in a
+# halo, an ungated scan output and a broken chain
 check-floorplan-selftest: $(CHECK_FLOORPLAN_DB) scripts/check_floorplan.tcl scripts/floorplan_bad_case.tcl
 	CHECK_DB=$(CHECK_FLOORPLAN_DB) BAD_DB=$(PNR_DIR)/bad_case.odb $(PNR_ENV) $(PNR) -exit scripts/floorplan_bad_case.tcl \
 		> $(PNR_DIR)/bad_case.log 2>&1 || { tail -n 20 $(PNR_DIR)/bad_case.log; exit 1; }
@@ -78,4 +110,24 @@ check-floorplan-selftest: $(CHECK_FLOORPLAN_DB) scripts/check_floorplan.tcl scri
 	grep -q '^FAIL  orientation: bank1' $(PNR_DIR)/check_bad_case.log
 	grep -q '^FAIL  pin_sides' $(PNR_DIR)/check_bad_case.log
 	grep -q '^FAIL  keep_out' $(PNR_DIR)/check_bad_case.log
+	grep -q '^FAIL  scan_outputs' $(PNR_DIR)/check_bad_case.log
+	grep -q '^FAIL  scan_chains' $(PNR_DIR)/check_bad_case.log
 	@echo "floorplan check rejects the bad case"
+
+# The flow's gates must stop it on bad inputs: constraints that match
+# nothing, an unconstrained endpoint, an illegal macro and an open supply pin.
+GATE_CASES := unmatched:constraints:2_place unconstrained:check_setup:2_place macro_outside:macros:1_floorplan \
+	macro_overlap:macros:1_floorplan macro_grid:macros:1_floorplan macro_orient:macros:1_floorplan supply:supplies:2_place
+
+flow-gates-selftest: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/2_place.odb scripts/flow_gates_bad_case.tcl
+	@mkdir -p $(PNR_DIR)/gates
+	@for item in $(GATE_CASES); do \
+		case=$${item%%:*}; rest=$${item#*:}; gate=$${rest%%:*}; db=$${rest#*:}; \
+		GATE_CASE=$$case GATE_DIR=$(PNR_DIR)/gates GATE_DB=$(PNR_DIR)/$$db.odb $(PNR_ENV) $(PYTHON) scripts/expect_failure.py \
+			$(PNR) -exit scripts/flow_gates_bad_case.tcl > $(PNR_DIR)/gates/$$case.log 2>&1 \
+			|| { tail -n 20 $(PNR_DIR)/gates/$$case.log; exit 1; }; \
+		grep -q "^gate failed: $$gate:" $(PNR_DIR)/gates/$$case.log \
+			|| { echo "bad case $$case did not stop at the $$gate gate"; tail -n 20 $(PNR_DIR)/gates/$$case.log; exit 1; }; \
+		grep "^gate failed" $(PNR_DIR)/gates/$$case.log | sed "s/^/$$case: /"; \
+	done
+	@echo "the flow's gates reject every bad case"

@@ -212,7 +212,8 @@ foreach {channel patterns} $pin_groups {
         dict set planned $pattern [list top [dict get $marks ${channel}_left] [dict get $marks ${channel}_right]]
     }
 }
-foreach {edge patterns} $pin_sides {
+foreach side $pin_sides {
+    lassign $side edge low high patterns
     foreach pattern $patterns {
         dict set planned $pattern [list $edge]
     }
@@ -318,7 +319,7 @@ foreach inst [$block getInsts] {
         continue
     }
     if {[$inst findITerm SCD] eq "NULL"} {
-        if {[$inst findITerm GCLK] eq "NULL"} {
+        if {[$inst findITerm GCLK] eq "NULL" && ![string match scan_lockup_* [$inst getName]]} {
             incr plain
         }
         continue
@@ -326,6 +327,51 @@ foreach inst [$block getInsts] {
     lappend scan_flops $inst
 }
 result [expr {$plain == 0}] scan_cells "[llength $scan_flops] scan flip-flops, $plain without a scan input"
+# whether a net is the port's own net or follows it through buffers
+proc port_driven_by {net port_net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        if {$net eq $port_net} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# the flop whose scan input a net reaches, directly or through lockup
+# latches and buffers
+proc next_scan_flop {net} {
+    set queue [list $net]
+    for {set depth 0} {$depth < 8 && [llength $queue]} {incr depth} {
+        set following {}
+        foreach current $queue {
+            foreach iterm [$current getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                set inst [$iterm getInst]
+                if {$pin eq "SCD"} {
+                    return $inst
+                }
+                if {$pin eq "D" && [$inst findITerm GATE_N] ne "NULL"} {
+                    lappend following [[$inst findITerm Q] getNet]
+                } elseif {$pin eq "A" && [regexp {__(buf|bufbuf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+                    lappend following [[$inst findITerm X] getNet]
+                }
+            }
+        }
+        set queue [lsearch -all -inline -not -exact $following NULL]
+    }
+    return ""
+}
+
 set stitched 0
 foreach inst $scan_flops {
     if {[[$inst findITerm SCD] getNet] ne "NULL"} {
@@ -346,29 +392,55 @@ if {$stitched == 0} {
         set length 0
         set seen [dict create]
         while {$net ne "NULL"} {
-            set next "NULL"
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SCD"} {
-                    set flop [$iterm getInst]
-                    if {[dict exists $seen $flop]} {
-                        break
-                    }
-                    dict set seen $flop 1
-                    incr length
-                    set next [[$flop findITerm Q] getNet]
-                    if {$next eq "NULL"} {
-                        set next [[$flop findITerm Q_N] getNet]
-                    }
-                    break
-                }
+            set flop [next_scan_flop $net]
+            if {$flop eq "" || [dict exists $seen $flop]} {
+                break
             }
-            set net $next
+            dict set seen $flop 1
+            incr length
+            set net [[$flop findITerm Q] getNet]
         }
         lappend lengths $length
         incr chains
     }
     set total [expr [join [concat 0 $lengths] +]]
     result [expr {$total == [llength $scan_flops]}] scan_chains "$chains chains of $lengths flip-flops, [llength $scan_flops] scan flip-flops"
+    result [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] scan_chains \
+        "chain lengths within one flip-flop"
+
+    # each scan output through an AND with test_mode, so it stays low in use
+    set test_mode [[$block findBTerm test_mode] getNet]
+    set gated 0
+    set outputs 0
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} {
+            continue
+        }
+        incr outputs
+        set net [$bterm getNet]
+        for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} {
+                break
+            }
+            if {[regexp {__and2_[0-9]+$} [[$driver getMaster] getName]]} {
+                foreach pin {A B} {
+                    set input [[$driver findITerm $pin] getNet]
+                    if {$input ne "NULL" && [port_driven_by $input $test_mode]} {
+                        incr gated
+                    }
+                }
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    result [expr {$outputs > 0 && $gated == $outputs}] scan_outputs "$gated of $outputs scan outputs gated by test_mode"
 }
 
 puts "check_floorplan: $failures failed"

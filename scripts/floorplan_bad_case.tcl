@@ -34,4 +34,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+# a scan output no longer gated by test_mode, and a chain cut short
+set gate [$block findInst scan_out_gate_0]
+set chain_end [[$gate findITerm B] getNet]
+$gate setDoNotTouch 0
+[$gate findITerm A] disconnect
+[$gate findITerm A] connect $chain_end
+foreach inst [$block getInsts] {
+    set scan_input [$inst findITerm SCD]
+    if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL"} {
+        $inst setDoNotTouch 0
+        $scan_input disconnect
+        break
+    }
+}
+
 write_db $::env(BAD_DB)

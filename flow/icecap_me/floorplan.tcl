@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] setup.tcl]
-source $root/flow/lib/scan.tcl
 set_thread_count $threads
 
 read_lef $tech_lef
@@ -9,6 +8,7 @@ read_libraries
 read_verilog $netlist
 link_design $design
 read_constraints
+check_constraints
 set block [ord::get_db_block]
 
 # probe cells out
@@ -68,6 +68,7 @@ for {set column 0} {$column < 5} {incr column} {
         set x [expr {$x + $macro_width + [lindex $channel_widths $column]}]
     }
 }
+check_macros $macro_columns $read_sides
 set marks [landmarks $macro_columns]
 foreach {name term} $region_edges {
     dict set marks $name [lindex [landmark_box $marks [list $term]] 0]
@@ -222,26 +223,21 @@ foreach {channel patterns} $pin_groups {
     set x1 [expr {[dict get $marks ${channel}_right] - 2}]
     set_io_pin_constraint -pin_names $names -region top:$x0-$x1
 }
-foreach {edge patterns} $pin_sides {
+foreach side $pin_sides {
+    lassign $side edge low high patterns
     set names {}
     foreach pattern $patterns {
         foreach port [get_ports $pattern] {
             lappend names [get_full_name $port]
         }
     }
-    if {$edge eq "bottom"} {
-        set x0 [expr {[dict get $marks [lindex $south_pin_span 0]] + 2}]
-        set x1 [expr {[dict get $marks [lindex $south_pin_span 1]] - 2}]
-        set_io_pin_constraint -pin_names $names -region bottom:$x0-$x1
-    } else {
-        set y0 [expr {[dict get $marks central_bottom] + 10}]
-        set y1 [expr {[dict get $marks central_top] - 10}]
-        set_io_pin_constraint -pin_names $names -region $edge:$y0-$y1
-    }
+    lassign [landmark_box $marks [list $low $high]] low high
+    set_io_pin_constraint -pin_names $names -region $edge:$low-$high
 }
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
 
 source $flow_dir/pdn.tcl
+check_supplies $power_net $ground_net
 
 report_design_area
 write_db $build_dir/1_floorplan.odb

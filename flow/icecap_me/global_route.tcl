@@ -1,30 +1,51 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $threads
 
-read_libraries
-read_db $build_dir/2_place.odb
+read_corner_libraries
+read_db $build_dir/3_shift.odb
+set ::clock_tree_built 1
 read_constraints
+set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
 global_route -congestion_iterations 50 -allow_congestion -verbose \
-    -congestion_report_file $build_dir/3_groute_congestion.rpt
+    -congestion_report_file $build_dir/4_groute_congestion.rpt
 
 # overflow and channel use by routing area
 set marks [landmarks $macro_columns]
 set areas [routing_areas $marks [expr {[llength [lindex $macro_columns 0]] + 1}]]
-write_guides $build_dir/3_groute.guide
-report_overflow_by_area $build_dir/3_groute_congestion.rpt $areas $build_dir/3_groute_overflow.txt
-report_channel_budget $build_dir/3_groute.guide $areas $vertical_layers $route_adjustments $build_dir/3_groute_channels.txt
+write_guides $build_dir/4_groute.guide
+report_overflow_by_area $build_dir/4_groute_congestion.rpt $areas $build_dir/4_groute_overflow.txt
+report_channel_budget $build_dir/4_groute.guide $areas $vertical_layers $route_adjustments $build_dir/4_groute_channels.txt
+
+# antenna diodes on the global routes, with a margin below the ratios; the
+# repair may also add repeaters, which the timing repair then sizes
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+
+# timing on the global routes, then the routes of the nets that changed
+estimate_parasitics -global_routing
+global_route -start_incremental
+set_max_fanout $max_fanout [current_design]
+
+# The SRAM pin buffers stay fixed against removal, but the wires into them
+# are long, so design repair may work on their nets here.
+unset_dont_touch [get_cells pin_buffer_*]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_dont_touch [get_cells pin_buffer_*]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $routed_hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
 
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns
+report_corner_slacks $corners
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3
 report_design_area
-report_unit_slack $build_dir/3_groute_units.txt
+report_unit_slack $build_dir/4_groute_units.txt
 
-write_db $build_dir/3_groute.odb
-write_def $build_dir/3_groute.def
+write_db $build_dir/4_groute.odb
+write_def $build_dir/4_groute.def

@@ -16,6 +16,24 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     }
 }
 
+# scan chains by location; every endpoint is constrained from here on
+set chains [stitch_scan_chains $scan_chains $scan_band_width $lockup_cell $scan_out_gate $scan_domains]
+write_scan_chains $build_dir/scan_chains.txt $chains
+set scan_buffers [buffer_by_location [port_net scan_en] $scan_enable_buffer $max_fanout scan_enable]
+puts "scan enable buffers: $scan_buffers"
+
+# Repair would take the enable tree for a constant net and the scan output
+# gates for constants, so the scan cells stay as built.
+set_dont_touch [get_cells {scan_enable_* scan_lockup_* scan_out_gate_*}]
+set_dont_touch [get_nets scan_enable_*]
+check_constraints
+
+# a buffer at every port; test_mode is held constant in functional use, so
+# buffer_ports leaves it out and it gets its own
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+insert_buffer -buffer_cell $port_buffer -net [[port_net test_mode] getName] -buffer_name test_mode_port \
+    -net_name test_mode_port
+
 # read data registers level with their macro pins
 set read_cells [place_read_registers $sram_master $macro_halo]
 puts "read data cells at their pins: $read_cells"
@@ -23,21 +41,27 @@ puts "read data cells at their pins: $read_cells"
 # buffers at the SRAM address and mask pins, whose slew limit no cell meets
 set pin_buffers [buffer_sram_pins $sram_master {addr0* wmask0* addr1*} $pin_buffer $macro_halo]
 puts "SRAM pin buffers: $pin_buffers"
+set_dont_touch [get_cells pin_buffer_*]
 
 # High-fanout nets such as the synchronized resets get buffer trees, not
 # chains: the bound holds in the layout only, the constraints set none.
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
+puts "loose cells into their regions: [adopt_loose_cells]"
 detailed_placement
 
 # ideal clocks; the tree and its latencies come later
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+puts "loose cells into their regions: [adopt_loose_cells]"
 detailed_placement
 check_placement -verbose
+check_macros $macro_columns $read_sides
+global_connect
+check_supplies $power_net $ground_net
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -2,6 +2,10 @@ set design icecap_me
 set flow_dir [file normalize [file dirname [info script]]]
 set root [file normalize $flow_dir/../..]
 source $root/flow/lib/floorplan.tcl
+source $root/flow/lib/gates.tcl
+source $root/flow/lib/scan.tcl
+source $root/flow/lib/reports.tcl
+source $root/flow/lib/clock.tcl
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -14,6 +18,7 @@ proc setting {name default} {
 set build_dir [setting PNR_DIR $root/build/pnr]
 set netlist [setting PNR_NETLIST $root/build/synth/icecap_me.v]
 set sdc_file [setting PNR_SDC $root/constraints/icecap_me.sdc]
+set shift_sdc_file [setting PNR_SHIFT_SDC $root/constraints/icecap_me_shift.sdc]
 set dont_use_file [setting PNR_DONT_USE $root/build/cells/dont_use.txt]
 set threads [setting PNR_THREADS 8]
 
@@ -22,6 +27,9 @@ set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set tech_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 set cell_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 set slow_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lef [setting PNR_SRAM_LEF $build_dir/macros/$sram_master.lef]
 set sram_lib [setting PNR_SRAM_LIB $build_dir/macros/${sram_master}_TT_1p8V_25C.lib]
@@ -76,7 +84,6 @@ set regions {
         boxes {
             {$front_right $central_bottom $coarse_right $central_top}
             {$ch1_free_left $south_stub $ch1_free_right $central_bottom}
-            {$ch1_free_left $central_top $ch1_free_right $north_stub}
         }
     }
     search {
@@ -85,8 +92,7 @@ set regions {
             {$coarse_right $central_bottom $search_right $central_top}
             {$ch2_free_left $south_stub $ch2_free_right $central_bottom}
             {$ch3_free_left $south_stub $ch3_free_right $central_bottom}
-            {$ch3_free_left $central_top $ch3_free_right $north_stub}
-            {$ch4_free_left $south_stub $ch4_free_right $central_bottom}
+            {$ch4_free_left $short_south_stub $ch4_free_right $central_bottom}
             {$ch4_free_left $central_top $ch4_free_right $north_stub}
         }
     }
@@ -119,16 +125,18 @@ set region_edges {
     search_right {$core_right - 80}
 }
 set south_stub_height 600.0
+set short_south_stub_height 300.0
 set north_stub_height 150.0
 set port_region_height 300.0
 set registers_region_height 400.0
 set read_register_width 24.0
-set mouth_depth 40.0
-set mouth_density 40
+set mouth_depth 100.0
+set mouth_density 30
 set region_density_limit 0.60
 set placed_density_limit 0.66
 
-# pins: north edge groups over the channels that lead to their users
+# pins: north edge groups over the channels that lead to their users, and
+# groups on the other edges with their spans
 set pin_groups {
     ch1 {m_axi_aw* m_axi_w* m_axi_b*}
     ch2 {m_axi_r*}
@@ -136,19 +144,22 @@ set pin_groups {
     ch4 {s_axil_*}
 }
 set pin_sides {
-    left {pix_t*}
-    right {mv_t*}
-    bottom {scan_* test_mode}
+    {left {$central_bottom + 10} {$central_top - 10} {pix_t*}}
+    {right {$central_bottom + 10} {$central_top - 10} {mv_t*}}
+    {bottom {$ch2_left + 2} {$ch3_right - 2} {scan_* test_mode}}
 }
-set south_pin_span {ch2_left ch3_right}
 set pin_layers_vertical {met2 met4}
 set pin_layers_horizontal {met3}
 
 # routing
 set signal_layers met1-met4
 set clock_layers met3-met4
-set route_adjustments {met1 0.45 met2 0.35 met3 0.20 met4 0.10}
+set route_adjustments {met1 0.20 met2 0.25 met3 0.10 met4 0.10}
 set vertical_layers {met2 met4}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set route_time_limit 3600
 
 # wire parasitics for estimates, from the kit's max extraction rules at
 # minimum width with a free track on either side
@@ -160,10 +171,47 @@ set layer_rc {
     met5 {1.21e-5 1.08e-4}
 }
 
+# The fast corner takes the min rules, whose tables give 0.56 of the max
+# rules' resistance and about 0.87 of their capacitance on met1 to met4. The
+# values above leave a free track beside each wire, and extracted clock trees
+# came out 15 to 23% slower than estimated, so the slow corner's capacitance
+# is raised by a quarter.
+set corners {slow fast}
+set corner_rc_scale {slow {1.0 1.25} fast {0.56 0.87}}
+
+# scan: chains by location, lockup latches between clock domains
+set scan_chains 8
+set scan_band_width 20.0
+set scan_domains {reg_clk 0 core_clk 1 pix_clk 2}
+set lockup_cell sky130_fd_sc_hd__dlxtn_1
+set scan_out_gate sky130_fd_sc_hd__and2_1
+set scan_enable_buffer sky130_fd_sc_hd__buf_4
+set port_buffer sky130_fd_sc_hd__buf_4
+
+# clock trees, limits at the slow corner
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
+set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
+set clock_gate_sinks 64
+set clock_max_skew 0.5
+set clock_latency_limit 3.5
+set clock_skew_limit 0.7
+set hold_margin 0.1
+
+# The extracted trees spread wider than the estimates, so hold on the global
+# routes is repaired with more in hand.
+set routed_hold_margin 0.15
+
 # placement
 set place_density 0.62
 set place_seed 1
 set max_fanout 16
+
+# The estimates before routing read slews and loads low against extraction,
+# so repair keeps margins below the limits.
+set slew_margin 40
+set cap_margin 20
 set setup_margin 0.1
 
 proc read_libraries {} {
@@ -171,13 +219,36 @@ proc read_libraries {} {
     read_liberty $::sram_lib
 }
 
-proc read_constraints {} {
-    read_sdc $::sdc_file
-    foreach {layer values} $::layer_rc {
-        lassign $values resistance capacitance
-        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+# both corners, from the clock tree on; the SRAM has a typical view only
+proc read_corner_libraries {} {
+    define_corners {*}$::corners
+    foreach corner $::corners lib [list $::slow_lib $::fast_lib] {
+        read_liberty -corner $corner $lib
+        read_liberty -corner $corner $::sram_lib
     }
-    set_wire_rc -signal -layers {met2 met3}
-    set_wire_rc -clock -layers {met3 met4}
+    set ::corners_read 1
+}
+
+proc read_constraints {{path ""}} {
+    read_sdc_checked [expr {$path eq "" ? $::sdc_file : $path}]
+    if {[info exists ::corners_read]} {
+        foreach corner $::corners {
+            lassign [dict get $::corner_rc_scale $corner] resistance_scale capacitance_scale
+            foreach {layer values} $::layer_rc {
+                lassign $values resistance capacitance
+                set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * $resistance_scale}] \
+                    -capacitance [expr {$capacitance * $capacitance_scale}]
+            }
+            set_wire_rc -corner $corner -signal -layers {met2 met3}
+            set_wire_rc -corner $corner -clock -layers {met3 met4}
+        }
+    } else {
+        foreach {layer values} $::layer_rc {
+            lassign $values resistance capacitance
+            set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+        }
+        set_wire_rc -signal -layers {met2 met3}
+        set_wire_rc -clock -layers {met3 met4}
+    }
     set_dont_use [concat [read_names $::dont_use_file] $::probe_cells]
 }

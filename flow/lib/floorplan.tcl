@@ -104,6 +104,7 @@ proc landmarks {macro_columns} {
         dict set marks ch${channel}_free_right $east
     }
     dict set marks south_stub [expr {$south_top - $::south_stub_height}]
+    dict set marks short_south_stub [expr {$south_top - $::short_south_stub_height}]
     dict set marks north_stub [expr {$north_bottom + $::north_stub_height}]
     dict set marks port_bottom [expr {[dict get $marks core_top] - $::port_region_height}]
     dict set marks registers_bottom [expr {[dict get $marks core_top] - $::registers_region_height}]
@@ -553,4 +554,56 @@ proc place_read_registers {master_name halo} {
         }
     }
     return $moved
+}
+
+# Cells that belong to no region (buffers and gates added by repair, scan and
+# the clock tree) join the region in which they were put, so that legalization
+# leaves them there. The regions cover the whole central channel, and the
+# legalizer would move a loose cell out of every region.
+proc adopt_loose_cells {} {
+    set block [ord::get_db_block]
+    set regions {}
+    foreach region [$block getRegions] {
+        set groups [$region getGroups]
+        if {![llength $groups]} {
+            continue
+        }
+        foreach box [$region getBoundaries] {
+            lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+        }
+    }
+    set adopted 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] in {FIRM LOCKED COVER} || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach region $regions {
+            lassign $region x0 y0 x1 y1 group
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $group addInst $inst
+                incr adopted
+                break
+            }
+        }
+    }
+    return $adopted
+}
+
+proc release_regions {} {
+    set block [ord::get_db_block]
+    set released 0
+    foreach group [$block getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+        incr released
+    }
+    puts "regions released: $released"
 }

@@ -46,3 +46,287 @@ proc swap_scan_flops {} {
     puts "flip-flops swapped for scan twins: $swapped"
     return $swapped
 }
+
+# clock port at the root of a clock pin, through clock gates and buffers
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+                break
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set next [$inst findITerm CLK]
+        if {$next eq "NULL"} {
+            set next [$inst findITerm A]
+        }
+        if {$next eq "NULL"} {
+            break
+        }
+        set net [$next getNet]
+    }
+    error "clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] reaches no clock port"
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {inst pin prefix} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $prefix]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Stitches the scan flops into chains by location. The flops are ordered
+# along vertical bands of the core, serpentine, and cut into chains of equal
+# length. Within a chain the flops of each clock domain follow one another
+# in the order of domains, and a lockup latch clocked by the
+# domain that ends stands at each change. No chain ends on the first stage of
+# a synchronizer. Each scan output is gated by test_mode, so it stays low in
+# functional use. Returns the chains as lists of {kind instance clock}.
+proc stitch_scan_chains {chains band_width lockup_cell gate_cell domains} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set core_left [[$block getCoreArea] xMin]
+    set lockup_master [$db findMaster $lockup_cell]
+    set gate_master [$db findMaster $gate_cell]
+    if {$lockup_master eq "NULL" || $gate_master eq "NULL"} {
+        error "no master $lockup_cell or $gate_cell"
+    }
+
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] eq "NULL" || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        foreach pin {SCD SCE} {
+            if {[[$inst findITerm $pin] getNet] ne "NULL"} {
+                error "[$inst getName]/$pin is already connected"
+            }
+        }
+        set clock [clock_root [$inst findITerm CLK]]
+        if {![dict exists $domains $clock]} {
+            error "[$inst getName] on clock $clock, which has no scan domain"
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set band [expr {($x - $core_left) / [dbu $band_width]}]
+        set key [expr {$band % 2 ? -$y : $y}]
+        lappend flops [list $band $key $inst $clock]
+    }
+    set flops [lsort -integer -index 1 $flops]
+    set flops [lsort -integer -index 0 $flops]
+    set count [llength $flops]
+
+    set scan_enable [port_net scan_en]
+    set test_mode [port_net test_mode]
+    set result {}
+    set start 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set end [expr {($chain + 1) * $count / $chains}]
+        set members [lrange $flops $start [expr {$end - 1}]]
+        set start $end
+
+        # domains in a fixed order, first stages of synchronizers off the end
+        set members [lsort -command [list apply {{ranks a b} {
+            expr {[dict get $ranks [lindex $a 3]] - [dict get $ranks [lindex $b 3]]}
+        }} $domains] $members]
+        set last [expr {[llength $members] - 1}]
+        for {set index $last} {$index >= 0} {incr index -1} {
+            set item [lindex $members $index]
+            if {[lindex $item 3] ne [lindex $members end 3]} {
+                break
+            }
+            if {![regexp {sync[^/]*\.stage\[0\]} [[lindex $item 2] getName]]} {
+                set members [linsert [lreplace $members $index $index] end $item]
+                break
+            }
+        }
+        if {[regexp {sync[^/]*\.stage\[0\]} [[lindex $members end 2] getName]]} {
+            error "scan chain $chain can only end on a synchronizer's first stage"
+        }
+
+        set previous [port_net scan_in\[$chain\]]
+        set previous_clock ""
+        set elements {}
+        set lockups 0
+        foreach item $members {
+            lassign $item band key inst clock
+            if {$previous_clock ne "" && [dict get $domains $clock] != [dict get $domains $previous_clock]} {
+                set name scan_lockup_${chain}_$lockups
+                set latch [odb::dbInst_create $block $lockup_master $name]
+                [$latch findITerm D] connect $previous
+                [$latch findITerm GATE_N] connect [port_net $previous_clock]
+                set previous [output_net $latch Q scan_net_$name]
+                lassign [$last_inst getLocation] x y
+                $latch setLocation $x $y
+                $latch setPlacementStatus PLACED
+                lappend elements [list lockup $name $previous_clock]
+                incr lockups
+            }
+            [$inst findITerm SCD] connect $previous
+            [$inst findITerm SCE] connect $scan_enable
+            set previous [output_net $inst Q scan_net_chain${chain}_[llength $elements]]
+            lappend elements [list flop [string map {\\ {}} [$inst getName]] $clock]
+            set previous_clock $clock
+            set last_inst $inst
+        }
+
+        # the scan output: test_mode AND the chain's end, into the port's
+        # own driver, whose constant input goes
+        set port [port_net scan_out\[$chain\]]
+        set driver ""
+        foreach iterm [$port getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set name scan_out_gate_$chain
+        set gate [odb::dbInst_create $block $gate_master $name]
+        [$gate findITerm A] connect $test_mode
+        [$gate findITerm B] connect $previous
+        if {$driver ne "" && [$driver findITerm A] ne "NULL"} {
+            set input [$driver findITerm A]
+            set constant [$input getNet]
+            $input disconnect
+            $input connect [output_net $gate X scan_net_$name]
+            lassign [$driver getLocation] x y
+            if {$constant ne "NULL" && [llength [$constant getITerms]] == 1 && ![llength [$constant getBTerms]]} {
+                set tie [[lindex [$constant getITerms] 0] getInst]
+                set used 0
+                foreach iterm [$tie getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $constant} {
+                        set used 1
+                    }
+                }
+                if {!$used} {
+                    odb::dbInst_destroy $tie
+                    odb::dbNet_destroy $constant
+                }
+            }
+        } else {
+            foreach iterm [$port getITerms] {
+                $iterm disconnect
+            }
+            [$gate findITerm X] connect $port
+            set box [[$block findBTerm scan_out\[$chain\]] getBBox]
+            set x [$box xMin]
+            set y [$box yMin]
+        }
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        puts [format "scan chain %d: %d flip-flops, %d lockup latches" $chain [llength $members] $lockups]
+        lappend result $elements
+    }
+    return $result
+}
+
+proc write_scan_chains {path chains} {
+    set channel [open $path w]
+    puts $channel "# scan chains from scan_in to scan_out, written by the layout flow"
+    puts $channel "# chain N: port in, port out, flip-flops; then each element as kind, instance, clock"
+    puts $channel "# instance names are the netlist's, without escapes"
+    set index 0
+    foreach elements $chains {
+        set flops [llength [lsearch -all -index 0 $elements flop]]
+        puts $channel "chain $index scan_in\[$index\] scan_out\[$index\] $flops"
+        foreach element $elements {
+            puts $channel "  [join $element { }]"
+        }
+        incr index
+    }
+    close $channel
+}
+
+# A buffer tree for a net of many loads, built by location: the loads are
+# split in halves across the longer side of their box until each group fits
+# the fanout, and each group gets a buffer at its centre. The buffers are
+# grouped the same way, level by level, up to the net's driver.
+proc buffer_by_location {net buffer_cell max_fanout prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend items [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    set level 0
+    set count 0
+    while {[llength $items] > $max_fanout} {
+        set groups [split_by_location $items $max_fanout]
+        set items {}
+        foreach group $groups {
+            set x 0
+            set y 0
+            foreach item $group {
+                incr x [lindex $item 0]
+                incr y [lindex $item 1]
+            }
+            set x [expr {$x / [llength $group]}]
+            set y [expr {$y / [llength $group]}]
+            set name ${prefix}_${level}_$count
+            set buffer [odb::dbInst_create $block $master $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            [$buffer findITerm X] connect $output
+            foreach item $group {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $buffer setPlacementStatus PLACED
+            lappend items [list $x $y [$buffer findITerm A]]
+            incr count
+        }
+        incr level
+    }
+    foreach item $items {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $count
+}
+
+proc split_by_location {items size} {
+    if {[llength $items] <= $size} {
+        return [list $items]
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap item $items {lindex $item 0}]]
+    set x1 [tcl::mathfunc::max {*}[lmap item $items {lindex $item 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap item $items {lindex $item 1}]]
+    set y1 [tcl::mathfunc::max {*}[lmap item $items {lindex $item 1}]]
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+        [split_by_location [lrange $sorted $half end] $size]]
+}

@@ -1,0 +1,57 @@
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $threads
+
+read_corner_libraries
+read_db $build_dir/2_place.odb
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The regions have served the placement. The tree builder and the legalizer
+# would keep every new cell out of them, and they cover the whole central
+# channel, so they go before the tree.
+release_regions
+
+# clock gates copied among their registers, then trees for core_clk with its
+# gated branches, reg_clk and pix_clk
+puts "clock gate copies: [copy_clock_gates $clock_gate_pattern $clock_gate_sinks]"
+detailed_placement
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+detailed_placement
+
+# Port budgets follow the tree, so the constraints are read again with the
+# tree in place.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# reg_clk is timed against core_clk as one clock, and in shift mode all three
+# clocks are, so the other two trees are delayed at their roots to core_clk's
+# mean latency
+balance_clock_root reg_clk core_clk slow $clock_delay_buffer
+balance_clock_root pix_clk core_clk slow $clock_delay_buffer
+detailed_placement
+estimate_parasitics -placement
+report_clock_trees {core_clk reg_clk pix_clk} $corners
+
+# setup at the slow corner, hold at both, with buffers only
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies $power_net $ground_net
+
+estimate_parasitics -placement
+report_corner_slacks $corners
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_trees {core_clk reg_clk pix_clk} $corners
+report_clock_skew -digits 3
+report_hold_buffers hold*
+report_design_area
+
+write_db $build_dir/3_cts.odb
+write_def $build_dir/3_cts.def

@@ -1,0 +1,139 @@
+# worst slack and total negative slack of each corner, setup and hold
+proc report_corner_slacks {corners} {
+    foreach corner $corners {
+        foreach {check delay} {setup max hold min} {
+            set paths [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max 0]
+            set tns 0.0
+            foreach path $paths {
+                set tns [expr {$tns + [get_property $path slack]}]
+            }
+            set wns 1e30
+            foreach path [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+                set wns [expr {min($wns, [get_property $path slack])}]
+            }
+            puts [format "slack %-5s %-5s wns %8.3f tns %10.3f failing %d" $corner $check $wns $tns [llength $paths]]
+        }
+    }
+}
+
+# Clock latency at each edge-triggered register clock pin of a clock and at
+# the clock pins of the macros, at one corner: the middle of the early and
+# late rising arrival.
+proc clock_sink_latencies {clock corner} {
+    set clock [lindex [get_clocks $clock] 0]
+    set head "([get_name $clock] ^) r "
+    set latencies [dict create]
+    set pins [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set pin [sta::db_to_sta_pin $iterm]
+                if {[sta::is_clock $pin]} {
+                    lappend pins $pin
+                }
+            }
+        }
+    }
+    foreach pin $pins {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+        set at [string first $head $text]
+        if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+            dict set latencies [get_full_name $pin] [expr {($early + $late) / 2.0}]
+        }
+    }
+    return $latencies
+}
+
+proc latency_summary {latencies} {
+    set values [dict values $latencies]
+    if {![llength $values]} {
+        return {0 0.0 0.0 0.0}
+    }
+    set total 0.0
+    foreach value $values {
+        set total [expr {$total + $value}]
+    }
+    return [list [llength $values] [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}] \
+        [tcl::mathfunc::max {*}$values]]
+}
+
+# insertion delay and spread of each clock at each corner
+proc report_clock_trees {clocks corners} {
+    foreach corner $corners {
+        foreach clock $clocks {
+            lassign [latency_summary [clock_sink_latencies $clock $corner]] count least mean most
+            puts [format "clock %-5s %-8s sinks %6d latency min %6.3f mean %6.3f max %6.3f spread %6.3f" \
+                $corner $clock $count $least $mean $most [expr {$most - $least}]]
+        }
+    }
+}
+
+# Delays a clock's whole tree by a chain of buffers at its root, beside the
+# first cells of the tree, until its mean latency is within half a buffer of
+# the reference clock's, at the given corner.
+proc balance_clock_root {clock reference corner buffer_cell} {
+    set target [lindex [latency_summary [clock_sink_latencies $reference $corner]] 2]
+    set port [get_ports [get_property [lindex [get_clocks $clock] 0] sources]]
+    set added 0
+    for {set round 0} {$round < 40} {incr round} {
+        set mean [lindex [latency_summary [clock_sink_latencies $clock $corner]] 2]
+        set net [[sta::sta_to_db_net [get_nets -of_objects $port]] getName]
+        if {$round == 0} {
+            set step 0.0
+        }
+        if {$target - $mean <= $step / 2.0} {
+            break
+        }
+        set before $mean
+        insert_buffer -buffer_cell $buffer_cell -net $net -location [net_load_centre $net] \
+            -buffer_name ${clock}_delay -net_name ${clock}_delay
+        estimate_parasitics -placement
+        set step [expr {[lindex [latency_summary [clock_sink_latencies $clock $corner]] 2] - $before}]
+        incr added
+    }
+    puts [format "clock %s: %d buffers at the port, mean latency %.3f against %.3f of %s" $clock $added \
+        [lindex [latency_summary [clock_sink_latencies $clock $corner]] 2] $target $reference]
+    return $added
+}
+
+# cells of hold repair against all standard cells, by area
+proc report_hold_buffers {pattern} {
+    set hold 0.0
+    set count 0
+    set total 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} {
+            continue
+        }
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set total [expr {$total + $area}]
+        if {[string match $pattern [$inst getName]]} {
+            set hold [expr {$hold + $area}]
+            incr count
+        }
+    }
+    puts [format "hold buffers %d, %.0f um2, %.2f%% of %.0f um2 of standard cells" $count $hold \
+        [expr {100.0 * $hold / max($total, 1.0)}] $total]
+}
+
+# middle of a net's loads, in microns
+proc net_load_centre {net_name} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+    }
+    return [list [microns [expr {$x / max($count, 1)}]] [microns [expr {$y / max($count, 1)}]]]
+}
+
