@@ -54,3 +54,8 @@ scheme = "other"
 from = ["core_rst_n", "reg_rst_n", "pix_rst_n"]
 modes = ["shift"]
 reason = "in shift the reset synchronizers pass their pins straight through"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next"
