@@ -18,6 +18,14 @@ sdc = ["constraints/icecap_me.sdc"]
 name = "shift"
 sdc = ["constraints/icecap_me_shift.sdc"]
 
+# the specification gives scan ports a budget in shift only; in func they are
+# idle, and the constraints give them the AXI4 master's budget on core_clk
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 6.7]
+output_ns = [0.0, 6.7]
+
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "the SRAM's address and mask pins carry a 0.04 ns input slew limit that no cell meets; each is driven by a buffer placed at the pin and held to the constraints' limit"
