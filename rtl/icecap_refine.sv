@@ -652,9 +652,12 @@ module icecap_refine #(
                 accumulator[row] <= accumulator[row + 1];
             end
             accumulator[ACC_ROWS - 1] <= accumulated;
-            if (sum_last) begin
-                for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-                    final_sad[CANDIDATES*sum_candidate + candidate] <= accumulated[candidate];
+            // each row is decoded on its own, so no index past the end is ever written
+            for (int row = 0; row < ACC_ROWS; row++) begin
+                if (sum_last && (sum_candidate == 5'(row))) begin
+                    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+                        final_sad[CANDIDATES*row + candidate] <= accumulated[candidate];
+                    end
                 end
             end
         end
