@@ -449,6 +449,15 @@ spread than the estimate it was built on (5.2 ns and 0.36 ns before routing
 with the unscaled estimate), because the clock wires run through the crowded
 central channel.
 
+``make check-clock-tree`` reads the final database with its slow-corner
+parasitics and fails if the insertion delay of ``core_clk`` at any register or
+SRAM clock pin exceeds 3.5 ns, if the spread of these latencies exceeds
+0.7 ns, or if the hold buffers take more than 8% of the standard-cell area.
+Its self test first runs the check with limits just above the layout's own
+figures, where it must pass, and then on a copy with one register behind
+twelve ``clkbuf_1`` cells and extra hold buffers, where all three items must
+fail.
+
 Routing and fill
 ----------------
 
@@ -518,6 +527,10 @@ Flow
    * - ``make check-floorplan``
      - the placed layout against this document
      - ``check_floorplan.log``
+   * - ``make check-clock-tree``
+     - ``core_clk`` insertion delay and skew at the slow corner on the
+       extracted layout, hold buffer area
+     - ``check_clock_tree.log``
 
 Each step starts from the database of the one before, and make reruns only
 the steps whose inputs changed. Until the clock tree, timing is reported at

@@ -21,7 +21,8 @@ define PNR_STEP
 		|| { tail -n 30 $(PNR_DIR)/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan place cts global-route route final picture check-floorplan check-floorplan-selftest flow-gates-selftest
+.PHONY: floorplan place cts global-route route final picture check-floorplan check-floorplan-selftest flow-gates-selftest \
+	check-clock-tree check-clock-tree-selftest
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb
@@ -131,3 +132,32 @@ flow-gates-selftest: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/2_place.odb scripts/f
 		grep "^gate failed" $(PNR_DIR)/gates/$$case.log | sed "s/^/$$case: /"; \
 	done
 	@echo "the flow's gates reject every bad case"
+
+# core_clk insertion delay and skew at the slow corner on the extracted
+# layout, and the area of the hold buffers
+CHECK_CLOCK_ENV = CHECK_SPEF=$(PNR_DIR)/6_final_slow.spef $(PNR_ENV)
+CHECK_CLOCK = $(PNR) -exit scripts/check_clock_tree.tcl
+
+check-clock-tree: $(PNR_DIR)/final.def scripts/check_clock_tree.tcl check-clock-tree-selftest
+	CHECK_DB=$(PNR_DIR)/6_final.odb $(CHECK_CLOCK_ENV) $(CHECK_CLOCK) > $(PNR_DIR)/check_clock_tree.log 2>&1; \
+		status=$$?; grep -E '^(pass|FAIL) ' $(PNR_DIR)/check_clock_tree.log; tail -n 1 $(PNR_DIR)/check_clock_tree.log; exit $$status
+
+# With limits just above what the layout measures, the check must pass on
+# the layout and reject a copy with a register behind a chain of buffers and
+# a surplus of hold buffers.
+check-clock-tree-selftest: $(PNR_DIR)/final.def scripts/check_clock_tree.tcl scripts/clock_bad_case.tcl
+	CHECK_DB=$(PNR_DIR)/6_final.odb $(CHECK_CLOCK_ENV) $(CHECK_CLOCK) > $(PNR_DIR)/check_clock_measure.log 2>&1; \
+		grep -q '^measured ' $(PNR_DIR)/check_clock_measure.log || { tail -n 20 $(PNR_DIR)/check_clock_measure.log; exit 1; }
+	awk '/^measured / { printf "%.3f %.3f %.5f\n", $$2 + 0.05, $$3 + 0.05, $$4 + 0.001 }' \
+		$(PNR_DIR)/check_clock_measure.log > $(PNR_DIR)/check_clock_limits.txt
+	CHECK_DB=$(PNR_DIR)/6_final.odb CHECK_LIMITS="$$(cat $(PNR_DIR)/check_clock_limits.txt)" $(CHECK_CLOCK_ENV) $(CHECK_CLOCK) \
+		> $(PNR_DIR)/check_clock_good_case.log 2>&1 || { tail -n 20 $(PNR_DIR)/check_clock_good_case.log; exit 1; }
+	CHECK_DB=$(PNR_DIR)/6_final.odb BAD_DB=$(PNR_DIR)/clock_bad_case.odb $(PNR_ENV) $(PNR) -exit scripts/clock_bad_case.tcl \
+		> $(PNR_DIR)/clock_bad_case.log 2>&1 || { tail -n 20 $(PNR_DIR)/clock_bad_case.log; exit 1; }
+	CHECK_DB=$(PNR_DIR)/clock_bad_case.odb CHECK_LIMITS="$$(cat $(PNR_DIR)/check_clock_limits.txt)" \
+		$(CHECK_CLOCK_ENV) $(PYTHON) scripts/expect_failure.py $(CHECK_CLOCK) \
+		> $(PNR_DIR)/check_clock_bad_case.log 2>&1 || { tail -n 20 $(PNR_DIR)/check_clock_bad_case.log; exit 1; }
+	grep -q '^FAIL  insertion_delay' $(PNR_DIR)/check_clock_bad_case.log
+	grep -q '^FAIL  skew' $(PNR_DIR)/check_clock_bad_case.log
+	grep -q '^FAIL  hold_buffers' $(PNR_DIR)/check_clock_bad_case.log
+	@echo "clock tree check passes the layout within its own figures and rejects the bad case"

@@ -197,6 +197,9 @@ set clock_gate_sinks 64
 set clock_max_skew 0.5
 set clock_latency_limit 3.5
 set clock_skew_limit 0.7
+set clock_sinks_min 17000
+set clock_macro_pins 20
+set hold_area_limit 0.08
 set hold_margin 0.1
 
 # The extracted trees spread wider than the estimates, so hold on the global
