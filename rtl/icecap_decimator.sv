@@ -72,10 +72,12 @@ module icecap_decimator (
         .gated_clk (gated_clk)
     );
 
-    // the ring moves only on a group, so it has a gate of its own
+    // The ring moves only on a group, so it has a gate of its own. The gate
+    // hangs off the core clock with both enables, since a gate driven by another
+    // gate's output leaves the order of the two latches to the simulator.
     icecap_clock_gate u_ring_clock_gate (
-        .clk       (gated_clk),
-        .enable    (sum_valid),
+        .clk       (clk),
+        .enable    (clock_enable & sum_valid),
         .test_mode (test_mode),
         .gated_clk (ring_clk)
     );
