@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is a run that decided something, with its record. Slacks are the
+slow corner's in the functional mode, from sign-off's extraction, unless the
+row says otherwise. ``signoff.csv`` holds the figures of the last recorded
+whole run, which the sign-off's ``record`` check compares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow (tracks)
+     - DRC
+     - Area
+     - Record
+   * - ``first_synthesis``
+     - 9cd3548
+     - synthesis, both lane counts
+     - met
+     - 0
+     -
+     -
+     -
+     - 37,224 cells at 80 lanes, 42,034 at 64
+     - ``first_synthesis.rst``
+   * - ``first_bench``
+     - 4211c95
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``first_bench.rst``
+   * - ``signoff_b802786``
+     - b802786
+     - whole sign-off on the GDS
+     - +0.248
+     - 0
+     - -0.534
+     - 8,393 after the tree
+     - 34 (``npc.2``)
+     - 0.858 mm2 of cells, 85.6%
+     - ``signoff_b802786.rst``
+   * - ``signoff_3f59798``
+     - 3f59798
+     - whole sign-off on the GDS, recorded
+     - +0.497
+     - 0
+     - -0.252
+     - 9,269 after the tree
+     - 9 (``npc.2``)
+     - 0.830 mm2 of cells, 85.0%
+     - ``signoff_3f59798.rst``
+   * - ``mutants_6c8ad53``
+     - 6c8ad53
+     - design, testbench and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``signoff_3f59798.rst``
