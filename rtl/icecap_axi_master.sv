@@ -91,6 +91,7 @@ module icecap_axi_master (
     logic        buffer_owner    [BUFFER_DEPTH];
     logic [1:0]  buffer_write_pointer;
     logic [1:0]  buffer_read_pointer;
+    logic [1:0]  buffer_head;
     logic [1:0]  buffer_count;
     logic [1:0]  buffer_count_next;
     logic        head_valid;
@@ -208,8 +209,11 @@ module icecap_axi_master (
     end
 
     // read buffer
+    // The pointer never reaches 3. The head index says so, to keep every read
+    // of the buffer inside its entries.
+    assign buffer_head = (buffer_read_pointer < 2'(BUFFER_DEPTH)) ? buffer_read_pointer : 2'd0;
     assign head_valid = buffer_count != 2'd0;
-    assign head_owner = buffer_owner[buffer_read_pointer];
+    assign head_owner = buffer_owner[buffer_head];
     assign head_pop = head_valid && (head_owner == OWNER_PATCH || dec_data_ready);
 
     assign buffer_count_next = buffer_count + 2'(beat_valid) - 2'(head_pop);
@@ -249,9 +253,9 @@ module icecap_axi_master (
         end
     end
 
-    assign read_data = buffer_data[buffer_read_pointer];
-    assign read_last = buffer_last[buffer_read_pointer];
-    assign read_response = buffer_response[buffer_read_pointer];
+    assign read_data = buffer_data[buffer_head];
+    assign read_last = buffer_last[buffer_head];
+    assign read_response = buffer_response[buffer_head];
     assign patch_data_valid = head_valid && head_owner == OWNER_PATCH;
     assign dec_data_valid = head_valid && head_owner == OWNER_DEC;
 

@@ -366,7 +366,9 @@ module icecap_coarse (
     end
 
     icecap_coarse_window u_window (
-        .clk           (gated_clk),
+        .clk           (clk),
+        .unit_clk      (gated_clk),
+        .unit_enable   (clock_enable),
         .test_mode     (test_mode),
         .window_shift  (start || fill_shift),
         .extra_write   (reference_stage_valid[1]),
@@ -379,7 +381,9 @@ module icecap_coarse (
     );
 
     icecap_coarse_sad u_sad (
-        .clk         (gated_clk),
+        .clk         (clk),
+        .unit_clk    (gated_clk),
+        .unit_enable (clock_enable),
         .test_mode   (test_mode),
         .block_write (block_stage_valid[1]),
         .block_row   (block_stage_row[1]),

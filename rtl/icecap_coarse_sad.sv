@@ -1,5 +1,7 @@
 module icecap_coarse_sad (
     input  logic                 clk,
+    input  logic                 unit_clk,
+    input  logic                 unit_enable,
     input  logic                 test_mode,
 
     // current block
@@ -29,12 +31,15 @@ module icecap_coarse_sad (
     logic [3:0][9:0]      row_sum_b;
 
     // current block, loaded ahead of its search
+    // The block gates hang off the core clock with the unit's enable, since a
+    // gate driven by another gate's output leaves the order of the two latches
+    // to the simulator.
     for (genvar row = 0; row < 4; row++) begin : g_next_block
         logic [31:0] word;
 
         icecap_clock_gate u_clock_gate (
             .clk       (clk),
-            .enable    (block_write && (block_row == 2'(row))),
+            .enable    (unit_enable && block_write && (block_row == 2'(row))),
             .test_mode (test_mode),
             .gated_clk (next_block_clk[row])
         );
@@ -48,7 +53,7 @@ module icecap_coarse_sad (
 
     icecap_clock_gate u_block_clock_gate (
         .clk       (clk),
-        .enable    (block_start),
+        .enable    (unit_enable & block_start),
         .test_mode (test_mode),
         .gated_clk (block_clk)
     );
@@ -66,7 +71,7 @@ module icecap_coarse_sad (
         return {sum[8], sum[7:0] ^ {8{!sum[8]}}};
     endfunction
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
         for (int row = 0; row < 4; row++) begin
             for (int column = 0; column < 4; column++) begin
                 {carry_a[row][column], difference_a[row][column]} <= partial_difference(taps[row][column], block[row][column]);
@@ -76,7 +81,7 @@ module icecap_coarse_sad (
     end
 
     // row sums
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
         for (int row = 0; row < 4; row++) begin
             row_sum_a[row] <= ({2'b0, difference_a[row][0]} + {2'b0, difference_a[row][1]})
                             + ({2'b0, difference_a[row][2]} + {2'b0, difference_a[row][3]})
@@ -88,7 +93,7 @@ module icecap_coarse_sad (
     end
 
     // block sums
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
         sad_a <= ({2'b0, row_sum_a[0]} + {2'b0, row_sum_a[1]}) + ({2'b0, row_sum_a[2]} + {2'b0, row_sum_a[3]});
         sad_b <= ({2'b0, row_sum_b[0]} + {2'b0, row_sum_b[1]}) + ({2'b0, row_sum_b[2]} + {2'b0, row_sum_b[3]});
     end

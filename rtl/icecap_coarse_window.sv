@@ -1,5 +1,7 @@
 module icecap_coarse_window (
     input  logic                 clk,
+    input  logic                 unit_clk,
+    input  logic                 unit_enable,
     input  logic                 test_mode,
 
     // reference window, ten rows of 24 columns
@@ -25,11 +27,14 @@ module icecap_coarse_window (
     logic [7:0] strip_source [20];
 
     // window
+    // The gates below hang off the core clock with the unit's enable, since a
+    // gate driven by another gate's output leaves the order of the two latches
+    // to the simulator.
     // Columns 20 to 23 take the next macroblock's word while the current
     // one is searched, and the shift by one word makes them columns 16 to 19.
     icecap_clock_gate u_shift_clock_gate (
         .clk       (clk),
-        .enable    (window_shift),
+        .enable    (unit_enable & window_shift),
         .test_mode (test_mode),
         .gated_clk (shift_clk)
     );
@@ -50,7 +55,7 @@ module icecap_coarse_window (
 
         icecap_clock_gate u_extra_clock_gate (
             .clk       (clk),
-            .enable    (extra_write && (extra_row == 4'(row))),
+            .enable    (unit_enable && extra_write && (extra_row == 4'(row))),
             .test_mode (test_mode),
             .gated_clk (extra_clk[row])
         );
@@ -80,7 +85,7 @@ module icecap_coarse_window (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
         if (strip_load) begin
             for (int row = 0; row < 4; row++) begin
                 for (int column = 0; column < 16; column++) begin

@@ -119,6 +119,7 @@ module icecap_patch_fetch #(
     logic [RING_LINES-1:0] line_error;
     logic [5:0]  allocate_pointer;
     logic [5:0]  land_pointer;
+    logic [5:0]  land_line;
     logic [5:0]  release_pointer;
     logic [5:0]  allocated_count;
     logic [5:0]  landed_count;
@@ -368,7 +369,10 @@ module icecap_patch_fetch #(
     end
 
     // ring occupancy
-    assign land = (landed_count != allocated_count) && line_landed[land_pointer];
+    // Ring pointers stay below RING_LINES. The reads below say so, to keep
+    // every read inside the ring.
+    assign land_line = (land_pointer < 6'(RING_LINES)) ? land_pointer : 6'd0;
+    assign land = (landed_count != allocated_count) && line_landed[land_line];
     assign patch_lines_landed = landed_count;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -518,10 +522,14 @@ module icecap_patch_fetch #(
                 end
             end
         end else begin : g_one_line
+            logic [5:0] select_line;
+
+            assign select_line = (patch_line_select < 6'(RING_LINES)) ? patch_line_select : 6'd0;
+
             always_comb begin
                 patch_line_data = '0;
-                patch_line_data[LINE_BITS-1:0] = ring[patch_line_select];
-                patch_line_error = {3'b000, line_error[patch_line_select]};
+                patch_line_data[LINE_BITS-1:0] = ring[select_line];
+                patch_line_error = {3'b000, line_error[select_line]};
             end
         end
     endgenerate

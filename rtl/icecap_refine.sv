@@ -188,6 +188,9 @@ module icecap_refine #(
     logic        scan_done;
     logic [2:0]  scan_row;
     logic [2:0]  scan_column;
+    logic [2:0]  scan_row_index;
+    logic [2:0]  scan_column_index;
+    logic [4:0]  scan_index;
     logic [15:0] scan_sad;
     logic        scan_better;
     logic [15:0] best_sad;
@@ -664,9 +667,15 @@ module icecap_refine #(
     end
 
     // best candidate: (0, 0) first, then raster order with strict improvement
+    // The scan counters stop at 4. The indexes say so, to keep every read
+    // inside the candidates.
+    assign scan_row_index = (scan_row > 3'd4) ? 3'd0 : scan_row;
+    assign scan_column_index = (scan_column > 3'd4) ? 3'd0 : scan_column;
+    assign scan_index = 5'(5 * scan_row_index + scan_column_index);
+
     always_comb begin
-        scan_sad = final_sad[5*scan_row + scan_column];
-        scan_better = finish_valid_s[scan_row] && finish_valid_r[scan_column] && (scan_sad < best_sad);
+        scan_sad = final_sad[(scan_index < 5'd25) ? scan_index : 5'd0];
+        scan_better = finish_valid_s[scan_row_index] && finish_valid_r[scan_column_index] && (scan_sad < best_sad);
         result_vector_x = {finish_vector_x, 2'b00} + 7'(best_column) - 7'd2;
         result_vector_y = {finish_vector_y[2], finish_vector_y, 2'b00} + 6'(best_row) - 6'd2;
         if (finish_error) begin
