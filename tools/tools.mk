@@ -52,3 +52,11 @@ TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $
 
 # the layout scripts run in the place and route tool
 PNR = $(LAYPNR)
+
+# gate-level simulation of a netlist in four states with the kit's functional
+# models and no timing; $(1) top, $(2) files, $(3) include folders
+NETLIST_SIM_THREADS ?= 4
+NETLIST_SIM_TIMEOUT_S ?= 600
+SIMULATE_NETLIST = timeout $(NETLIST_SIM_TIMEOUT_S) $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
+	--threads $(NETLIST_SIM_THREADS) --build-threads $(NETLIST_SIM_THREADS) \
+	$(addprefix +incdir+,$(3)) --top $(1) $(2)
