@@ -320,14 +320,25 @@ module icecap_axi_master (
         if (wdata_load) begin
             if (skid_valid) begin
                 m_axi_wdata <= skid_data;
-                m_axi_wlast <= skid_last;
             end else if (wdata_take) begin
                 m_axi_wdata <= dec_wdata;
-                m_axi_wlast <= dec_wdata_last;
             end
         end else if (wdata_take) begin
             skid_data <= dec_wdata;
             skid_last <= dec_wdata_last;
+        end
+    end
+
+    // the last flag is known from reset on like the valid
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            m_axi_wlast <= 1'b0;
+        end else if (wdata_load) begin
+            if (skid_valid) begin
+                m_axi_wlast <= skid_last;
+            end else if (wdata_take) begin
+                m_axi_wlast <= dec_wdata_last;
+            end
         end
     end
 

@@ -27,7 +27,8 @@ module icecap_vector_out (
 
     localparam logic [5:0] LAST_COLUMN = 6'd39;
 
-    logic [33:0] entries [8];
+    logic [31:0] entries [8];
+    logic [1:0]  entry_flags [8];
     logic [2:0]  write_pointer;
     logic [2:0]  read_pointer;
     logic [3:0]  count;
@@ -60,14 +61,24 @@ module icecap_vector_out (
 
     always_ff @(posedge clk) begin
         if (push) begin
-            entries[write_pointer] <= {(beat_mb_x == 6'd0) & (beat_mb_y == 5'd0),
-                                       beat_mb_x == LAST_COLUMN,
-                                       beat_data};
+            entries[write_pointer] <= beat_data;
+        end
+    end
+
+    // start of frame and end of row, known from reset on like the valid
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int entry = 0; entry < 8; entry++) begin
+                entry_flags[entry] <= 2'b00;
+            end
+        end else if (push) begin
+            entry_flags[write_pointer] <= {(beat_mb_x == 6'd0) & (beat_mb_y == 5'd0), beat_mb_x == LAST_COLUMN};
         end
     end
 
     assign mv_tvalid = count != 4'd0;
-    assign {mv_tuser, mv_tlast, mv_tdata} = entries[read_pointer];
+    assign mv_tdata = entries[read_pointer];
+    assign {mv_tuser, mv_tlast} = entry_flags[read_pointer];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
