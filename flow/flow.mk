@@ -1,7 +1,7 @@
 PNR_DIR ?= build/pnr
 PNR_THREADS ?= 8
 PNR_FLOW := flow/icecap_me
-PNR_COMMON := $(PNR_FLOW)/setup.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/gates.tcl flow/lib/reports.tcl flow/lib/clock.tcl
+PNR_COMMON := $(PNR_FLOW)/setup.tcl tools/layout_hooks.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/gates.tcl flow/lib/reports.tcl flow/lib/clock.tcl
 PNR_MACRO_LEF := $(PNR_DIR)/macros/$(SRAM).lef
 PNR_MACRO_LIB := $(PNR_DIR)/macros/$(notdir $(SRAM_LIB))
 
@@ -21,7 +21,7 @@ define PNR_STEP
 		|| { tail -n 30 $(PNR_DIR)/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan place cts global-route route final picture check-floorplan check-floorplan-selftest flow-gates-selftest \
+.PHONY: floorplan place cts global-route route eco final picture check-floorplan check-floorplan-selftest flow-gates-selftest \
 	check-clock-tree check-clock-tree-selftest
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
@@ -29,6 +29,7 @@ place: $(PNR_DIR)/2_place.odb
 cts: $(PNR_DIR)/3_cts.odb
 global-route: $(PNR_DIR)/4_groute.odb
 route: $(PNR_DIR)/5_route.odb
+eco: $(PNR_DIR)/5_eco.odb
 final: $(PNR_DIR)/final.gds
 picture: $(PNR_DIR)/layout.png $(PNR_DIR)/congestion.png
 
@@ -69,7 +70,12 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_groute.odb $(PNR_FLOW)/route.tcl $(PNR_COMM
 	$(call PNR_STEP,$(PNR_FLOW)/route.tcl,5_route)
 	grep -E 'DRT-|ANT-' $(PNR_DIR)/5_route.log | tail -n 5
 
-$(PNR_DIR)/final.def: $(PNR_DIR)/5_route.odb $(PNR_FLOW)/final.tcl $(PNR_COMMON)
+# repair of timing, slew and antennas on the routed layout, both modes
+$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_route.odb $(PNR_FLOW)/eco.tcl $(PNR_COMMON)
+	$(call PNR_STEP,$(PNR_FLOW)/eco.tcl,5_eco)
+	grep -E '^(slack|hold) |antenna nets' $(PNR_DIR)/5_eco.log
+
+$(PNR_DIR)/final.def: $(PNR_DIR)/5_eco.odb $(PNR_FLOW)/final.tcl $(PNR_COMMON)
 	$(call PNR_STEP,$(PNR_FLOW)/final.tcl,6_final)
 	grep -E '^(slack|clock|hold) ' $(PNR_DIR)/6_final.log
 

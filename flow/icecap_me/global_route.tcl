@@ -33,10 +33,16 @@ set_max_fanout $max_fanout [current_design]
 # The SRAM pin buffers stay fixed against removal, but the wires into them
 # are long, so design repair may work on their nets here.
 unset_dont_touch [get_cells pin_buffer_*]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# test_mode is set free for the repair: its tree switches on the tester, and
+# a constant net shows no slew to repair
+unset_case_analysis [get_ports test_mode]
+repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports test_mode]
 set_dont_touch [get_cells pin_buffer_*]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
+set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

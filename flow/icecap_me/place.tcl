@@ -44,10 +44,12 @@ puts "SRAM pin buffers: $pin_buffers"
 set_dont_touch [get_cells pin_buffer_*]
 
 # High-fanout nets such as the synchronized resets get buffer trees, not
-# chains: the bound holds in the layout only, the constraints set none.
+# chains: the bound holds in the layout only, the constraints set none. The
+# test_mode net is held constant by the constraints but switches on the
+# tester, so it is repaired too.
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 puts "loose cells into their regions: [adopt_loose_cells]"

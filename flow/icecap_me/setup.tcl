@@ -14,6 +14,9 @@ proc setting {name default} {
     return $default
 }
 
+# repairs that use the router's own commands
+source [setting PNR_HOOKS $root/tools/layout_hooks.tcl]
+
 # inputs
 set build_dir [setting PNR_DIR $root/build/pnr]
 set netlist [setting PNR_NETLIST $root/build/synth/icecap_me.v]
@@ -205,6 +208,10 @@ set hold_margin 0.1
 # The extracted trees spread wider than the estimates, so hold on the global
 # routes is repaired with more in hand.
 set routed_hold_margin 0.15
+
+# The repair on the routed layout extracts one set of rules for both corners,
+# so hold keeps a margin for the fast corner's lighter wires.
+set eco_hold_margin 0.05
 
 # placement
 set place_density 0.62
