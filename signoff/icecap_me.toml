@@ -2,13 +2,20 @@ include = "signoff/icecap_me.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "reg_clk"]]
 
+# the layout's folder; -D layout=FOLDER judges another run of the flow
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/icecap_me.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
+# The layout's run-time copy of the SRAM view gives each input pin the gate
+# area for antenna ratios that the kit's view leaves out.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$layout/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[mode]]
 name = "func"
