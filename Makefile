@@ -36,7 +36,7 @@ EQ_NETLIST ?= $(SYNTH_DIR)/icecap_me.v
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: cell-list synth synth-lanes check-cells check-cells-selftest equivalence equivalence-selftest function early-placed ci \
+.PHONY: cell-list synth synth-lanes check-cells check-cells-all check-cells-selftest signoff equivalence equivalence-selftest function early-placed ci \
 	worst-paths early tool-versions
 
 # approved cells
@@ -114,6 +114,8 @@ FORCE:
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
+-include scripts/netlist_checks.mk
 
 # sign-off of the function: lock, design, testbench, coverage and mutants
 SIGNOFF_CONFIG := signoff/icecap_me.toml
@@ -125,6 +127,25 @@ function:
 # constraints and taps of the placed layout in every mode
 early-placed: $(PNR_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
+
+# Sign-off: the layout from the netlist to GDS, the hand-off views, every
+# check of the sign-off command in both modes, and the own checks of the
+# final layout. Every step runs; the target fails if any of them fails.
+SIGNOFF_OUT ?= build/signoff/full
+OWN_CHECKS := check-cells-all check-clock-tree scan-shift scan-shift-selftest four-state four-state-selftest
+
+signoff: $(PNR_DIR)/final.gds
+	$(MAKE) views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# the cell check on every netlist and layout of the flow
+check-cells-all: $(CELL_DIR)/approved.txt check-cells-selftest $(PNR_DIR)/final.def
+	$(CHECK_CELLS) $(SYNTH_DIR)/icecap_me.v $(PNR_DIR)/1_floorplan.v $(PNR_DIR)/final.v $(PNR_DIR)/final.def
 
 # continuous integration: function, synthesis, equivalence, the flow through
 # placement and its floorplan targets
