@@ -14,3 +14,34 @@ proc repair_routed {rules setup_margin hold_margin route_limit} {
         -design_args {-case_ports} \
         -route_args [list -droute_time_limit $route_limit]
 }
+
+# The tree builder's result swings by up to 2 ns with small changes of its
+# input, so the tree is built within a trial at each leaf slew aim, and then
+# again at the aim whose latest sink came earliest at the corner. Returns
+# that aim.
+proc build_clock_trees {clock corner buffers root_buffer max_skew slew_aims} {
+    set best_aim ""
+    set best_latency 0.0
+    foreach aim $slew_aims {
+        begin_trial
+        clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew -max_slew $aim
+        estimate_parasitics -placement
+        set latency [lindex [latency_summary [clock_sink_latencies $clock $corner]] 3]
+        end_trial -undo
+        puts [format "clock tree at a leaf slew of %.3f ns: latest sink of %s at %.3f ns" $aim $clock $latency]
+        if {$best_aim eq "" || $latency < $best_latency} {
+            set best_aim $aim
+            set best_latency $latency
+        }
+    }
+    clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew -max_slew $best_aim
+    return $best_aim
+}
+
+# the routed trees evened out, routed and extracted again
+proc repair_routed_clocks {rules max_skew route_limit} {
+    repair_clock_tree -max_skew $max_skew \
+        -extract_args [list -ext_model_file $rules] \
+        -route_args [list -droute_time_limit $route_limit]
+}
+
