@@ -101,13 +101,33 @@ proc output_net {inst pin prefix} {
     return $net
 }
 
+# synchronizer stage of a flop as {synchronizer index}, or nothing
+proc sync_stage {item} {
+    if {$item eq ""} {
+        return {}
+    }
+    set name [string map {\\ {}} [[lindex $item 2] getName]]
+    if {[regexp {^(.*sync[^/]*)\.stage\[([0-9]+)\]} $name -> prefix index]} {
+        return [list $prefix $index]
+    }
+    return {}
+}
+
+proc same_sync {a b} {
+    set first [sync_stage $a]
+    set second [sync_stage $b]
+    expr {$first ne "" && $second ne "" && [lindex $first 0] eq [lindex $second 0]}
+}
+
 # Stitches the scan flops into chains by location. The flops are ordered
 # along vertical bands of the core, serpentine, and cut into chains of equal
 # length. Within a chain the flops of each clock domain follow one another
 # in the order of domains, and a lockup latch clocked by the
-# domain that ends stands at each change. No chain ends on the first stage of
-# a synchronizer. Each scan output is gated by test_mode, so it stays low in
-# functional use. Returns the chains as lists of {kind instance clock}.
+# domain that ends stands at each change. The stages of each synchronizer
+# follow one another in one chain, so that a stage feeds only the next one
+# and never a lockup latch, another domain or a scan output. Each scan output
+# is gated by test_mode, so it stays low in functional use. Returns the
+# chains as lists of {kind instance clock}.
 proc stitch_scan_chains {chains band_width lockup_cell gate_cell domains} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -143,6 +163,49 @@ proc stitch_scan_chains {chains band_width lockup_cell gate_cell domains} {
     set flops [lsort -integer -index 0 $flops]
     set count [llength $flops]
 
+    # synchronizer stages in order, at the place of the first stage
+    set stages [dict create]
+    foreach item $flops {
+        set stage [sync_stage $item]
+        if {$stage ne ""} {
+            dict lappend stages [lindex $stage 0] [list [lindex $stage 1] $item]
+        }
+    }
+    set ordered {}
+    foreach item $flops {
+        set stage [sync_stage $item]
+        if {$stage eq ""} {
+            lappend ordered $item
+        } elseif {[lindex $stage 1] == 0} {
+            foreach member [lsort -integer -index 0 [dict get $stages [lindex $stage 0]]] {
+                lappend ordered [lindex $member 1]
+            }
+        }
+    }
+    if {[llength $ordered] != $count} {
+        error "synchronizer stages without a first stage: [expr {$count - [llength $ordered]}] flops"
+    }
+
+    # a synchronizer that a cut between chains would split moves before the cut
+    for {set chain 1} {$chain < $chains} {incr chain} {
+        set cut [expr {$chain * $count / $chains}]
+        if {![same_sync [lindex $ordered [expr {$cut - 1}]] [lindex $ordered $cut]]} {
+            continue
+        }
+        set first $cut
+        while {[same_sync [lindex $ordered [expr {$first - 1}]] [lindex $ordered $cut]]} {
+            incr first -1
+        }
+        set last $cut
+        while {[same_sync [lindex $ordered $last] [lindex $ordered [expr {$last + 1}]]]} {
+            incr last
+        }
+        set group [lrange $ordered $first $last]
+        set ordered [lreplace $ordered $first $last]
+        set ordered [linsert $ordered [expr {$cut - [llength $group]}] {*}$group]
+    }
+    set flops $ordered
+
     set scan_enable [port_net scan_en]
     set test_mode [port_net test_mode]
     set result {}
@@ -152,23 +215,16 @@ proc stitch_scan_chains {chains band_width lockup_cell gate_cell domains} {
         set members [lrange $flops $start [expr {$end - 1}]]
         set start $end
 
-        # domains in a fixed order, first stages of synchronizers off the end
+        # Domains in a fixed order. The sort keeps the order within a domain,
+        # so each synchronizer's stages stay together.
         set members [lsort -command [list apply {{ranks a b} {
             expr {[dict get $ranks [lindex $a 3]] - [dict get $ranks [lindex $b 3]]}
         }} $domains] $members]
-        set last [expr {[llength $members] - 1}]
-        for {set index $last} {$index >= 0} {incr index -1} {
-            set item [lindex $members $index]
-            if {[lindex $item 3] ne [lindex $members end 3]} {
-                break
+        for {set index 1} {$index < [llength $members]} {incr index} {
+            set stage [sync_stage [lindex $members $index]]
+            if {$stage ne "" && [lindex $stage 1] > 0 && ![same_sync [lindex $members [expr {$index - 1}]] [lindex $members $index]]} {
+                error "scan chain $chain splits the synchronizer [lindex $stage 0]"
             }
-            if {![regexp {sync[^/]*\.stage\[0\]} [[lindex $item 2] getName]]} {
-                set members [linsert [lreplace $members $index $index] end $item]
-                break
-            }
-        }
-        if {[regexp {sync[^/]*\.stage\[0\]} [[lindex $members end 2] getName]]} {
-            error "scan chain $chain can only end on a synchronizer's first stage"
         }
 
         set previous [port_net scan_in\[$chain\]]
