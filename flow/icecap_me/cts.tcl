@@ -5,6 +5,7 @@ read_corner_libraries
 read_db $build_dir/2_place.odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # The regions have served the placement. The tree builder and the legalizer
 # would keep every new cell out of them, and they cover the whole central
@@ -13,10 +14,11 @@ release_regions
 
 # clock gates copied among their registers, then trees for core_clk with its
 # gated branches, reg_clk and pix_clk
-puts "clock gate copies: [copy_clock_gates $clock_gate_pattern $clock_gate_sinks]"
+set clock_gate_span 400.0
+puts "clock gate copies: [copy_clock_gates $clock_gate_pattern $clock_gate_sinks $clock_gate_span]"
 detailed_placement
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+puts "leaf slew aim: [build_clock_trees core_clk slow $clock_buffers $clock_root_buffer $clock_max_skew $clock_slew_aims]"
 detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again with the

@@ -25,10 +25,10 @@ set shift_sdc_file [setting PNR_SHIFT_SDC $root/constraints/icecap_me_shift.sdc]
 set dont_use_file [setting PNR_DONT_USE $root/build/cells/dont_use.txt]
 set threads [setting PNR_THREADS 8]
 
-# kit views; the SRAM views are the run-time copies made by the flow
+# kit views; the SRAM and cell LEFs are the run-time copies made by the flow
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set tech_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set cell_lef [setting PNR_CELL_LEF $build_dir/cells/sky130_fd_sc_hd.lef]
 set slow_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set typical_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -41,6 +41,10 @@ set sram_lib [setting PNR_SRAM_LIB $build_dir/macros/${sram_master}_TT_1p8V_25C.
 set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
+
+# These cells break the npc.2 spacing beside some neighbours (o21ai, o32ai,
+# xor2), so they keep a free site on either side at every legalization.
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set pin_buffer sky130_fd_sc_hd__buf_4
 set power_net vccd1
 set ground_net vssd1
@@ -198,6 +202,8 @@ set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 set clock_gate_sinks 64
 set clock_max_skew 0.5
+set clock_slew_aims {0.13 0.15 0.163}
+set routed_clock_skew 0.4
 set clock_latency_limit 3.5
 set clock_skew_limit 0.7
 set clock_sinks_min 17000
@@ -209,9 +215,13 @@ set hold_margin 0.1
 # routes is repaired with more in hand.
 set routed_hold_margin 0.15
 
-# The repair on the routed layout extracts one set of rules for both corners,
-# so hold keeps a margin for the fast corner's lighter wires.
-set eco_hold_margin 0.05
+# The repair on the routed layout extracts one set of rules for both corners
+# and times no typical corner, where sign-off found hold 0.024 ns short, so
+# hold keeps a margin for both.
+set eco_hold_margin 0.1
+
+# the extracted layout needs only a small margin below the limits
+set routed_slew_margin 10
 
 # placement
 set place_density 0.62
