@@ -3,6 +3,7 @@ PNR_THREADS ?= 8
 PNR_FLOW := flow/icecap_me
 PNR_COMMON := $(PNR_FLOW)/setup.tcl tools/layout_hooks.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/gates.tcl flow/lib/reports.tcl flow/lib/clock.tcl
 PNR_MACRO_LEF := $(PNR_DIR)/macros/$(SRAM).lef
+PNR_CELL_LEF := $(PNR_DIR)/cells/$(notdir $(CELL_LEF))
 PNR_MACRO_LIB := $(PNR_DIR)/macros/$(notdir $(SRAM_LIB))
 
 PNR_ENV = PNR_DIR=$(PNR_DIR) \
@@ -11,6 +12,7 @@ PNR_ENV = PNR_DIR=$(PNR_DIR) \
 	PNR_SHIFT_SDC=$(SHIFT_SDC) \
 	PNR_DONT_USE=$(CELL_DIR)/dont_use.txt \
 	PNR_SRAM_LEF=$(PNR_MACRO_LEF) \
+	PNR_CELL_LEF=$(PNR_CELL_LEF) \
 	PNR_SRAM_LIB=$(PNR_MACRO_LIB) \
 	PNR_THREADS=$(PNR_THREADS)
 
@@ -33,18 +35,31 @@ eco: $(PNR_DIR)/5_eco.odb
 final: $(PNR_DIR)/final.gds
 picture: $(PNR_DIR)/layout.png $(PNR_DIR)/congestion.png
 
-# run-time copies of the SRAM views: each input pin gets the gate area that
-# the kit's LEF leaves out, and the 0.04 ns slew limit on the address and mask
-# pins, which no cell meets, gives way to the constraints' limit
+# Run-time copies of the SRAM views. Each input pin gets the gate area and
+# each output pin the drain area that the kit's LEF leaves out, the latter
+# taken as small as the kit's smallest diode, and the 0.04 ns slew limit on
+# the address and mask pins, which no cell meets, gives way to the
+# constraints' limit.
 $(PNR_MACRO_LEF): $(SRAM_LEF)
 	@mkdir -p $(@D)
-	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" } \
+		/DIRECTION OUTPUT/ { print "      ANTENNADIFFAREA 0.4347 ;" }' $< > $@
+
+# Run-time copy of the cell LEF. The kit's view gives the diode's pin a gate
+# area as well as its diffusion, and the router adds that gate area to every
+# net it protects, which makes a diode count three times over where sign-off
+# counts its diffusion alone. The copy leaves the diode's gate area out.
+$(PNR_CELL_LEF): $(CELL_LEF)
+	@mkdir -p $(@D)
+	awk '/^MACRO / { diode = ($$2 ~ /__diode_/) } !(diode && /ANTENNAGATEAREA/) { print }' $< > $@
+	@if awk '/^MACRO / { diode = ($$2 ~ /__diode_/) } diode && /ANTENNAGATEAREA/ { found = 1 } END { exit !found }' $@; then \
+		echo "error: $@ still gives a diode a gate area"; exit 1; fi
 
 $(PNR_MACRO_LIB): $(SRAM_LIB)
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
 
-$(PNR_DIR)/1_floorplan.odb: $(NETLIST) $(FUNC_SDC) $(CELL_DIR)/dont_use.txt $(PNR_MACRO_LEF) $(PNR_MACRO_LIB) \
+$(PNR_DIR)/1_floorplan.odb: $(NETLIST) $(FUNC_SDC) $(CELL_DIR)/dont_use.txt $(PNR_MACRO_LEF) $(PNR_MACRO_LIB) $(PNR_CELL_LEF) \
 		$(PNR_FLOW)/floorplan.tcl $(PNR_FLOW)/pdn.tcl $(PNR_COMMON)
 	$(call PNR_STEP,$(PNR_FLOW)/floorplan.tcl,1_floorplan)
 

@@ -11,6 +11,11 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# diodes at the SRAM pins
+puts "antenna diodes at the SRAMs: [protect_macro_nets $sram_master $diode_cell $macro_halo]"
+set_placement_padding -masters $padded_cells -left 1 -right 1
+detailed_placement
+
 global_route -congestion_iterations 50 -allow_congestion -verbose \
     -congestion_report_file $build_dir/4_groute_congestion.rpt
 
@@ -42,7 +47,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_dont_touch [get_cells pin_buffer_*]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

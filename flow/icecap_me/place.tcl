@@ -16,6 +16,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     }
 }
 
+# A tie output has no diffusion in the cell's view, so a long tie net reads as
+# an unprotected antenna. Each load gets its own tie cell beside it, which
+# repair keeps apart from then on.
+repair_tie_fanout -separation 1
+
 # scan chains by location; every endpoint is constrained from here on
 set chains [stitch_scan_chains $scan_chains $scan_band_width $lockup_cell $scan_out_gate $scan_domains]
 write_scan_chains $build_dir/scan_chains.txt $chains
@@ -51,7 +56,7 @@ estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
 repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
 
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 puts "loose cells into their regions: [adopt_loose_cells]"
 detailed_placement
 

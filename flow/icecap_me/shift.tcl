@@ -13,7 +13,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corner_slacks $corners
 repair_timing -hold -hold_margin $hold_margin
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 check_placement -verbose
 

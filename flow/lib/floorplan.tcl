@@ -211,46 +211,52 @@ proc find_site {name} {
 
 # Each SRAM address and mask pin gets a buffer of its own next to it, on the
 # nearest free spot outside the macro and its halo. Constant pins keep their tie.
+# a place in the rows just outside a macro pin, in microns
+proc beside_macro_pin {inst box room} {
+    set core [[ord::get_db_block] getCoreArea]
+    set bbox [$inst getBBox]
+    set left [microns [$bbox xMin]]
+    set right [microns [$bbox xMax]]
+    set bottom [microns [$bbox yMin]]
+    set top [microns [$bbox yMax]]
+    lassign $box pin x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2.0}]
+    set y [expr {($y0 + $y1) / 2.0}]
+    switch [pin_side $inst $box] {
+        east {
+            set x [expr {$right + $room}]
+        }
+        west {
+            set x [expr {$left - $room}]
+        }
+        north {
+            set y [expr {$top + $room}]
+        }
+        south {
+            set y [expr {$bottom - $room}]
+        }
+    }
+
+    # a pin on the core edge: the nearest channel beside the macro
+    if {$y > [microns [$core yMax]] - 1.0 || $y < [microns [$core yMin]] + 1.0} {
+        set y [expr {min(max($y, [microns [$core yMin]] + 2.0), [microns [$core yMax]] - 2.0)}]
+        set x [expr {$x - $left < $right - $x ? $left - $room : $right + $room}]
+    }
+    return [list $x $y]
+}
+
 proc buffer_sram_pins {master_name patterns buffer_cell halo} {
-    set block [ord::get_db_block]
-    set core [$block getCoreArea]
     set inserted 0
     foreach {role inst} [sram_instances $master_name] {
-        set bbox [$inst getBBox]
-        set left [microns [$bbox xMin]]
-        set right [microns [$bbox xMax]]
-        set bottom [microns [$bbox yMin]]
-        set top [microns [$bbox yMax]]
-        set room [expr {$halo + 1.5}]
         foreach pattern $patterns {
             foreach box [macro_pin_boxes $inst $pattern] {
-                lassign $box pin x0 y0 x1 y1
+                set pin [lindex $box 0]
                 set iterm [$inst findITerm $pin]
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [net_is_constant $net]} {
                     continue
                 }
-                set x [expr {($x0 + $x1) / 2.0}]
-                set y [expr {($y0 + $y1) / 2.0}]
-                switch [pin_side $inst $box] {
-                    east {
-                        set x [expr {$right + $room}]
-                    }
-                    west {
-                        set x [expr {$left - $room}]
-                    }
-                    north {
-                        set y [expr {$top + $room}]
-                    }
-                    south {
-                        set y [expr {$bottom - $room}]
-                    }
-                }
-                # a pin on the core edge: the nearest channel beside the macro
-                if {$y > [microns [$core yMax]] - 1.0 || $y < [microns [$core yMin]] + 1.0} {
-                    set y [expr {min(max($y, [microns [$core yMin]] + 2.0), [microns [$core yMax]] - 2.0)}]
-                    set x [expr {$x - $left < $right - $x ? $left - $room : $right + $room}]
-                }
+                lassign [beside_macro_pin $inst $box [expr {$halo + 1.5}]] x y
                 set name [regsub -all {[^A-Za-z0-9_]} "[string trimleft [$inst getName] \\]_$pin" _]
                 insert_buffer -buffer_cell $buffer_cell -load_pins [sta::db_to_sta_pin $iterm] \
                     -location [list $x $y] -buffer_name pin_buffer_$name -net_name pin_net_$name
@@ -259,6 +265,46 @@ proc buffer_sram_pins {master_name patterns buffer_cell halo} {
         }
     }
     return $inserted
+}
+
+# Antenna diodes at the SRAMs. Their view gives the outputs no diffusion, so
+# sign-off reads the nets that they drive as unprotected, and the long bus
+# wires into their inputs end on a small gate. Each gate that an SRAM output
+# drives, and each SRAM input that is not held constant, gets a diode beside
+# it. Returns the number of diodes.
+proc protect_macro_nets {master_name diode_cell halo} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $diode_cell]
+    set count 0
+    foreach {role inst} [sram_instances $master_name] {
+        foreach box [macro_pin_boxes $inst *] {
+            set iterm [$inst findITerm [lindex $box 0]]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [net_is_constant $net]} {
+                continue
+            }
+            set places {}
+            if {[$iterm isInputSignal]} {
+                lappend places [beside_macro_pin $inst $box [expr {$halo + 1.5}]]
+            } elseif {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && [$load getInst] ne $inst} {
+                        lassign [[$load getInst] getLocation] x y
+                        lappend places [list [microns $x] [microns $y]]
+                    }
+                }
+            }
+            foreach place $places {
+                lassign $place x y
+                set diode [odb::dbInst_create $block $master macro_diode_$count]
+                [$diode findITerm DIODE] connect $net
+                $diode setLocation [dbu $x] [dbu $y]
+                $diode setPlacementStatus PLACED
+                incr count
+            }
+        }
+    }
+    return $count
 }
 
 proc net_is_constant {net} {
