@@ -35,14 +35,14 @@ Outline
    * - Central channel
      - 331.08 um high
    * - Cell area at the floorplan
-     - 0.664 mm2, every flip-flop at the area of its scan twin
+     - 0.662 mm2, every flip-flop at the area of its scan twin
    * - Core area beside the macros
      - 1.508 mm2 (core 4.353 mm2, macros 2.845 mm2)
    * - Starting utilization
-     - 44.1%
+     - 43.9%
 
 The outline is derived from the cell area of the synthesized netlist. At the
-planned starting utilization of 45%, 0.664 mm2 of cells need 1.475 mm2 of core
+planned starting utilization of 45%, 0.662 mm2 of cells need 1.471 mm2 of core
 beside the macros, so the core holds 4.32 mm2 in all. The macro rows fix most
 of the height and the macro columns most of the width. The width is two edge
 strips, five columns and four channels. The height is two macro heights and
@@ -56,7 +56,11 @@ to route cleanly, so the core starts at 35.36 um (0.86 um above a line) and
 has 624 rows, which puts the north row's top edge 0.74 um above a line. The nearest row count that reaches 45% exactly (619 rows) takes 13.6 um
 from the central channel, where the regions already start near 56%. The
 edge strips are 40 um wide, since one long side of each end column faces
-them, and this keeps the utilization at 44%.
+them, and this keeps the utilization at 43.9%.
+
+The outline is frozen with the RTL at commit e26797d. It changes only if a
+later netlist moves the starting utilization out of 43.5% to 46.5%, which the
+floorplan check enforces.
 
 The margin of 35.36 um north and south of the core carries the wires to the
 write-port control pins, which face the die edge, and the pin escapes.
@@ -399,10 +403,18 @@ Clock trees
 ``core_clk``, ``reg_clk`` and ``pix_clk`` each get a tree of ``clkbuf_4`` and
 ``clkbuf_8`` with a skew target of 0.5 ns. The registers behind a clock gate
 are spread over their unit (the 160 flip-flops of a patch line stand by bit
-position across the patch line ring), so before the trees are built every
-clock gate with more than 64 registers is copied, one copy for each group of
-up to 64 registers by location. The copies share the gate's inputs and stand
-among their registers, and the main tree reaches them.
+position across the patch line ring), so before the trees are built each
+clock gate is copied, one copy for each group of at most 64 registers within
+400 um (half the perimeter of their box). The copies share the gate's inputs,
+every gate stands at the middle of its registers, and the main tree reaches
+them. Groups limited by count alone spanned a third of the ring and needed a
+tree of their own of up to 2.4 ns below the gate.
+
+The tree builder's result swings by up to 2 ns with small changes of its
+input, so the ``core_clk`` tree is built at three leaf slew aims (0.13, 0.15
+and 0.163 ns) and the one whose latest register comes earliest is kept. After
+routing, the trees are evened out to a skew of 0.4 ns on the extracted
+layout, since routing delays them most in the crowded central channel.
 
 ``reg_clk`` is timed against ``core_clk`` as one clock, and in shift mode all
 three clocks are. The trees of ``reg_clk`` and ``pix_clk`` are therefore
@@ -472,15 +484,40 @@ nearly all horizontal and in the search region, and the detailed router
 clears it to no violation.
 
 Antenna diodes (``diode_2``) are added on the global routes with a margin of
-30% below the ratios, and the detailed router cures what remains. Filler cells
-(``fill_1`` to ``fill_8``) fill the rows after routing, and every cell's
-supply pins are checked again.
+30% below the ratios, the detailed router cures what remains, and the repair
+of the routed layout adds diodes once more with the same margin. The kit's LEF
+gives the diode's pin a gate area beside its diffusion, and the router adds
+that area to every net it protects, so that one diode counted three to four
+times over against sign-off, which counts its diffusion alone. The layout
+therefore reads a run-time copy of the cell LEF without the diode's gate area.
+The run-time copy of the SRAM LEF gives each input pin a gate area of
+0.06 um2 and each output pin a drain area of 0.4347 um2, the diffusion of the
+kit's smallest diode, since the kit's view has neither. A diode also stands
+beside each SRAM input that is not held constant and beside each gate that an
+SRAM output drives. A tie output has no diffusion in its view either, so each
+tie load gets its own ``conb_1`` beside it. Filler cells (``fill_1`` to
+``fill_8``) fill the rows after routing, and every cell's supply pins are
+checked again.
+
+``conb_1`` and ``and2_0`` break the ``npc.2`` spacing beside some neighbours
+(``o21ai``, ``o32ai``, ``xor2``), so they keep a free site on either side at
+every legalization.
 
 Estimates before routing read slews and loads low against the extracted
 layout, so design repair keeps 40% of each slew limit and 20% of each load
-limit in hand, at placement and again on the global routes. Every port has a
-``buf_4`` beside it (``test_mode``, which the functional constraints hold
-constant, gets its own).
+limit in hand, at placement and again on the global routes. The test and
+scan enable nets, which the constraints hold constant but which switch on the
+tester, are repaired too, with the enables set free on the global routes.
+Every port has a ``buf_4`` beside it (``test_mode``, which the functional
+constraints hold constant, gets its own).
+
+The routed layout is repaired on its extracted parasitics (``make eco``). The
+clock trees are evened out first, then timing, slew and load are repaired in
+functional mode and routed again after each round. Hold under the shift
+constraints and antennas follow in a session of their own, because the
+functional constraints' exceptions would stay in force after the shift
+constraints are read. The repair extracts with the max rules alone and times
+no typical corner, so hold keeps 0.1 ns in hand.
 
 The GDS is the routed DEF streamed by KLayout with the kit's layer map, the
 cells taken from the kit's cell library and the SRAM from its own GDS. The
@@ -518,6 +555,11 @@ Flow
    * - ``make route``
      - detailed route, filler cells
      - ``5_route.odb``, ``.def``, ``5_route_drc.rpt``
+   * - ``make eco``
+     - repair of the routed layout: clock trees, timing and limits in
+       functional mode; then, in a session with the shift constraints alone,
+       hold, antennas and filler cells
+     - ``5_eco.odb``, ``5_eco_shift.odb``, ``.def``, ``5_eco_drc.rpt``
    * - ``make final``
      - extraction at both corners, timing, clock and hold reports, GDS
      - ``6_final.odb``, ``final.def``, ``final.gds``, ``6_final_*.spef``

@@ -39,11 +39,13 @@ set_max_fanout $max_fanout [current_design]
 # are long, so design repair may work on their nets here.
 unset_dont_touch [get_cells pin_buffer_*]
 
-# test_mode is set free for the repair: its tree switches on the tester, and
-# a constant net shows no slew to repair
-unset_case_analysis [get_ports test_mode]
+# The test and scan enables are set free for the repair: their trees switch
+# on the tester, and a constant net shows no slew to repair.
+unset_case_analysis [get_ports {test_mode scan_en}]
+unset_dont_touch [get_cells scan_enable_*]
+unset_dont_touch [get_nets scan_enable_*]
 repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_dont_touch [get_cells pin_buffer_*]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin

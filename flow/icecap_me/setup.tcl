@@ -220,9 +220,6 @@ set routed_hold_margin 0.15
 # hold keeps a margin for both.
 set eco_hold_margin 0.1
 
-# the extracted layout needs only a small margin below the limits
-set routed_slew_margin 10
-
 # placement
 set place_density 0.62
 set place_seed 1

@@ -137,3 +137,14 @@ proc net_load_centre {net_name} {
     return [list [microns [expr {$x / max($count, 1)}]] [microns [expr {$y / max($count, 1)}]]]
 }
 
+
+# the routed layout as extracted at both corners, slow on the max rules and
+# fast on the min rules; the SPEF files stay beside the database
+proc read_extracted {prefix} {
+    foreach corner $::corners rules {max min} {
+        extract_parasitics -ext_model_file $::extraction_rules.$rules.calibre
+        write_spef $::build_dir/${prefix}_$corner.spef
+        read_spef -corner $corner $::build_dir/${prefix}_$corner.spef
+    }
+}
+
