@@ -571,6 +571,8 @@ a transfer while the logic behind it is in reset: ``pix_tready``,
 ``m_axi_rready``, ``m_axi_bready``, ``s_axil_awready``, ``s_axil_wready`` and
 ``s_axil_arready`` are low, and ``mv_tvalid``, ``m_axi_arvalid``,
 ``m_axi_awvalid``, ``m_axi_wvalid``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are
+low. ``mv_tlast``, ``mv_tuser`` and ``m_axi_wlast`` are also low from reset
+until the first beat. Addresses and data are undefined while their valid is
 low.
 
 .. list-table::

@@ -152,7 +152,11 @@ Wrappers
 
 Each unit that idles during blanking (decimator, coarse engine, patch
 fetcher, refinement engine, row writer and reference reader) runs on a clock
-gate whose enable is high while the unit has work or a pending input.
+gate whose enable is high while the unit has work or a pending input. Finer
+gates inside a unit (the decimator's column-sum ring, the coarse engine's
+window and block registers) also take ``core_clk``, with the AND of the
+unit's enable and their own. No gate is driven by another gate's output,
+because the order of two gates' latches in series is left to the simulator.
 
 SRAM wrapper ports
 ~~~~~~~~~~~~~~~~~~
