@@ -131,13 +131,15 @@ early-placed: $(PNR_DIR)/2_place.def
 # Sign-off: the layout from the netlist to GDS, the hand-off views, every
 # check of the sign-off command in both modes, and the own checks of the
 # final layout. Every step runs; the target fails if any of them fails.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-cells-all check-clock-tree scan-shift scan-shift-selftest four-state four-state-selftest
 
 signoff: $(PNR_DIR)/final.gds
 	$(MAKE) views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
