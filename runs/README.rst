@@ -69,3 +69,14 @@ whole run, which the sign-off's ``record`` check compares.
      -
      -
      - ``signoff_3f59798.rst``
+   * - ``signoff_c1a12b2``
+     - c1a12b2
+     - ``make signoff`` from a clean checkout, recorded
+     - +0.125
+     - 0
+     - +0.067
+     - 8,251 after the tree
+     - 0
+     - 0.841 mm2 of cells, 85.2%
+     - ``signoff_c1a12b2.rst``
+
