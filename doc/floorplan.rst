@@ -436,30 +436,32 @@ on the approved list.
      - Spread, slow (ns)
      - Latency, fast (ns)
    * - ``core_clk``
-     - 17,079
-     - 7.96 (7.31 to 8.73)
-     - 1.42
-     - 2.71
+     - 17,085
+     - 5.28 (4.93 to 5.58)
+     - 0.65
+     - 1.79
    * - ``reg_clk``
      - 189
-     - 7.49 (7.42 to 7.51)
-     - 0.10
-     - 2.65
+     - 4.89 (4.72 to 4.94)
+     - 0.22
+     - 1.73
    * - ``pix_clk``
      - 175
-     - 8.10 (8.09 to 8.11)
-     - 0.02
-     - 2.82
+     - 4.77 (4.74 to 4.79)
+     - 0.05
+     - 1.68
 
 Latencies are the middle of the early and late arrival at the registers and at
-the twenty SRAM clock pins, from the extracted layout. The insertion delay of
-``core_clk`` is well above the planned 3.5 ns, and its spread above the planned
-0.7 ns. The tree is fourteen to nineteen cells deep at about 0.45 ns a cell at
-the slow corner, and the SRAM write clocks (``clk0``) face the die edge, up to
-3 mm of wire from the clock pin. The routed tree is also slower and wider
-spread than the estimate it was built on (5.2 ns and 0.36 ns before routing
-with the unscaled estimate), because the clock wires run through the crowded
-central channel.
+the twenty SRAM clock pins, from the extracted layout of run
+``signoff_c1a12b2``. The insertion delay of ``core_clk`` is above the planned
+3.5 ns. The tree builder makes trees of fanout about 2 at their upper levels
+(11 to 15 cells deep in this run), and the farthest registers and SRAM clock
+pins lie about 3 mm of wire from the clock pin, which at about 1 ns a
+millimetre of repeated wire takes most of the budget on its own; routing in
+the crowded central channel adds up to 0.5 ns (run ``clock_study``).
+After the routed trees are evened out, ``reg_clk`` arrives 0.39 ns before
+``core_clk`` on average here (0.63 ns by sign-off's extraction), and the paths
+between them meet setup and hold.
 
 ``make check-clock-tree`` reads the final database with its slow-corner
 parasitics and fails if the insertion delay of ``core_clk`` at any register or

@@ -69,6 +69,16 @@ whole run, which the sign-off's ``record`` check compares.
      -
      -
      - ``signoff_3f59798.rst``
+   * - ``clock_study``
+     - 3f59798
+     - clock tree and global route, variants
+     -
+     -
+     -
+     - 5,621 at best
+     -
+     -
+     - ``clock_study.rst``
    * - ``signoff_c1a12b2``
      - c1a12b2
      - ``make signoff`` from a clean checkout, recorded
