@@ -8,10 +8,10 @@ proc repair_limits {args} {
 }
 
 # timing and limits on the extracted layout, routed again after each round
-proc repair_routed {rules setup_margin hold_margin route_limit} {
+proc repair_routed {rules setup_margin hold_margin slew_margin route_limit} {
     repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules] \
-        -design_args {-case_ports} \
+        -design_args [list -case_ports -slew_margin $slew_margin -cap_margin $slew_margin] \
         -route_args [list -droute_time_limit $route_limit]
 }
 
