@@ -22,9 +22,10 @@ remove_fillers
 # are evened out first.
 repair_routed_clocks $extraction_rules.max.calibre $routed_clock_skew $route_time_limit
 
-# timing and limits in functional mode; the repair extracts on the max rules
-# alone, so hold at the fast corner is kept with a margin
-repair_routed $extraction_rules.max.calibre $setup_margin $eco_hold_margin $route_time_limit
+# Timing and limits in functional mode. The repair extracts on the max rules
+# alone, so hold at the fast corner is kept with a margin, and sign-off reads
+# a few slews up to 6% higher, so slew keeps one too.
+repair_routed $extraction_rules.max.calibre $setup_margin $eco_hold_margin $routed_slew_margin $route_time_limit
 
 read_extracted 5_eco
 puts "after the repair"

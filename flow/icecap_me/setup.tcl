@@ -219,6 +219,7 @@ set routed_hold_margin 0.15
 # and times no typical corner, where sign-off found hold 0.024 ns short, so
 # hold keeps a margin for both.
 set eco_hold_margin 0.1
+set routed_slew_margin 10
 
 # placement
 set place_density 0.62
