@@ -437,29 +437,29 @@ on the approved list.
      - Latency, fast (ns)
    * - ``core_clk``
      - 17,085
-     - 5.28 (4.93 to 5.58)
-     - 0.65
-     - 1.79
+     - 5.30 (4.95 to 5.59)
+     - 0.64
+     - 1.80
    * - ``reg_clk``
      - 189
-     - 4.89 (4.72 to 4.94)
+     - 4.90 (4.72 to 4.94)
      - 0.22
      - 1.73
    * - ``pix_clk``
      - 175
-     - 4.77 (4.74 to 4.79)
+     - 4.78 (4.75 to 4.80)
      - 0.05
-     - 1.68
+     - 1.69
 
 Latencies are the middle of the early and late arrival at the registers and at
 the twenty SRAM clock pins, from the extracted layout of run
-``signoff_c1a12b2``. The insertion delay of ``core_clk`` is above the planned
+``signoff_588750d``. The insertion delay of ``core_clk`` is above the planned
 3.5 ns. The tree builder makes trees of fanout about 2 at their upper levels
-(11 to 15 cells deep in this run), and the farthest registers and SRAM clock
+(9 to 14 cells deep in this run), and the farthest registers and SRAM clock
 pins lie about 3 mm of wire from the clock pin, which at about 1 ns a
 millimetre of repeated wire takes most of the budget on its own; routing in
 the crowded central channel adds up to 0.5 ns (run ``clock_study``).
-After the routed trees are evened out, ``reg_clk`` arrives 0.39 ns before
+After the routed trees are evened out, ``reg_clk`` arrives 0.40 ns before
 ``core_clk`` on average here (0.63 ns by sign-off's extraction), and the paths
 between them meet setup and hold.
 

@@ -89,4 +89,14 @@ whole run, which the sign-off's ``record`` check compares.
      - 0
      - 0.841 mm2 of cells, 85.2%
      - ``signoff_c1a12b2.rst``
+   * - ``signoff_588750d``
+     - 588750d
+     - ``make signoff`` from a clean checkout, recorded
+     - +0.062
+     - 0
+     - +0.072
+     - 8,251 after the tree
+     - 0
+     - 0.841 mm2 of cells, 85.2%
+     - ``signoff_588750d.rst``
 

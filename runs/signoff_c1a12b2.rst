@@ -5,7 +5,8 @@ Run ``signoff_c1a12b2``: ``make signoff SIGNOFF_FLAGS=--record`` on a fresh
 clone of commit c1a12b2 with an empty ``build/``, 12 threads for synthesis and
 layout and the sign-off command's default cores. It took 34 minutes: the
 layout from the netlist to the GDS, the hand-off views, the whole sign-off in
-both modes, and the own checks. Its figures are in ``runs/signoff.csv``. The
+both modes, and the own checks. Its figures were in ``runs/signoff.csv`` until
+run ``signoff_588750d`` replaced them. The
 verdict was SIGNOFF FAIL with 24 checks passed. ``antenna``, ``drc``,
 ``slack`` and ``clocks`` failed only because their rows in ``signoff/pending``
 had nothing left to fail, and those rows are removed. ``electrical`` stays
@@ -64,7 +65,7 @@ of the flow with ``signoff run -D layout=FOLDER`` on a few checks:
 
 * The coarse engine's window and SAD gates hang off the core clock (commit
   cfe9377), and gate copies are bounded to 400 um as well as 64 registers
-  (895 copies). The core tree of this run is 11 to 15 cells deep, against 18
+  (895 copies). The core tree of this run is 9 to 14 cells deep, against 18
   to 26 in run ``signoff_3f59798``.
 * In this run the tree builder's latest register came at 5.12, 7.72 and
   4.83 ns for leaf slew aims of 0.13, 0.15 and 0.163 ns on the same
