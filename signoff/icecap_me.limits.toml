@@ -99,3 +99,8 @@ max = 4762
 [[goal]]
 figure = "bench_mb_interval_cycles"
 max = 100
+
+# outline frozen at RTL freeze: die 2585.20 x 1768.00 um (43.9% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 4570634
