@@ -73,9 +73,10 @@ Plan review
      - About 30,000 cells in a 190 um central channel start at 84 to 92%
        density, above what routes on met1 to met4.
      - high
-     - Macro rows flush with the core edges, a central channel of about
-       290 um, and a region table with no region above 60%.
-     - Floorplan check in CI, run ``layout_f992ee7`` in runs/
+     - Macro rows flush with the core edges, a central channel of 331 um,
+       and a region table with no region above 60%.
+     - Floorplan check in CI. Run ``signoff_588750d`` routed without a
+       violation.
    * - R8
      - The two middle vertical channels must carry more nets than their
        tracks.
@@ -83,7 +84,9 @@ Plan review
      - Pins stand above the channel that leads to their users, traffic is
        spread over all channels, and no channel is planned above 70% of its
        tracks.
-     - Run ``layout_f992ee7`` in runs/
+     - Channel table of the global route. In run ``signoff_588750d`` the
+       south half of channel 2 took 76% of its tracks after the clock tree,
+       above the planned 70%, and routed without a violation.
    * - R9
      - Flop arrays of two patches and the decimator's column sums make the
        area estimate too small.
@@ -111,7 +114,7 @@ Plan review
      - low
      - Only ``addr0``, ``wmask0`` and ``addr1`` carry the limit, and the four
        side pins get their buffers in the vertical channels.
-     - Timing checks of the first whole sign-off run
+     - Timing checks of run ``signoff_b802786``, the first whole sign-off
 
 Second review
 -------------

@@ -1,36 +1,169 @@
 Integration notes
 =================
 
-icecap-me is delivered as one hard block, ``icecap_me``, with its GDS, LEF,
-Liberty views for the slow, typical and fast corners, the final netlist, SPEF
-and the constraints of both modes. These notes cover what the chip around it
-must provide.
+icecap-me is delivered as one hard block, ``icecap_me``, of 2585.20 x
+1768.00 um. ``make views`` writes its hand-off views from the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Layout
+     - ``icecap_me.gds``
+   * - Abstract
+     - ``icecap_me.lef``
+   * - Timing models
+     - ``icecap_me_ss.lib``, ``icecap_me_tt.lib``, ``icecap_me_ff.lib``
+   * - Netlist
+     - ``icecap_me.v``
+   * - Parasitics
+     - ``icecap_me_ss.spef``, ``icecap_me_tt.spef``, ``icecap_me_ff.spef``
+   * - Constraints
+     - ``icecap_me.sdc`` (functional), ``icecap_me_shift.sdc`` (scan shift)
+
+The figures below are those of run ``signoff_588750d`` (commit 588750d), whose
+views are listed with their checksums in ``manifest.txt``. That run ended
+SIGNOFF OPEN, so the block is not signed off. The SRAMs have a typical-only
+view, which the timing models and every figure below that involves the SRAMs
+rest on, so those figures are estimates.
+
+Both constraint files take their port reference pins from the clock-arrival
+procedures of the sign-off command (``/opt/signoff/sdc.tcl``). They can
+therefore be read only where that command is installed.
 
 Clocks
 ------
 
 ``core_clk`` and ``reg_clk`` must come from the same PLL, with ``reg_clk`` at
-half the frequency and rising edges aligned at the block's pins. Paths between
-the two are timed as synchronous inside the block, so the chip must balance
-the two clocks to the block's pins within the clock uncertainty it assumes
-(0.4 ns setup, 50 ps hold). ``pix_clk`` is asynchronous to both.
+half the frequency and the rising edges aligned at the block's pins.
+``pix_clk`` is asynchronous to both. The frequencies are those of the
+interface specification (Ports, Clocks and resets).
 
-The block's core clock tree has an insertion delay of at most 3.5 ns at the
-slow corner, to match the balanced trees of the neighbouring blocks, and no
-clock buffer stronger than ``clkbuf_8``.
+Paths between ``core_clk`` and ``reg_clk`` are timed as synchronous paths, with
+both clocks ideal at the pins and the uncertainty of the constraints (0.4 ns
+setup, 50 ps hold). Any offset between the two rising edges at the pins beyond
+that comes out of the worst slacks of these paths in the table below. With the
+sign-off's extraction, ``reg_clk`` may reach its pin at most 0.129 ns before or
+0.466 ns after ``core_clk`` reaches its own.
+
+No clock buffer of the block is stronger than ``clkbuf_8``. The insertion
+delay of ``core_clk`` is above the specification's 3.5 ns by about 2 ns at
+the slow corner, so the chip must either feed
+``core_clk`` to this block that much earlier than to neighbours balanced to
+3.5 ns or take the difference out of the interface budgets. The port budgets
+of the constraints count from the block's own mean clock arrival (the
+sign-off rows of the table), and the clock-to-output arcs of the timing
+models include the trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - ss 100 C 1.60 V
+     - tt 25 C 1.80 V
+     - ff -40 C 1.95 V
+   * - ``core_clk`` insertion delay, layout extraction
+     - 5.296 (4.948 to 5.588)
+     - 2.800 (2.619 to 2.957)
+     - 1.797 (1.681 to 1.897)
+   * - ``core_clk`` insertion delay, sign-off extraction
+     - 5.507 (5.168 to 5.842)
+     - 2.956 (2.781 to 3.154)
+     - 1.898 (1.787 to 2.025)
+   * - ``core_clk`` skew, layout / sign-off extraction
+     - 0.639 / 0.675
+     - 0.338 / 0.373
+     - 0.215 / 0.239
+   * - ``reg_clk`` insertion delay, layout extraction
+     - 4.898 (4.719 to 4.940)
+     - 2.632 (2.546 to 2.653)
+     - 1.729 (1.668 to 1.742)
+   * - ``reg_clk`` insertion delay, sign-off extraction
+     - 4.877 (4.724 to 4.911)
+     - 2.633 (2.574 to 2.649)
+     - 1.732 (1.689 to 1.743)
+   * - ``reg_clk`` skew, layout / sign-off extraction
+     - 0.221 / 0.187
+     - 0.106 / 0.075
+     - 0.073 / 0.054
+   * - ``pix_clk`` insertion delay, layout extraction
+     - 4.776 (4.747 to 4.800)
+     - 2.574 (2.550 to 2.591)
+     - 1.685 (1.662 to 1.697)
+   * - ``pix_clk`` insertion delay, sign-off extraction
+     - 4.954 (4.942 to 4.974)
+     - 2.712 (2.703 to 2.725)
+     - 1.771 (1.758 to 1.781)
+   * - ``pix_clk`` skew, layout / sign-off extraction
+     - 0.053 / 0.032
+     - 0.041 / 0.022
+     - 0.035 / 0.023
+   * - ``reg_clk`` to ``core_clk``, worst setup / hold slack, sign-off
+       extraction
+     - 7.483 / 0.235
+     - 10.009 / 0.139
+     - 11.001 / 0.129
+   * - ``core_clk`` to ``reg_clk``, worst setup / hold slack, sign-off
+       extraction
+     - 0.135 / 1.834
+     - 3.094 / 0.850
+     - 4.337 / 0.466
+
+All figures are from the final layout of run ``signoff_588750d`` in the
+functional mode. An insertion delay is the mean over the clock's sinks, with
+the earliest and latest in parentheses. Each sink's delay is the middle of its
+early and late rising arrival at an edge-triggered register clock pin or, for
+``core_clk``, at one of the twenty SRAM clock pins (17,085 sinks for
+``core_clk``, 189 for ``reg_clk``, 175 for ``pix_clk``). Skew is the latest less
+the earliest. The layout extraction is the flow's own (max rules at ss,
+nominal at tt, min at ff), which the clock tree check reads. The sign-off
+extraction is that of the sign-off command, which times the block. The ss and
+ff figures of the layout extraction are those of the layout's final report.
+Its tt figures, every sign-off figure and the slacks were measured on the same
+layout in a session of their own, with the same definition and the functional
+constraints. The sign-off means agree within 4 ps with the clock arrivals of
+the sign-off report, which also count the lockup latches but not the SRAM
+clock pins. The trees are the same in scan shift, and the sign-off report
+gives the same arrivals there.
+
+The sign-off report gives a ``core_clk`` skew of 0.978 ns at ss. It counts the
+two lockup latches on ``core_clk`` (``scan_lockup_0_0`` at 4.862 ns), which
+open on the falling edge, and leaves out the SRAM clock pins.
 
 Resets
 ------
 
-Each reset may be asserted and released at any time, asynchronously. The
-minimum lengths are given in the interface specification. Each reset also
-serves as ARESETn of the interfaces on its clock, so the fabric port on
-``m_axi_`` and the consumer on ``mv_`` must be reset with ``core_rst_n``, the
-AXI4-Lite master with ``reg_rst_n`` and the image pipeline's output with
-``pix_rst_n``.
+Each reset is asserted asynchronously and released through a synchronizer
+inside the block, so its release needs no timing at the chip. Each reset is
+also the ARESETn of the interfaces on its clock. The fabric port on ``m_axi_``
+and the consumer on ``mv_`` must be reset with ``core_rst_n``, the AXI4-Lite
+master with ``reg_rst_n`` and the image pipeline's output with ``pix_rst_n``.
 
-Memory
-------
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clocks that must run
+   * - ``core_rst_n``
+     - 4 ``pix_clk`` cycles (159 ns)
+     - ``core_clk``, ``pix_clk``
+   * - ``pix_rst_n``
+     - 4 ``pix_clk`` cycles (159 ns)
+     - ``core_clk``, ``pix_clk``
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles (107 ns)
+     - ``reg_clk``, ``core_clk``
+
+The lengths are those of the interface specification (Resets). The core and
+pixel resets each clear both sides of the pixel FIFO, and the register reset
+reaches the core through a synchronizer, so the clocks listed must run while
+the reset is low. A shorter reset may leave the pixel FIFO inconsistent until
+the next full reset.
+
+Frame store
+-----------
 
 The block needs three buffers in the frame store, all reached through
 ``m_axi_``:
@@ -39,55 +172,240 @@ The block needs three buffers in the frame store, all reached through
    :header-rows: 1
 
    * - Buffer
+     - Register
      - Size
      - Alignment
      - Access
    * - Full-resolution reference frame
+     - ``REF_BASE``, ``REF_STRIDE``
      - ``REF_STRIDE`` x 16 x ``FRAME_ROWS`` bytes
      - 8 bytes, stride a multiple of 8
      - read
    * - Decimated buffer 0
+     - ``DEC_BASE0``
      - 256 x 4 x ``FRAME_ROWS`` bytes (30 KB at 640x480)
      - 256 bytes
      - read and write
    * - Decimated buffer 1
+     - ``DEC_BASE1``
      - as buffer 0
      - 256 bytes
      - read and write
 
-At 640x480 and 60 frames/s the block reads 1.2 MB/s of decimated rows and up
-to 46 MB/s of reference patches (80 beats a macroblock), and writes 1.2 MB/s. The latency bound
-assumes that the fabric returns the first beat of a read 32 core cycles after
-its address and further beats back to back.
+The full-resolution reference frame is usually the encoder's reconstructed
+previous frame, so ``REF_BASE`` is rewritten every frame with ``CTRL.UPDATE``
+cleared around the write, as the interface specification (Frames,
+Configuration) requires for every change.
 
-Software sequence
+At 640x480 and 60 frames/s the block reads 1.2 MB/s of decimated rows and up
+to 46 MB/s of reference patches (80 beats a macroblock), and writes 1.2 MB/s.
+These rates follow from the transactions of the interface specification. Its
+latency bound assumes that the fabric returns the first beat of a read 32
+core cycles after its address and further beats back to back. In run
+``signoff_588750d`` the testbench measured the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read latency (core cycles)
+     - Run
+     - ``row_latency_cycles`` (at most 4,762)
+     - ``mb_interval_cycles`` (at most 100)
+   * - 32
+     - ``test=workload``
+     - 1,523
+     - 81
+   * - 128
+     - ``test=latency``
+     - 1,697
+     - 98
+
+Power and IR drop
 -----------------
 
-1. Program ``FRAME_ROWS``, ``REF_BASE``, ``REF_STRIDE``, ``DEC_BASE0`` and
-   ``DEC_BASE1``.
-2. Write ``CTRL`` with ``ENABLE`` and ``UPDATE`` set. The next start of frame
-   loads the configuration.
-3. For each later change, clear ``UPDATE``, write the registers, and set
-   ``UPDATE`` again. All changes then take effect together at one start of
-   frame.
+Power was computed by the sign-off command on the final netlist with its
+parasitics at tt 25 C 1.80 V in the functional mode, from the activity of the
+testbench's workload (``test=workload``, 6.48 ms at the signed-off periods,
+100% of the 227,942 pins annotated). The SRAM share rests on the macro's
+typical-only view, and the sign-off configuration adds the specification's
+6 mW to each SRAM on top of it, so the total is an estimate.
 
-The full-resolution reference frame is usually the encoder's reconstructed
-previous frame, so ``REF_BASE`` is rewritten every frame with ``UPDATE``
-cleared around the write.
+.. list-table::
+   :header-rows: 1
 
-Floorplan and power
--------------------
+   * - Part
+     - Power (mW)
+   * - Clock network
+     - 15.4
+   * - Sequential cells
+     - 8.9
+   * - Combinational cells
+     - 1.1
+   * - Ten SRAMs, from their typical view
+     - 41.6
+   * - Ten SRAMs, 6 mW each added
+     - 60.0
+   * - Total
+     - 127.0
 
-AXI4 master, AXI4-Lite, clocks and resets are on the north edge, the pixel
-input on the west edge, the vector stream on the east edge and the scan ports
-on the south edge. Signals use met1 to met4. Met5 carries only the block's
-horizontal power straps (``vccd1``, ``vssd1``), which the chip's straps must
-meet. The block's static IR drop is held within its share of the chip's
-limit, with each SRAM taken at 6 mW.
+The static IR drop of that total, with each SRAM at 10.16 mW, is 0.164 mV
+(0.009%) on ``vccd1`` and 0.269 mV (0.015%) on ``vssd1`` at 1.80 V. The sign-off
+command feeds each net along the whole length of every one of its met5
+straps, which stands for a chip grid that meets every strap. The drop in the
+chip's grid up to the straps adds to the block's, since the specification's
+3% per rail is shared between the levels. A chip that meets the straps only at
+their ends must add the drop along them in its own analysis.
+
+Supply straps
+-------------
+
+The block's supply pins are horizontal met5 straps, 1.6 um wide, from x =
+10.12 um to x = 2575.08 um (coordinates from the block's lower left corner).
+The chip's met5 straps must continue them at the same heights and widths,
+net for net. The straps over the macros' supply rings break the regular 40 um pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Lower edges (y, um)
+   * - ``vccd1``
+     - 46
+     - 40.19, 65.31 to 705.31 every 40, 712.03, 752.40 to 1032.40 every 40,
+       1054.37, 1079.49 to 1719.49 every 40, 1726.21
+   * - ``vssd1``
+     - 46
+     - 36.79, 45.31 to 685.31 every 40, 715.43, 732.40 to 1012.40 every 40,
+       1050.97, 1059.49 to 1699.49 every 40, 1729.61
+
+Pins and keep-outs
+------------------
+
+Every signal pin is on the outline. Pins on the north and south edges are on
+met2 (0.14 x 0.485 um) and met4 (0.30 x 0.80 um), and those on the west and
+east edges on met3 (0.80 x 0.30 um). The abstract carries each pin's antenna
+areas.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Count
+     - Edge
+     - Span of pin centres (um)
+   * - ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``
+     - 113
+     - north
+     - x 492.9 to 565.6
+   * - ``m_axi_r*``
+     - 69
+     - north
+     - x 986.7 to 1082.6
+   * - ``m_axi_ar*``, clocks and resets
+     - 48
+     - north
+     - x 1503.7 to 1599.7
+   * - ``s_axil_*``
+     - 98
+     - north
+     - x 2028.4 to 2106.6
+   * - ``pix_t*``
+     - 12
+     - west
+     - y 930.6 to 1016.3
+   * - ``mv_t*``
+     - 36
+     - east
+     - y 781.0 to 1020.3
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 18
+     - south
+     - x 986.7 to 1599.7
+
+The clock pins are ``core_clk`` on met2 at x = 1504.89 um, ``pix_clk`` on met4
+at x = 1503.74 um and ``reg_clk`` on met2 at x = 1599.65 um, all on the north
+edge.
+
+The abstract obstructs the whole outline on the wells, li1 and met1 to met4.
+Met5 carries only the supply straps and is left open in the abstract so that
+the chip's straps can reach them. The chip must route no signal on met5 over
+the block.
 
 Test
 ----
 
-Scan is full, in eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
-with ``test_mode`` and ``scan_en`` high in shift at up to 20 MHz on every
-clock port. ``scan_out`` is held at zero while ``test_mode`` is low.
+Scan is full, in eight chains. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``, and each ``scan_out`` is gated by ``test_mode``, so it is zero
+in functional use. In shift the tester drives all three clock ports in phase
+at up to 20 MHz, holds ``test_mode`` and ``scan_en`` high and the three resets
+high, and strobes every port 20 ns into the 50 ns period, counted from the
+mean clock arrival. ``test_mode`` opens every clock gate and passes each reset
+port straight through its synchronizer. In capture ``test_mode`` stays high
+and ``scan_en`` is low. Capture is not a timed mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops
+     - Order from ``scan_in``
+     - Lockup latch
+   * - 0
+     - 2,178
+     - 2,005 ``core_clk``, 173 ``pix_clk``
+     - ``scan_lockup_0_0`` on ``core_clk``
+   * - 1
+     - 2,179
+     - 2,177 ``core_clk``, 2 ``pix_clk``
+     - ``scan_lockup_1_0`` on ``core_clk``
+   * - 2
+     - 2,178
+     - ``core_clk``
+     -
+   * - 3
+     - 2,179
+     - ``core_clk``
+     -
+   * - 4
+     - 2,179
+     - ``core_clk``
+     -
+   * - 5
+     - 2,178
+     - 2 ``reg_clk``, 2,176 ``core_clk``
+     - ``scan_lockup_5_0`` on ``reg_clk``
+   * - 6
+     - 2,179
+     - 139 ``reg_clk``, 2,040 ``core_clk``
+     - ``scan_lockup_6_0`` on ``reg_clk``
+   * - 7
+     - 2,179
+     - 48 ``reg_clk``, 2,131 ``core_clk``
+     - ``scan_lockup_7_0`` on ``reg_clk``
+
+Each lockup latch (``dlxtn_1``) is transparent while the clock of the domain
+that ends is low. The chains are stitched by location, so their contents
+change with every layout. The test program must take them from the chain file
+that the layout writes (``build/pnr/scan_chains.txt``), which lists every
+element in shift order with its clock. That file is not one of the hand-off
+views. In run ``signoff_588750d`` shift-mode timing met
+setup by 17.7 ns at ss and hold by 0.072 ns at ff, and the scan shift
+simulation of the final netlist passed every chain in 4,458 cycles with the
+resets held high.
+
+Open items
+----------
+
+The following items of run ``signoff_588750d`` concern the chip:
+
+* The ``core_clk`` insertion delay of 5.588 ns at most at ss (mean 5.296 by the
+  clock tree check) is above the specification's 3.5 ns.
+* Two pins exceed the 1 ns slew limit at ss, both at 1.019 ns on the net of
+  one hold buffer.
+* Power, IR drop and the SRAM paths of the timing models rest on the SRAM's
+  typical-only view and are estimates.
+* The constraint files need the sign-off command's procedures to be read.
+* The IR drop assumes a supply that meets every strap along its whole
+  length.
+* The scan chain file is not one of the hand-off views.

@@ -4,9 +4,7 @@ Implementation specification
 icecap-me is the integer-pel hierarchical motion estimator of a low-delay
 H.264 encoder, implemented as one flat block, ``icecap_me``, on sky130
 high-density cells with ten SRAM macros at 75 MHz. What is seen at its ports
-is specified in the interface specification. This document gives the
-implementation: clocks, units and the signals between them, memories,
-timing, floorplan and cell list.
+and registers is specified in the interface specification.
 
 Clocks and modes
 ----------------
@@ -28,9 +26,11 @@ Clocks and modes
      - Write side of the pixel FIFO.
 
 ``reg_clk`` is ``core_clk`` divided by two, with rising edges aligned, so
-paths between the two are timed as synchronous paths and their trees are
-balanced against each other. ``pix_clk`` meets the core only in the pixel
-FIFO.
+paths between the two are timed as synchronous paths. The ``reg_clk`` and
+``pix_clk`` trees are delayed at their roots to the mean latency of the
+``core_clk`` tree at the slow corner (floorplan document, Clock trees). The
+latencies of the final layout are given in the integration notes.
+``pix_clk`` meets the core only in the pixel FIFO.
 
 In mode ``func`` the clocks run as above with ``test_mode`` and ``scan_en``
 low. In mode ``shift`` every clock port runs at 20 MHz, ``test_mode`` and
@@ -62,10 +62,10 @@ that keeps running.
   command is issued. A reset of either domain alone therefore never issues a
   command, whatever the toggle's parity.
 * Configuration. When a start of frame is accepted the programmed registers
-  are copied into a staging set. Four core cycles later the staging set is
-  committed to the configuration in force if ``UPDATE`` was set and the
-  register reset synchronized into the core was inactive in every one of
-  those cycles.
+  are copied into a staging set. The staging set is committed to the
+  configuration in force at the time given in the interface specification
+  (Frames, Configuration), if ``UPDATE`` was set and the register reset
+  synchronized into the core stayed inactive in every cycle until then.
 
 Units
 -----
@@ -125,7 +125,7 @@ leave in order and a row always has 40 beats.
      - Arbitrates the two readers and the writer, port registers.
    * - ``u_registers``
      - ``icecap_registers``
-     - AXI4-Lite slave and programmed registers on ``reg_clk``; staging,
+     - AXI4-Lite slave and programmed registers on ``reg_clk``. Staging,
        configuration in force, commands, status and counters on
        ``core_clk``.
 
@@ -324,8 +324,8 @@ reaches it, and of kind no reference in a frame without a reference, sent
 once the macroblock is ready. ``u_patch_fetch`` turns a search token into a
 skipped one if its row is expired before its first read is issued, and
 ``u_refine`` does so if the row is expired when it accepts the token. Read
-errors travel with the patch lines rather than the token, since they are
-known only once the last line has landed: each ring line carries an error
+errors travel with the patch lines rather than the token, because they are
+known only once the last line has landed. Each ring line carries an error
 flag, set when any beat of its read returned an error, and ``u_refine`` marks
 the beat ``read_error`` if any of its 20 lines has the flag.
 
@@ -334,9 +334,9 @@ Patch lines
 
 ``u_patch_fetch`` owns the patch line ring (40 lines of 20 pixels, aligned so
 that byte n of a line is patch column n) and gives ``u_refine`` a read port
-into it. Every search token gets exactly 20 patch lines in the ring, in
-order; lines that lie outside the picture are entered without a read and
-hold any value. ``u_refine`` releases lines in order once no candidate
+into it. Every search token gets 20 patch lines in the ring, in order.
+Lines that lie outside the picture are entered without a read and hold any
+value. ``u_refine`` releases lines in order once no candidate
 needs them. A line is only requested from the fabric once a ring line is
 free for it, so read data is never refused.
 
@@ -363,8 +363,10 @@ AXI4 users
 
 ``u_axi_master`` serves three users with simple channels. Addresses and
 lengths are as they go on the port. A user holds a request until it is
-taken. Read data returns in request order on shared fields with a valid for
-each user.
+taken. When both readers request in the same cycle, the one not taken last
+goes first, so the two alternate, and after a core reset the decimated
+reference reader goes first. Read data returns in request order on shared
+fields with a valid for each user.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +377,7 @@ each user.
    * - ``u_patch_fetch``
      - ``patch_read_valid``, ``patch_read_ready``, ``patch_read_address[31:0]``,
        ``patch_read_length[7:0]``
-     - ``patch_data_valid``; always accepted
+     - ``patch_data_valid``, always accepted
    * - ``u_reference_reader``
      - ``dec_read_valid``, ``dec_read_ready``, ``dec_read_address[31:0]``,
        ``dec_read_length[7:0]``
@@ -384,8 +386,8 @@ each user.
      - ``dec_write_valid``, ``dec_write_ready``,
        ``dec_write_address[31:0]``, ``dec_write_length[7:0]``
      - ``dec_wdata_valid``, ``dec_wdata_ready``, ``dec_wdata[63:0]``,
-       ``dec_wdata_last``; ``dec_write_done`` with ``dec_write_response[1:0]``
-       for each burst, always accepted
+       ``dec_wdata_last``, and ``dec_write_done`` with
+       ``dec_write_response[1:0]`` for each burst, always accepted
 
 The shared read fields are ``read_data[63:0]``, ``read_last`` and
 ``read_response[1:0]``. The master pulses ``axi_error`` to the counters for
