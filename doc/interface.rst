@@ -605,6 +605,13 @@ low.
        reset values. ``UPDATE`` is then clear, so the configuration in force
        and the running frame are untouched, and no command is issued.
 
+In functional use, when ``pix_rst_n`` is released while ``core_rst_n`` is
+high, ``pix_tready`` rises on the fifth rising edge of ``pix_clk`` counted
+from the release, where an edge at the release itself counts as the first. A
+release that falls in the recovery window of the pixel reset synchronizer
+takes one edge more, so the rise comes on the fifth or the sixth edge and
+never earlier.
+
 Resets that overlap act as each would alone. A reset shorter than its minimum
 length may leave the pixel FIFO inconsistent until the next full reset.
 
@@ -614,5 +621,9 @@ Test mode
 With ``test_mode`` high the block is a set of eight scan chains clocked by
 the three clock ports, each at most 20 MHz in shift. ``scan_en`` selects shift.
 Chains are of nearly equal length, and a chain that crosses clock domains
-has a lockup latch at the crossing. Functional behaviour with ``test_mode``
-high is not specified.
+has a lockup latch at the crossing.
+
+With ``test_mode`` high and ``scan_en`` low, each reset port still resets its
+domain with the effects that the table under Resets lists, since the
+synchronizers pass it straight through. Other functional behaviour with
+``test_mode`` high is not specified.

@@ -100,3 +100,13 @@ whole run, which the sign-off's ``record`` check compares.
      - 0.841 mm2 of cells, 85.2%
      - ``signoff_588750d.rst``
 
+   * - ``mutants_f8724be``
+     - f8724be and the tests of the next commit
+     - mutants, testbench, coverage and gate simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants_survivors.rst``

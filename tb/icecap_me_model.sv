@@ -32,6 +32,10 @@ package icecap_me_model;
     localparam bit [1:0] RESP_SLVERR = 2'b10;
     localparam bit [1:0] RESP_DECERR = 2'b11;
 
+    // pix_tready rises on this pix_clk edge after a pixel reset, counted from the release with an edge at the
+    // release as the first. A release in the synchronizer's recovery window takes one edge more.
+    localparam int PIXEL_READY_EDGE = 5;
+
     typedef struct {
         bit        enable;
         int        frame_rows;

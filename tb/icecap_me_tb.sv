@@ -726,6 +726,23 @@ module icecap_me_tb;
         join
         send(scene("moving", 17, rows));
         audit("after minimum resets");
+
+        // each reset in test mode, then the programmed registers, status and counters read back
+        test_mode = 1'b1;
+        #100;
+        reg_reset(REG_RESET_MINIMUM);
+        #100;
+        core_reset(CORE_RESET_MINIMUM);
+        #100;
+        pix_reset(PIX_RESET_MINIMUM);
+        #100;
+        test_mode = 1'b0;
+        #1000;
+        read_register(REG_CTRL, data);
+        read_register(REG_FRAME_ROWS, data);
+        read_register(REG_REF_BASE, data);
+        read_register(REG_DEC_BASE1, data);
+        audit("after resets in test mode");
     endtask
 
     // minimum resets from a random start, swept across a pixel crossing

@@ -51,7 +51,8 @@ module icecap_scoreboard (
     input logic [31:0] s_axil_rdata,
     input logic [1:0]  s_axil_rresp,
     input logic        s_axil_rvalid,
-    input logic        s_axil_rready
+    input logic        s_axil_rready,
+    input logic        test_mode
 );
     import icecap_me_model::*;
 
@@ -1323,6 +1324,10 @@ module icecap_scoreboard (
     int core_low_edges = 0;
     int pixel_ready_edges = 0;
     int core_high_cycles = 0;
+    realtime pixel_release_time = 0.0;
+    realtime pixel_edge_time = 0.0;
+    int pixel_release_edges = 0;
+    bit pixel_release_timed = 1'b0;
 
     always @(negedge core_rst_n) begin
         state.core_reset();
@@ -1336,10 +1341,38 @@ module icecap_scoreboard (
         state.register_reset($realtime);
     end
 
+    // edges are counted at the falling edge by time, so an edge at the release counts whatever the order
+    always @(posedge pix_rst_n) begin
+        pixel_release_time = $realtime;
+        pixel_release_edges = 0;
+        pixel_release_timed = core_rst_n && !test_mode && $realtime > SETTLE_TIME;
+    end
+
     // pixel port
     always @(posedge pix_clk) begin
         core_low_edges <= core_rst_n ? 0 : core_low_edges + 1;
         pixel_ready_edges <= core_rst_n && pix_rst_n ? pixel_ready_edges + 1 : 0;
+        pixel_edge_time = $realtime;
+    end
+
+    // pix_tready rise after a pixel reset
+    always @(negedge pix_clk) begin
+        if (pixel_release_timed && pix_rst_n && pixel_edge_time >= pixel_release_time) begin
+            pixel_release_edges++;
+            if (!core_rst_n || test_mode) begin
+                pixel_release_timed = 1'b0;
+            end else if (pixel_release_edges < PIXEL_READY_EDGE && pix_tready) begin
+                state.fail($sformatf("pix_tready high at pixel clock edge %0d after the pixel reset, before edge %0d",
+                                     pixel_release_edges, PIXEL_READY_EDGE));
+                pixel_release_timed = 1'b0;
+            end else if (pixel_release_edges > PIXEL_READY_EDGE) begin
+                if (!pix_tready) begin
+                    state.fail($sformatf("pix_tready still low at pixel clock edge %0d after the pixel reset",
+                                         pixel_release_edges));
+                end
+                pixel_release_timed = 1'b0;
+            end
+        end
     end
 
     always @(negedge pix_clk) begin
