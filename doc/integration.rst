@@ -21,6 +21,8 @@ icecap-me is delivered as one hard block, ``icecap_me``, of 2585.20 x
      - ``icecap_me_ss.spef``, ``icecap_me_tt.spef``, ``icecap_me_ff.spef``
    * - Constraints
      - ``icecap_me.sdc`` (functional), ``icecap_me_shift.sdc`` (scan shift)
+   * - Scan chain order
+     - ``icecap_me_scan_chains.txt``
 
 The figures below are those of run ``signoff_588750d`` (commit 588750d), whose
 views are listed with their checksums in ``manifest.txt``. That run ended
@@ -28,9 +30,15 @@ SIGNOFF OPEN, so the block is not signed off. The SRAMs have a typical-only
 view, which the timing models and every figure below that involves the SRAMs
 rest on, so those figures are estimates.
 
-Both constraint files take their port reference pins from the clock-arrival
-procedures of the sign-off command (``/opt/signoff/sdc.tcl``). They can
-therefore be read only where that command is installed.
+The constraint files of the views are written from a timing session of the
+final layout with the clock trees in place, so each port budget names the
+register it counts from, and they source no other file. With the three
+corners loaded they give the worst slacks of the project's own constraints
+to 0.1 ps. Timed one corner at a time, as the sign-off command times the
+block, the project's constraints count each budget from the register nearest
+the mean clock arrival at that corner, so port-path slacks can differ from
+those of the written files by up to 9 ps (output hold at ff on the layout of
+run ``signoff_588750d``).
 
 Clocks
 ------
@@ -387,9 +395,8 @@ and ``scan_en`` is low. Capture is not a timed mode.
 Each lockup latch (``dlxtn_1``) is transparent while the clock of the domain
 that ends is low. The chains are stitched by location, so their contents
 change with every layout. The test program must take them from the chain file
-that the layout writes (``build/pnr/scan_chains.txt``), which lists every
-element in shift order with its clock. That file is not one of the hand-off
-views. In run ``signoff_588750d`` shift-mode timing met
+of the views (``icecap_me_scan_chains.txt``), which lists every element in
+shift order with its clock. In run ``signoff_588750d`` shift-mode timing met
 setup by 17.7 ns at ss and hold by 0.072 ns at ff, and the scan shift
 simulation of the final netlist passed every chain in 4,458 cycles with the
 resets held high.
@@ -405,7 +412,5 @@ The following items of run ``signoff_588750d`` concern the chip:
   one hold buffer.
 * Power, IR drop and the SRAM paths of the timing models rest on the SRAM's
   typical-only view and are estimates.
-* The constraint files need the sign-off command's procedures to be read.
 * The IR drop assumes a supply that meets every strap along its whole
   length.
-* The scan chain file is not one of the hand-off views.

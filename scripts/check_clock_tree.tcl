@@ -1,14 +1,6 @@
 source [file join [file dirname [info script]] .. flow icecap_me setup.tcl]
 
-set failures 0
-proc result {ok item text} {
-    if {$ok} {
-        puts "pass  $item: $text"
-    } else {
-        puts "FAIL  $item: $text"
-        incr ::failures
-    }
-}
+source [file join [file dirname [info script]] check_results.tcl]
 
 foreach name {CHECK_DB CHECK_SPEF} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {

@@ -24,15 +24,7 @@ set sample_ports {
 # untimed
 set untimed_ports {test_mode scan_en {scan_out\[*\]}}
 
-set failures 0
-proc result {ok item text} {
-    if {$ok} {
-        puts "pass  $item: $text"
-    } else {
-        puts "FAIL  $item: $text"
-        incr ::failures
-    }
-}
+source $root/scripts/check_results.tcl
 
 switch $step {
     abstract {
@@ -94,6 +86,29 @@ switch $step {
         report_worst_slack -max -digits 3
         report_worst_slack -min -digits 3
         write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+
+        # Flat figures for the model check, timed as the writer times them:
+        # with no derates and ideal transitions at the clock ports.
+        unset_timing_derate
+        set channel [open $work_dir/flat_$corner.txt w]
+        dict for {clock ports} $sample_ports {
+            with_output_to_variable text [list report_clock_latency -clock $clock -include_internal_latency -digits 4]
+            if {![regexp {\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency\n} $text -> least most]} {
+                error "no latency of $clock in:\n$text"
+            }
+            puts $channel "latency $clock $least $most"
+            foreach port $ports {
+                if {[get_property [get_ports $port] direction] ne "output"} {
+                    continue
+                }
+                with_output_to_variable text [list report_checks -to [get_ports $port] -path_delay max -format end -digits 4]
+                if {![regexp -line "^$port \\(output\\)\\s+\\S+\\s+(-?\[0-9.\]+)\\s" $text -> arrival]} {
+                    error "no arrival at $port in:\n$text"
+                }
+                puts $channel "arrival $clock $port $arrival"
+            }
+        }
+        close $channel
     }
     check {
         # every view read back in a session of its own
