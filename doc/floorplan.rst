@@ -10,7 +10,7 @@ route on met1 to met4, and met5 carries only the power grid.
 
 The layout scripts are in ``flow/icecap_me`` (settings in ``setup.tcl``) with
 shared procedures in ``flow/lib``. The numbers below are those of the
-synthesized netlist of 36,558 cells.
+synthesized netlist of the frozen RTL, 36,899 cells by the unit report.
 
 Outline
 -------
@@ -375,8 +375,8 @@ At the floorplan every flip-flop is replaced by its scan twin (``sdfxtp`` for
 the chains are stitched after the first global placement. The clock gates
 already take their test enable from ``test_mode`` in the RTL.
 
-The 17,423 scan flip-flops form eight chains, from ``scan_in[n]`` to
-``scan_out[n]``, of 2,177 or 2,178 flip-flops. The flip-flops are ordered by
+The 17,429 scan flip-flops form eight chains, from ``scan_in[n]`` to
+``scan_out[n]``, of 2,178 or 2,179 flip-flops (run ``signoff_66a75b6``). The flip-flops are ordered by
 location along vertical bands of the core 20 um wide, up one band and down the
 next, and the order is cut into eight equal parts, so each chain covers a
 slice of the block. Within a chain the flip-flops of ``reg_clk`` come first,
@@ -462,6 +462,78 @@ the crowded central channel adds up to 0.5 ns (run ``clock_study``).
 After the routed trees are evened out, ``reg_clk`` arrives 0.40 ns before
 ``core_clk`` on average here (0.63 ns by sign-off's extraction), and the paths
 between them meet setup and hold.
+
+Insertion delay budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder's trees above do not meet the specification's 3.5 ns. A
+designed distribution was tried in their place (run ``clock_distribution``):
+gate copies of at most 0.030 pF beside leaf buffers of at most 0.06 pF over
+the free registers and SRAM clock pins, mid cells of at most 0.12 pF, taps of
+at most 0.16 pF, spine drivers at a junction in the middle of the central
+channel, each driving a run of taps, and root buffers at the clock pin, each
+with a trunk of its own, all of them ``clkbuf_8``, the strongest clock buffer
+of the approved list. It reached 3.80 ns at most on the routed layout, but
+no trial of it routed without violations through every stage while holding
+the spread to 0.7 ns, so the release keeps the tree builder.
+
+The budget follows the longest path of ``core_clk``: from the clock pin on
+the north edge (x 1505 um) a trunk of 1.06 mm down channel 3 to the junction
+(x 1270 um), a spine run of up to 1.9 mm to the farthest taps (the south ends
+of channel 4 and of the west strip, and the SRAM clock pins of the south
+row), then tap, mid and gate copy. Delays are read from the slow corner's
+Liberty tables at each stage's input slew and load, with the wire at
+0.20 fF/um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Load (pF)
+     - Input slew (ns)
+     - Delay (ns)
+     - Sum (ns)
+   * - root: trunk 1.06 mm and 20 spine pins
+     - 0.29
+     - 0.06
+     - 0.73
+     - 0.73
+   * - spine: run of 1.9 mm to one tap
+     - 0.38
+     - 0.75
+     - 1.18
+     - 1.91
+   * - tap
+     - 0.16
+     - 0.99
+     - 0.85
+     - 2.75
+   * - mid
+     - 0.12
+     - 0.43
+     - 0.59
+     - 3.34
+   * - gate copy (``sdlclkp_4``)
+     - 0.030
+     - 0.33
+     - 0.48
+     - 3.82
+
+The sum, 3.82 ns, is over the 3.5 ns that the specification sets for the
+insertion delay before any routing reserve. Routed with the default rule,
+these nets have 0.23 fF/um on the extracted layout, which takes the same path
+to 4.04 ns. About half of the sum is the 3 mm of wire from the clock pin to
+the farthest taps, driven by two stages, with the slow input slew that this
+gives the tap. To keep 0.2 ns of routing reserve within 3.5 ns at 0.23 fF/um,
+the longest wire from the clock pin to a tap must shrink from about 3.0 mm
+to about 2.0 mm (trunk 0.8 mm, spine run 1.2 mm) and the taps must keep to
+0.12 pF: that path sums to 3.24 ns. ``clkbuf_8`` is the strongest clock
+buffer allowed, so the lengths are what has to shrink: a clock pin nearer
+the middle of the die, the far taps (south row of SRAMs, south ends of the
+stubs, north port regions) fed from trunks of their own, or shorter datapath
+stubs. Repeating the spine does not help, since each ``clkbuf_8`` stage adds
+about 0.2 ns of its own: a level of segment drivers between spine and taps
+made the estimated tree 0.3 ns slower (run ``clock_distribution``).
 
 ``make check-clock-tree`` reads the final database with its slow-corner
 parasitics and fails if the insertion delay of ``core_clk`` at any register or
