@@ -1,0 +1,161 @@
+Global-route overflow
+=====================
+
+Run ``route_overflow``: global and detailed routes of the layout with the
+designed clock distribution (placement of run ``signoff_588750d``, clock
+trees and shift-mode hold repair of the trial flow of run
+``clock_distribution``), at several layer adjustments, eight to twelve
+threads, and two placement trials on the search region. ``scripts/route_usage.py`` counts the
+tracks that the detailed routes use across each gcell of the global route's
+congestion report.
+
+With the flow's former adjustments (0.20, 0.25, 0.10 and 0.10 on met1 to
+met4) the global route after the tree reported 7,168 tracks of overflow
+(8,251 in run ``signoff_588750d``), 6,456 of them in the central channel
+between x 900 and 1900 um, where the search region (patch line ring,
+refinement lanes, ring read crossbar) stands, and 479 at the ends of channel
+2. All of it was in gcell edges short by one to five tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Adjustment
+     - Capacity, adjusted
+     - Capacity, none
+     - Demand
+     - Overflow
+   * - met1
+     - 0.20
+     - 368,215
+     - 475,592
+     - 126,342
+     - 3,371
+   * - met2
+     - 0.25
+     - 358,975
+     - 492,787
+     - 195,754
+     - 1,095
+   * - met3
+     - 0.10
+     - 309,081
+     - 366,009
+     - 150,309
+     - 2,565
+   * - met4
+     - 0.10
+     - 299,499
+     - 358,573
+     - 117,414
+     - 137
+
+The demand fits the tracks: without adjustments the same placement routes
+globally with no overflow, at 35% of the capacity. The detailed routes of the
+first layout crossed 2,590 of the 5,252 overflowing gcells with more wires
+than the global capacity there, and ended without a violation. Routed wires
+against global capacity were at most 1.00 in half of these gcells, 1.25 in
+nine tenths and 1.67 in 99 in a hundred. By layer, the routes used these
+tracks across an overflowing gcell::
+
+   met1: routed across an overflowing gcell, median 9, nine tenths at most 11, most 16
+   met3: routed across an overflowing gcell, median 8, nine tenths at most 10, most 12
+   met2: routed across an overflowing gcell, median 8, nine tenths at most 12, most 15
+   met4: routed across an overflowing gcell, median 6, nine tenths at most 10, most 11
+
+The global router's capacity on met3 and met4 was wrong. A gcell edge of
+6.9 um has 10 tracks on met3 and 7 or 8 on met4, and an adjustment takes
+whole tracks, so 0.10 removed 15.6% of met3 and 16.5% of met4, and even 0.05
+removed 10% of met3. The detailed router filled all 10 met3 tracks in nine
+tenths of the crowded gcells. In the trial flow (``clock_distribution.patch``)
+met3 and met4 keep all their tracks.
+
+The reserve on met1 and met2 is needed. Four layouts routed without any
+adjustment each ended the global route without overflow, and each paid for
+it in detailed routing:
+
+* a data net of four pins within 400 um of half perimeter was routed over
+  2.79 mm and drove 537 fF, 4.7 ns of slew at ss, which no repair cured;
+* clock nets were detoured up to 4.4 times their half perimeter, and a trunk
+  from the clock pin by 0.8 mm;
+* the repair rounds on the routed layout left 500 to 1,500 violations after
+  each detailed route;
+* one layout ended its detailed route with 2,182 violations after 15 rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustments (met1, met2, met3, met4)
+     - Global overflow
+     - First-pass violations
+     - Last violations
+   * - 0.20, 0.25, 0.10, 0.10 (former)
+     - 7,168
+     - 34,917
+     - 0
+   * - 0, 0, 0, 0
+     - 0
+     - 81,172 to 99,542
+     - 0, 0, 0 and 2,182
+   * - 0.20, 0.25, 0, 0 (trial flow)
+     - 3,336 (met1 2,836, met2 500)
+     - 99,542
+     - 0
+
+What overflow remains is demand on met1 and met2 in the search region, most
+of it over the patch line ring between columns 2 and 3: in x 1090 to 1510 um
+and y 700 to 1100 um stood 4,597 cells of ``u_patch_fetch``, 165 of
+``u_refine`` and 3,121 buffers of the flow, in a region that the placer had to
+fill to 68% (its target of 0.62 raised to 0.68). The router's own estimate
+finds about 10% of the die above what detailed routing can fill, up to 139%
+of it there. Two placement changes were tried against it, with the trial
+flow's adjustments and the trees of trial F of run ``clock_distribution``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Search region filled
+     - Global overflow after the tree
+   * - as in the release flow
+     - 68.0%
+     - 4,563
+   * - the placer judges routes with the router's adjustments
+     - 68.0%
+     - 5,666
+   * - a 300 um search stub in the north half of channel 2
+     - 65.4%
+     - 4,321
+
+The stub lowered the overflow by a twentieth; judging routes with the
+adjustments raised it. The clock trunks count too: with a rule of double
+spacing on 42 trunk nets the global route read 3,336 tracks, since it drops
+the rule on crowded nets, but the detailed router then left thousands of
+violations.
+
+The release flow is that of run ``signoff_588750d``: it keeps 0.10 on met3
+and met4, and its global route after the tree overflows by about 8,250
+tracks, which detailed routing clears. The overflow item stays open:
+detailed routing does not start from zero overflow in any flow tried, and
+the capacity on met3 and met4 was set true only in the trial flow, which did
+not reach the release.
+
+In the trial flow, the make rule of the global route holds the overflow
+table's total to the router's own count, since the router writes no congestion report when it
+ends without overflow. With one figure of the table changed, the rule
+stopped with ``the global route counts '7168' tracks of overflow, the table
+7169``.
+
+.. image:: congestion_release.png
+   :width: 600
+
+Congestion after the clock tree in the release flow (run
+``signoff_66a75b6``: tree builder, adjustments 0.20, 0.25, 0.10 and 0.10;
+yellow and orange: gcells over capacity).
+
+.. image:: congestion_search_stub.png
+   :width: 600
+
+Congestion after the clock tree in trial H of run ``clock_distribution``:
+designed distribution, adjustments 0.20, 0.25, 0 and 0, and the search stub
+in the north half of channel 2.
