@@ -417,6 +417,15 @@ follows its address in order. ``m_axi_rready`` is low only while the
 decimated reference path is full, and ``m_axi_bready`` is high whenever the
 core domain is out of reset.
 
+The reference patch reads and the decimated row reads share the read address
+channel. When both are ready in the same cycle, the one not taken last goes
+first, so the two alternate, and after a core reset the decimated reads go
+first. Reads and writes are not ordered against each other: a decimated row
+written in one frame is read in the next, from the other buffer. If the two
+decimated buffers overlap, the coarse search may read rows that the current
+frame has already overwritten; its vectors may then be poor while the SAD sent
+stays exact.
+
 Up to seven finished decimated rows can wait for the write channel. If the
 fabric holds writes back for longer, about 28 line times, later rows are not
 written, so the next frame's coarse search reads stale rows from its
