@@ -107,8 +107,14 @@ VIEWS_LEF_CHECK = $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -pyt
 	--def $(PNR_DIR)/final.def $(addprefix --lef ,$(TECH_LEF) $(PNR_CELL_LEF) $(EXTRA_CELL_LEF) $(PNR_MACRO_LEF)) --abstract
 VIEWS_RESULTS = grep -E '^(pass|FAIL|arc |views)|^[a-z_]+ +-> ' $(1) | grep -v '^pass  corner_order'
 
+# The run's name, rewritten only when it changes, so that a manifest is
+# written again for a new name.
+$(VIEWS_WORK)/run.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(VIEWS_RUN)' | cmp -s - $@ || echo '$(VIEWS_RUN)' > $@
+
 $(VIEWS_DIR)/manifest.txt: $(VIEWS_FILES) $(VIEWS_WORK)/slack_func.txt $(VIEWS_WORK)/slack_shift.txt \
-		scripts/views_gds.py scripts/views_lef.py scripts/views_manifest.py
+		$(VIEWS_WORK)/run.txt scripts/views_gds.py scripts/views_lef.py scripts/views_manifest.py
 	status=0; \
 	$(VIEWS_CHECK_ENV) VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_CHECK) > $(VIEWS_WORK)/check.log 2>&1 || status=1; \
 	$(call VIEWS_RESULTS,$(VIEWS_WORK)/check.log); \
