@@ -99,7 +99,6 @@ whole run, which the sign-off's ``record`` check compares.
      - 0
      - 0.841 mm2 of cells, 85.2%
      - ``signoff_588750d.rst``
-
    * - ``mutants_f8724be``
      - f8724be and the tests of the next commit
      - mutants, testbench, coverage and gate simulation
@@ -110,3 +109,35 @@ whole run, which the sign-off's ``record`` check compares.
      -
      -
      - ``mutants_survivors.rst``
+   * - ``route_overflow``
+     - 66a75b6 with the trial flow
+     - global and detailed route at several layer adjustments, two
+       placement trials
+     -
+     -
+     -
+     - 3,336 to 7,168 after the tree; 0 with no adjustment
+     - 0 to 2,182 router violations
+     -
+     - ``route_overflow.rst``
+   * - ``clock_distribution``
+     - 66a75b6 with ``clock_distribution.patch``
+     - designed clock distribution, thirteen trials, one to a final layout
+     - +0.112 (trial A, flow's extraction)
+     - 0
+     - +0.102 (trial A, ff)
+     - 3,336 to 7,166 after the tree
+     - 0 to 31,951 router violations
+     -
+     - ``clock_distribution.rst``
+   * - ``signoff_66a75b6``
+     - 66a75b6
+     - ``make signoff`` from a clean checkout, recorded: the release run of
+       1.0
+     - +0.062
+     - 0
+     - +0.072
+     - 8,251 after the tree
+     - 0
+     - 0.841 mm2 of cells, 85.2%
+     - ``signoff_66a75b6.rst``

@@ -1,0 +1,92 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit that records run ``signoff_66a75b6`` (see the git
+log: "Release 1.0"). Its build inputs, the RTL, constraints, flow, scripts
+and sign-off configuration, are those of commit 66a75b6; the commits after
+66a75b6 change documents and records only. The release run is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh
+clone of 66a75b6 with an empty ``build/``, followed by ``make views
+VIEWS_RUN=signoff_66a75b6`` on the same build (``runs/signoff_66a75b6.rst``).
+
+The block is not signed off. The release run ended SIGNOFF OPEN: 27 checks of the sign-off command passed,
+``electrical`` is open, and the clock tree check fails on insertion delay.
+
+Signed off in the release run
+-----------------------------
+
+The checks of the sign-off command that passed: design, size, structure,
+grid, bench, placement, antenna, macros, crossings, parasitics, corners,
+slack (setup and hold in both modes at ss, tt and ff), equiv, coverage,
+exceptions, clocks, constrained, sdc, gatesim, power, ir, rtl, routing,
+mutants, lvs, drc and goals. The own checks that passed: the cell check of
+every netlist and the final DEF, the scan shift simulation through all eight
+chains, the four-state simulation of the final netlist, and the views'
+read-back checks; each with its self test. The clock tree check passes on
+skew (0.64 ns) and hold-buffer area (4.78%) and fails on insertion delay.
+
+Open, with figure and cause
+---------------------------
+
+Each item stands in ``signoff/pending``:
+
+* Core clock insertion delay: ``core_clk`` reaches its registers and SRAM
+  clock pins in up to 5.588 ns at ss (mean 5.296, spread 0.639; clock tree
+  check) against 3.5 ns. The tree builder makes trees of fanout about 2 at
+  their upper levels, and the farthest sinks lie about 3 mm of wire from the
+  clock pin. A designed distribution of ``clkbuf_8`` cells reached 3.80 ns
+  but did not route cleanly through every stage within the 0.7 ns spread
+  (run ``clock_distribution``). The budget in the floorplan document (Clock
+  trees, Insertion delay budget) shows that 3.5 ns needs the longest clock
+  wire from the pin to a tap cut from about 3 mm to about 2 mm.
+* Slew: two pins at 1.019 ns against the 1 ns limit at ss in both modes, on
+  the net of one hold buffer that the shift-mode hold repair adds after the
+  routed repair of slew.
+
+Known weaknesses
+----------------
+
+* The global route after the clock tree overflows by 8,251 tracks, mostly
+  over the patch line ring in the search region; detailed routing clears
+  it (run ``route_overflow``). Its capacity on met3 and met4 is too low by
+  whole tracks, which only the trial flow of run ``clock_distribution``
+  corrected.
+* ``reg_clk`` arrives before ``core_clk`` on average (4.90 against 5.30 ns
+  at ss in the flow's extraction); the paths between them meet setup and
+  hold.
+* The tree builder's result swings by up to 3 ns with small changes of its
+  input; a changed netlist or placement may land elsewhere.
+* Five mutants survive, each listed with its reason in
+  ``runs/mutants_survivors.rst``.
+* SRAM timing, power and IR figures rest on the macro's typical-only view
+  and are estimates; the SRAM LEF copy's antenna areas are assumed.
+* The IR drop assumes a supply that meets every met5 strap along its whole
+  length.
+* The four-state simulation covers an idle block after reset with register
+  reads, not traffic.
+* The testbench runs only the 80-lane build.
+
+Rebuilding
+----------
+
+On a machine with the tools of ``tools/README.rst`` and the ``signoff``
+command: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an
+empty ``build/``, then ``make views VIEWS_RUN=signoff_<commit>``. Both runs
+of the flow of commit 66a75b6 (``signoff_588750d`` and ``signoff_66a75b6``)
+gave the same slacks, latencies and hold-buffer area; the flow pins its
+thread count to eight.
+
+Next release
+------------
+
+* A clock distribution whose longest pin-to-tap wire is about 2 mm, from
+  the trial flow kept in ``runs/clock_distribution.patch``, with the far
+  taps on trunks of their own or a clock pin nearer the middle of the die,
+  and the spread held without thousands of hold buffers.
+* Met3 and met4 with their full track capacity in the global route, and a
+  search region with room enough that detailed routing starts without
+  overflow.
+* A limits pass after the shift-mode hold repair that counts only pins that
+  the repair can mend.
