@@ -24,7 +24,7 @@ icecap-me is delivered as one hard block, ``icecap_me``, of 2585.20 x
    * - Scan chain order
      - ``icecap_me_scan_chains.txt``
 
-The figures below are those of run ``signoff_66a75b6`` (commit 66a75b6), whose
+The figures below are those of run ``signoff_efa3ae9`` (commit efa3ae9), whose
 views are listed with their checksums in ``manifest.txt``. That run ended
 SIGNOFF OPEN, so the block is not signed off. The SRAMs have a typical-only
 view, which the timing models and every figure below that involves the SRAMs
@@ -38,7 +38,7 @@ to 0.1 ps. Timed one corner at a time, as the sign-off command times the
 block, the project's constraints count each budget from the register nearest
 the mean clock arrival at that corner, so port-path slacks can differ from
 those of the written files by up to 9 ps (output hold at ff on the layout of
-run ``signoff_66a75b6``).
+run ``signoff_efa3ae9``).
 
 Clocks
 ------
@@ -118,7 +118,7 @@ models include the trees.
      - 3.094 / 0.850
      - 4.337 / 0.466
 
-All figures are from the final layout of run ``signoff_66a75b6`` in the
+All figures are from the final layout of run ``signoff_efa3ae9`` in the
 functional mode. An insertion delay is the mean over the clock's sinks, with
 the earliest and latest in parentheses. Each sink's delay is the middle of its
 early and late rising arrival at an edge-triggered register clock pin or, for
@@ -210,7 +210,7 @@ to 46 MB/s of reference patches (80 beats a macroblock), and writes 1.2 MB/s.
 These rates follow from the transactions of the interface specification. Its
 latency bound assumes that the fabric returns the first beat of a read 32
 core cycles after its address and further beats back to back. In run
-``signoff_66a75b6`` the testbench measured the following:
+``signoff_efa3ae9`` the testbench measured the following:
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +396,7 @@ Each lockup latch (``dlxtn_1``) is transparent while the clock of the domain
 that ends is low. The chains are stitched by location, so their contents
 change with every layout. The test program must take them from the chain file
 of the views (``icecap_me_scan_chains.txt``), which lists every element in
-shift order with its clock. In run ``signoff_66a75b6`` shift-mode timing met
+shift order with its clock. In run ``signoff_efa3ae9`` shift-mode timing met
 setup by 17.7 ns at ss and hold by 0.072 ns at ff, and the scan shift
 simulation of the final netlist passed every chain in 4,458 cycles with the
 resets held high.
@@ -404,7 +404,7 @@ resets held high.
 Open items
 ----------
 
-The following items of run ``signoff_66a75b6`` concern the chip:
+The following items of run ``signoff_efa3ae9`` concern the chip:
 
 * The ``core_clk`` insertion delay of 5.588 ns at most at ss (mean 5.296 by the
   clock tree check) is above the specification's 3.5 ns.

@@ -4,20 +4,22 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is the commit that records run ``signoff_66a75b6`` (see the git
-log: "Release 1.0"). Its build inputs, the RTL, constraints, flow, scripts
-and sign-off configuration, are those of commit 66a75b6; the commits after
-66a75b6 change documents and records only. The release run is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh
-clone of 66a75b6 with an empty ``build/``, followed by ``make views
-VIEWS_RUN=signoff_66a75b6`` on the same build (``runs/signoff_66a75b6.rst``).
+Release 1.0 is commit efa3ae9. Its release run is ``signoff_efa3ae9``:
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of efa3ae9 with an
+empty ``build/``, then ``make views VIEWS_RUN=signoff_efa3ae9`` on the same
+build (``runs/signoff_efa3ae9.rst``). The commits after efa3ae9 record that
+run. Its build inputs, the RTL, constraints, flow and sign-off
+configuration, are those of runs ``signoff_588750d`` and ``signoff_66a75b6``
+but for the views' manifest rule, and all three gave the same figures.
 
-The block is not signed off. The release run ended SIGNOFF OPEN: 27 checks of the sign-off command passed,
-``electrical`` is open, and the clock tree check fails on insertion delay.
+The block is not signed off. The release run ended SIGNOFF OPEN: 28 checks of
+the sign-off command passed, ``electrical`` is open, and the clock tree check
+fails on insertion delay.
 
 Signed off in the release run
 -----------------------------
 
-The checks of the sign-off command that passed: design, size, structure,
+The checks of the sign-off command that passed: lock, design, size, structure,
 grid, bench, placement, antenna, macros, crossings, parasitics, corners,
 slack (setup and hold in both modes at ss, tt and ff), equiv, coverage,
 exceptions, clocks, constrained, sdc, gatesim, power, ir, rtl, routing,
@@ -44,18 +46,17 @@ Each item stands in ``signoff/pending``:
 * Slew: two pins at 1.019 ns against the 1 ns limit at ss in both modes, on
   the net of one hold buffer that the shift-mode hold repair adds after the
   routed repair of slew.
+* Clock alignment: ``reg_clk`` arrives 0.40 ns (flow's extraction) to 0.63 ns
+  (sign-off's) before ``core_clk`` on average, against 0.2 ns; the paths
+  between them meet setup and hold.
+* Global-route overflow: 8,251 tracks after the tree, mostly on met1 and
+  met2 over the patch line ring of the search region; its capacity on met3
+  and met4 is low by whole tracks. Detailed routing clears it (run
+  ``route_overflow``).
 
 Known weaknesses
 ----------------
 
-* The global route after the clock tree overflows by 8,251 tracks, mostly
-  over the patch line ring in the search region; detailed routing clears
-  it (run ``route_overflow``). Its capacity on met3 and met4 is too low by
-  whole tracks, which only the trial flow of run ``clock_distribution``
-  corrected.
-* ``reg_clk`` arrives before ``core_clk`` on average (4.90 against 5.30 ns
-  at ss in the flow's extraction); the paths between them meet setup and
-  hold.
 * The tree builder's result swings by up to 3 ns with small changes of its
   input; a changed netlist or placement may land elsewhere.
 * Five mutants survive, each listed with its reason in
@@ -73,10 +74,10 @@ Rebuilding
 
 On a machine with the tools of ``tools/README.rst`` and the ``signoff``
 command: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an
-empty ``build/``, then ``make views VIEWS_RUN=signoff_<commit>``. Both runs
-of the flow of commit 66a75b6 (``signoff_588750d`` and ``signoff_66a75b6``)
-gave the same slacks, latencies and hold-buffer area; the flow pins its
-thread count to eight.
+empty ``build/``, then ``make views VIEWS_RUN=signoff_<commit>``. The runs
+``signoff_588750d``, ``signoff_66a75b6`` and ``signoff_efa3ae9`` of this flow
+gave the same slacks, latencies and hold-buffer area, and the last two the
+same routed DEF; the flow pins its thread count to eight.
 
 Next release
 ------------

@@ -132,8 +132,8 @@ whole run, which the sign-off's ``record`` check compares.
      - ``clock_distribution.rst``
    * - ``signoff_66a75b6``
      - 66a75b6
-     - ``make signoff`` from a clean checkout, recorded: the release run of
-       1.0
+     - ``make signoff`` from a clean checkout, recorded; same flow as the
+       release
      - +0.062
      - 0
      - +0.072
@@ -141,3 +141,14 @@ whole run, which the sign-off's ``record`` check compares.
      - 0
      - 0.841 mm2 of cells, 85.2%
      - ``signoff_66a75b6.rst``
+   * - ``signoff_efa3ae9``
+     - efa3ae9
+     - ``make signoff`` and ``make views`` from a clean checkout, recorded:
+       the release run of 1.0
+     - +0.062
+     - 0
+     - +0.072
+     - 8,251 after the tree
+     - 0
+     - 0.841 mm2 of cells, 85.2%
+     - ``signoff_efa3ae9.rst``

@@ -1,5 +1,5 @@
-Release run of 1.0
-==================
+Whole sign-off run of the release flow
+======================================
 
 Run ``signoff_66a75b6``: ``make signoff SIGNOFF_FLAGS=--record`` on a fresh
 clone of commit 66a75b6 with an empty ``build/``, eight threads for synthesis
