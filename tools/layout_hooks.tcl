@@ -15,6 +15,16 @@ proc repair_routed {rules setup_margin hold_margin slew_margin route_limit} {
         -route_args [list -droute_time_limit $route_limit]
 }
 
+# limits on the extracted layout, routed again after each round, with setup
+# held and no hold repair; used after the shift-mode hold repair, whose new
+# buffers' nets the detailed router may lead round the crowded search region
+proc repair_routed_limits {rules setup_margin slew_margin route_limit} {
+    repair_routed_timing -rounds 2 -skip_hold -setup_margin $setup_margin \
+        -extract_args [list -ext_model_file $rules] \
+        -design_args [list -case_ports -slew_margin $slew_margin -cap_margin $slew_margin] \
+        -route_args [list -droute_time_limit $route_limit]
+}
+
 # The tree builder's result swings by up to 2 ns with small changes of its
 # input, so the tree is built within a trial at each leaf slew aim, and then
 # again at the aim whose latest sink came earliest at the corner. Returns
