@@ -31,7 +31,7 @@ place: $(PNR_DIR)/2_place.odb
 cts: $(PNR_DIR)/3_cts.odb
 global-route: $(PNR_DIR)/4_groute.odb
 route: $(PNR_DIR)/5_route.odb
-eco: $(PNR_DIR)/5_eco_shift.odb
+eco: $(PNR_DIR)/5_eco_limits.odb
 final: $(PNR_DIR)/final.gds
 picture: $(PNR_DIR)/layout.png $(PNR_DIR)/congestion.png
 
@@ -85,8 +85,9 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_groute.odb $(PNR_FLOW)/route.tcl $(PNR_COMM
 	$(call PNR_STEP,$(PNR_FLOW)/route.tcl,5_route)
 	grep -E 'DRT-|ANT-' $(PNR_DIR)/5_route.log | tail -n 5
 
-# repair of the routed layout: trees, timing and limits in functional mode,
-# then hold in shift mode and antennas in a session of their own
+# repair of the routed layout: trees, the roots of reg_clk and pix_clk, timing
+# and limits in functional mode, then hold in shift mode and antennas in a
+# session of their own
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_route.odb $(PNR_FLOW)/eco.tcl $(PNR_COMMON)
 	$(call PNR_STEP,$(PNR_FLOW)/eco.tcl,5_eco)
 	grep -E '^slack ' $(PNR_DIR)/5_eco.log
@@ -95,7 +96,13 @@ $(PNR_DIR)/5_eco_shift.odb: $(PNR_DIR)/5_eco.odb $(PNR_FLOW)/eco_shift.tcl $(PNR
 	$(call PNR_STEP,$(PNR_FLOW)/eco_shift.tcl,5_eco_shift)
 	grep -E '^(slack|hold) |antenna nets' $(PNR_DIR)/5_eco_shift.log
 
-$(PNR_DIR)/final.def: $(PNR_DIR)/5_eco_shift.odb $(PNR_FLOW)/final.tcl $(PNR_COMMON)
+# slew and load limits once more in functional mode, since the shift-mode
+# hold repair's routes can break them
+$(PNR_DIR)/5_eco_limits.odb: $(PNR_DIR)/5_eco_shift.odb $(PNR_FLOW)/eco_limits.tcl $(PNR_COMMON)
+	$(call PNR_STEP,$(PNR_FLOW)/eco_limits.tcl,5_eco_limits)
+	grep -E '^(slack|hold) |antenna nets' $(PNR_DIR)/5_eco_limits.log
+
+$(PNR_DIR)/final.def: $(PNR_DIR)/5_eco_limits.odb $(PNR_FLOW)/final.tcl $(PNR_COMMON)
 	$(call PNR_STEP,$(PNR_FLOW)/final.tcl,6_final)
 	grep -E '^(slack|clock|hold) ' $(PNR_DIR)/6_final.log
 

@@ -4,13 +4,7 @@ set_thread_count $threads
 # Shift mode keeps hold and removal checks that functional mode leaves out
 # (resets, crossings). Its constraints are read in a session of their own,
 # since the functional ones' exceptions would stay in force.
-read_corner_libraries
-read_db $build_dir/5_eco.odb
-set ::clock_tree_built 1
-read_constraints $shift_sdc_file
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters $padded_cells -left 1 -right 1
+open_routed_layout 5_eco $shift_sdc_file
 
 read_extracted 5_eco_shift
 puts "before the repair"
@@ -43,6 +37,7 @@ read_extracted 5_eco_shift
 puts "after the repair"
 report_corner_slacks $corners
 report_hold_buffers hold*
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts "antenna nets after the repair: [check_antennas]"
 detailed_route -check_only -output_drc $build_dir/5_eco_drc.rpt
 

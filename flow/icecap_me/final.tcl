@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $threads
 
 read_corner_libraries
-read_db $build_dir/5_eco_shift.odb
+read_db $build_dir/5_eco_limits.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

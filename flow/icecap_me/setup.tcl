@@ -204,6 +204,12 @@ set clock_gate_sinks 64
 set clock_max_skew 0.5
 set clock_slew_aims {0.13 0.15 0.163}
 set routed_clock_skew 0.4
+
+# reg_clk is edge-aligned with core_clk: its mean latency is to be within
+# 0.2 ns of core_clk's. The flow's extraction reads core_clk's large tree
+# about 0.2 ns faster at ss than sign-off's does, and reg_clk's the same, so
+# the routed roots aim half of that past core_clk's mean by the flow's.
+set clock_align_offset 0.1
 set clock_latency_limit 3.5
 set clock_skew_limit 0.7
 set clock_sinks_min 17000
@@ -269,4 +275,18 @@ proc read_constraints {{path ""}} {
         set_wire_rc -clock -layers {met3 met4}
     }
     set_dont_use [concat [read_names $::dont_use_file] $::probe_cells]
+}
+
+# A routed stage's session: both corners, the database of the stage before,
+# the constraints of one mode with the tree built, propagated clocks, the
+# routing layers, and the padding for each legalization. The reports that
+# follow take both corners' extracted parasitics.
+proc open_routed_layout {stage {sdc ""}} {
+    read_corner_libraries
+    read_db $::build_dir/$stage.odb
+    set ::clock_tree_built 1
+    read_constraints $sdc
+    set_propagated_clock [all_clocks]
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_placement_padding -masters $::padded_cells -left 1 -right 1
 }

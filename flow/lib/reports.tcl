@@ -148,3 +148,45 @@ proc read_extracted {prefix} {
     }
 }
 
+
+# rising arrival at a pin, the middle of early and late, at one corner
+proc pin_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    foreach line [split $text "\n"] {
+        if {[regexp {\(([^ ]+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> name early late]} {
+            return [expr {($early + $late) / 2.0}]
+        }
+    }
+    error "no rising arrival at $pin"
+}
+
+# On the routed and extracted layout, delays a clock at its root by more
+# buffers of the chain that balance_clock_root built, until its mean latency
+# is within half a buffer's delay of the reference clock's plus offset. The delay of one
+# buffer is the chain's own, measured on the extracted wires. The new cells
+# are placed and their nets left for the incremental router. Returns the
+# count of buffers added.
+proc align_clock_root {clock reference corner buffer_cell offset} {
+    set target [expr {[lindex [latency_summary [clock_sink_latencies $reference $corner]] 2] + $offset}]
+    set mean [lindex [latency_summary [clock_sink_latencies $clock $corner]] 2]
+    set total 0.0
+    set chain [get_cells -quiet ${clock}_delay*]
+    foreach cell $chain {
+        set name [get_full_name $cell]
+        set total [expr {$total + [pin_arrival $name/X $corner] - [pin_arrival $name/A $corner]}]
+    }
+    if {![llength $chain]} {
+        error "$clock has no delay chain at its root"
+    }
+    set step [expr {$total / [llength $chain]}]
+    set count [expr {max(0, int(round(($target - $mean) / $step)))}]
+    set port [get_ports [get_property [lindex [get_clocks $clock] 0] sources]]
+    for {set index 0} {$index < $count} {incr index} {
+        set net [[sta::sta_to_db_net [get_nets -of_objects $port]] getName]
+        insert_buffer -buffer_cell $buffer_cell -net $net -location [net_load_centre $net] \
+            -buffer_name ${clock}_delay -net_name ${clock}_delay
+    }
+    puts [format "clock %s: mean latency %.3f against %.3f (%s and %.3f), %d buffers of %.3f ns added at the port" \
+        $clock $mean $target $reference $offset $count $step]
+    return $count
+}
