@@ -427,6 +427,16 @@ pixel FIFO crossings), so hold is repaired once more with the shift
 constraints. Hold is repaired with buffers only, and the delay cells are not
 on the approved list.
 
+Routing delays ``core_clk``'s large tree more than the two small ones, so
+after the routed tree repair the roots of ``reg_clk`` and ``pix_clk`` get
+more ``clkbuf_2`` cells, each taken at the chain's own delay on the
+extracted layout (about 0.17 ns), until their mean latency is within half a
+cell of ``core_clk``'s plus 0.1 ns. The flow's extraction reads
+``core_clk``'s tree about 0.2 ns faster at ss than sign-off's, and
+``reg_clk``'s the same (5.31 against 5.51 ns, and 5.25 against 5.22 ns, on
+one layout of run ``route_capacity``), so an offset of half that keeps
+``reg_clk`` within 0.2 ns of ``core_clk`` by either extraction.
+
 .. list-table::
    :header-rows: 1
 
@@ -437,31 +447,33 @@ on the approved list.
      - Latency, fast (ns)
    * - ``core_clk``
      - 17,085
-     - 5.30 (4.95 to 5.59)
-     - 0.64
+     - 5.29 (4.94 to 5.59)
+     - 0.65
      - 1.80
    * - ``reg_clk``
      - 189
-     - 4.90 (4.72 to 4.94)
+     - 5.40 (5.22 to 5.44)
      - 0.22
-     - 1.73
+     - 1.91
    * - ``pix_clk``
      - 175
-     - 4.78 (4.75 to 4.80)
-     - 0.05
-     - 1.69
+     - 5.50 (5.47 to 5.53)
+     - 0.06
+     - 1.94
 
 Latencies are the middle of the early and late arrival at the registers and at
 the twenty SRAM clock pins, from the extracted layout of run
-``signoff_588750d``. The insertion delay of ``core_clk`` is above the planned
+``signoff_9c345a7``. The insertion delay of ``core_clk`` is above the planned
 3.5 ns. The tree builder makes trees of fanout about 2 at their upper levels
-(9 to 14 cells deep in this run), and the farthest registers and SRAM clock
+(9 to 14 cells deep), and the farthest registers and SRAM clock
 pins lie about 3 mm of wire from the clock pin, which at about 1 ns a
 millimetre of repeated wire takes most of the budget on its own; routing in
 the crowded central channel adds up to 0.5 ns (run ``clock_study``).
-After the routed trees are evened out, ``reg_clk`` arrives 0.40 ns before
-``core_clk`` on average here (0.63 ns by sign-off's extraction), and the paths
-between them meet setup and hold.
+With the roots aligned on the routed layout, ``reg_clk`` arrives 0.11 ns
+after ``core_clk`` on average by the flow's extraction and 0.14 ns before it
+by sign-off's (5.371 against 5.507 ns), within the 0.2 ns target for the
+edge-aligned clocks; ``pix_clk``'s root rounded 3.6 buffers up to four, so it
+arrives 0.16 ns after ``core_clk`` by sign-off's extraction.
 
 Insertion delay budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -535,6 +547,27 @@ stubs. Repeating the spine does not help, since each ``clkbuf_8`` stage adds
 about 0.2 ns of its own: a level of segment drivers between spine and taps
 made the estimated tree 0.3 ns slower (run ``clock_distribution``).
 
+How far the wire can shrink is bounded by where the clock sinks stand. On the
+routed layout of run ``signoff_efa3ae9``, the registers and SRAM clock pins
+of ``core_clk`` reach from x 15 to 2569 um and from y 36 um up: the
+write-port clock pins (``clk0``) of the south row of SRAMs face the south
+edge of the die, and the west edge strip holds registers down to its south
+end. From the clock pin's place (x 1505 um on the north edge) the farthest
+sink is 3.14 mm away by Manhattan distance; from the best place on the
+north edge (x 1230 um) still 2.88 mm, from the best place on any other edge
+at least as far, and from the middle of the die 2.0 mm. A line of
+``clkbuf_8`` repeated at the best spacing that keeps its slew under the 1 ns
+limit (stages of about 1.5 mm, 0.35 pF, 0.90 ns of slew) takes 0.72 ns a
+millimetre at ss by the Liberty tables (0.80 ns at 1 mm stages, 1.02 ns at
+0.5 mm), so 2.88 mm takes about 2.1 ns, and with the fan-out stages of the
+table above (tap, mid and gate copy, 1.9 ns at the slews such a line gives)
+the path sums to about 4.0 ns. Within this floorplan no clock pin place
+reaches 3.5 ns at ss: that needs every clock sink within about 2 mm of wire
+of the clock pin, which means the south row's SRAMs turned so that their
+write-port clock pins face the central channel, and no registers in the far
+ends of the edge strips and datapath stubs: a change of macro orientation
+and regions that was not tried.
+
 ``make check-clock-tree`` reads the final database with its slow-corner
 parasitics and fails if the insertion delay of ``core_clk`` at any register or
 SRAM clock pin exceeds 3.5 ns, if the spread of these latencies exceeds
@@ -586,12 +619,21 @@ Every port has a ``buf_4`` beside it (``test_mode``, which the functional
 constraints hold constant, gets its own).
 
 The routed layout is repaired on its extracted parasitics (``make eco``). The
-clock trees are evened out first, then timing, slew and load are repaired in
+clock trees are evened out first and the roots of ``reg_clk`` and ``pix_clk``
+aligned again (Clock trees), then timing, slew and load are repaired in
 functional mode and routed again after each round. Hold under the shift
 constraints and antennas follow in a session of their own, because the
 functional constraints' exceptions would stay in force after the shift
 constraints are read. The repair extracts with the max rules alone and times
-no typical corner, so hold keeps 0.1 ns in hand.
+no typical corner, so hold keeps 0.1 ns in hand. The detailed router leads
+some of the shift-mode hold buffers' nets round the crowded search region
+(a ``clkbuf_1`` drove 271 um of wire to a register 35 um away, at 1.02 ns
+of slew, in run ``signoff_efa3ae9``), so a last pass repairs slew and load
+on the extracted layout in functional mode, with setup held and no hold
+repair, and routes again. A repair of the limits under the shift
+constraints, blind to the functional paths, took functional setup to
+-1.25 ns in one trial (``runs/route_overflow.rst``), so this pass runs in
+functional mode only.
 
 The GDS is the routed DEF streamed by KLayout with the kit's layer map, the
 cells taken from the kit's cell library and the SRAM from its own GDS. The
@@ -630,10 +672,12 @@ Flow
      - detailed route, filler cells
      - ``5_route.odb``, ``.def``, ``5_route_drc.rpt``
    * - ``make eco``
-     - repair of the routed layout: clock trees, timing and limits in
-       functional mode; then, in a session with the shift constraints alone,
-       hold, antennas and filler cells
-     - ``5_eco.odb``, ``5_eco_shift.odb``, ``.def``, ``5_eco_drc.rpt``
+     - repair of the routed layout: clock trees, root delays of ``reg_clk``
+       and ``pix_clk``, timing and limits in functional mode; then, in a
+       session with the shift constraints alone, hold, antennas and filler
+       cells; then slew and load once more in functional mode
+     - ``5_eco.odb``, ``5_eco_shift.odb``, ``5_eco_limits.odb``, ``.def``,
+       ``5_eco_drc.rpt``
    * - ``make final``
      - extraction at both corners, timing, clock and hold reports, GDS
      - ``6_final.odb``, ``final.def``, ``final.gds``, ``6_final_*.spef``

@@ -24,9 +24,10 @@ icecap-me is delivered as one hard block, ``icecap_me``, of 2585.20 x
    * - Scan chain order
      - ``icecap_me_scan_chains.txt``
 
-The figures below are those of run ``signoff_efa3ae9`` (commit efa3ae9), whose
+The figures below are those of run ``signoff_9c345a7`` (commit 9c345a7), whose
 views are listed with their checksums in ``manifest.txt``. That run ended
-SIGNOFF OPEN, so the block is not signed off. The SRAMs have a typical-only
+SIGNOFF PASS; the project's own clock tree check fails on the insertion delay
+of ``core_clk`` (below). The SRAMs have a typical-only
 view, which the timing models and every figure below that involves the SRAMs
 rest on, so those figures are estimates.
 
@@ -38,7 +39,8 @@ to 0.1 ps. Timed one corner at a time, as the sign-off command times the
 block, the project's constraints count each budget from the register nearest
 the mean clock arrival at that corner, so port-path slacks can differ from
 those of the written files by up to 9 ps (output hold at ff on the layout of
-run ``signoff_efa3ae9``).
+run ``signoff_efa3ae9``; not measured again on that of run
+``signoff_9c345a7``).
 
 Clocks
 ------
@@ -52,8 +54,8 @@ Paths between ``core_clk`` and ``reg_clk`` are timed as synchronous paths, with
 both clocks ideal at the pins and the uncertainty of the constraints (0.4 ns
 setup, 50 ps hold). Any offset between the two rising edges at the pins beyond
 that comes out of the worst slacks of these paths in the table below. With the
-sign-off's extraction, ``reg_clk`` may reach its pin at most 0.129 ns before or
-0.466 ns after ``core_clk`` reaches its own.
+sign-off's extraction, ``reg_clk`` may reach its pin at most 0.154 ns before or
+0.281 ns after ``core_clk`` reaches its own.
 
 No clock buffer of the block is stronger than ``clkbuf_8``. The insertion
 delay of ``core_clk`` is above the specification's 3.5 ns by about 2 ns at
@@ -72,53 +74,53 @@ models include the trees.
      - tt 25 C 1.80 V
      - ff -40 C 1.95 V
    * - ``core_clk`` insertion delay, layout extraction
-     - 5.296 (4.948 to 5.588)
-     - 2.800 (2.619 to 2.957)
-     - 1.797 (1.681 to 1.897)
+     - 5.293 (4.942 to 5.592)
+     - 2.799 (2.617 to 2.959)
+     - 1.797 (1.680 to 1.898)
    * - ``core_clk`` insertion delay, sign-off extraction
-     - 5.507 (5.168 to 5.842)
-     - 2.956 (2.781 to 3.154)
-     - 1.898 (1.787 to 2.025)
+     - 5.508 (5.173 to 5.847)
+     - 2.958 (2.785 to 3.158)
+     - 1.899 (1.786 to 2.028)
    * - ``core_clk`` skew, layout / sign-off extraction
-     - 0.639 / 0.675
-     - 0.338 / 0.373
-     - 0.215 / 0.239
+     - 0.650 / 0.674
+     - 0.342 / 0.373
+     - 0.218 / 0.242
    * - ``reg_clk`` insertion delay, layout extraction
-     - 4.898 (4.719 to 4.940)
-     - 2.632 (2.546 to 2.653)
-     - 1.729 (1.668 to 1.742)
+     - 5.401 (5.222 to 5.443)
+     - 2.900 (2.815 to 2.921)
+     - 1.905 (1.845 to 1.918)
    * - ``reg_clk`` insertion delay, sign-off extraction
-     - 4.877 (4.724 to 4.911)
-     - 2.633 (2.574 to 2.649)
-     - 1.732 (1.689 to 1.743)
+     - 5.375 (5.222 to 5.408)
+     - 2.899 (2.841 to 2.914)
+     - 1.907 (1.865 to 1.918)
    * - ``reg_clk`` skew, layout / sign-off extraction
-     - 0.221 / 0.187
-     - 0.106 / 0.075
+     - 0.221 / 0.185
+     - 0.106 / 0.074
      - 0.073 / 0.054
    * - ``pix_clk`` insertion delay, layout extraction
-     - 4.776 (4.747 to 4.800)
-     - 2.574 (2.550 to 2.591)
-     - 1.685 (1.662 to 1.697)
+     - 5.502 (5.470 to 5.527)
+     - 2.965 (2.939 to 2.981)
+     - 1.943 (1.919 to 1.955)
    * - ``pix_clk`` insertion delay, sign-off extraction
-     - 4.954 (4.942 to 4.974)
-     - 2.712 (2.703 to 2.725)
-     - 1.771 (1.758 to 1.781)
+     - 5.666 (5.654 to 5.686)
+     - 3.098 (3.087 to 3.111)
+     - 2.027 (2.013 to 2.036)
    * - ``pix_clk`` skew, layout / sign-off extraction
-     - 0.053 / 0.032
-     - 0.041 / 0.022
-     - 0.035 / 0.023
+     - 0.056 / 0.032
+     - 0.043 / 0.023
+     - 0.036 / 0.023
    * - ``reg_clk`` to ``core_clk``, worst setup / hold slack, sign-off
        extraction
-     - 7.483 / 0.235
-     - 10.009 / 0.139
-     - 11.001 / 0.129
+     - 6.956 / 0.602
+     - 9.727 / 0.248
+     - 10.816 / 0.154
    * - ``core_clk`` to ``reg_clk``, worst setup / hold slack, sign-off
        extraction
-     - 0.135 / 1.834
-     - 3.094 / 0.850
-     - 4.337 / 0.466
+     - 0.602 / 1.309
+     - 3.393 / 0.569
+     - 4.542 / 0.281
 
-All figures are from the final layout of run ``signoff_efa3ae9`` in the
+All figures are from the final layout of run ``signoff_9c345a7`` in the
 functional mode. An insertion delay is the mean over the clock's sinks, with
 the earliest and latest in parentheses. Each sink's delay is the middle of its
 early and late rising arrival at an edge-triggered register clock pin or, for
@@ -135,8 +137,8 @@ the sign-off report, which also count the lockup latches but not the SRAM
 clock pins. The trees are the same in scan shift, and the sign-off report
 gives the same arrivals there.
 
-The sign-off report gives a ``core_clk`` skew of 0.978 ns at ss. It counts the
-two lockup latches on ``core_clk`` (``scan_lockup_0_0`` at 4.862 ns), which
+The sign-off report gives a ``core_clk`` skew of 0.980 ns at ss. It counts the
+two lockup latches on ``core_clk`` (``scan_lockup_0_0`` at 4.866 ns), which
 open on the falling edge, and leaves out the SRAM clock pins.
 
 Resets
@@ -396,20 +398,18 @@ Each lockup latch (``dlxtn_1``) is transparent while the clock of the domain
 that ends is low. The chains are stitched by location, so their contents
 change with every layout. The test program must take them from the chain file
 of the views (``icecap_me_scan_chains.txt``), which lists every element in
-shift order with its clock. In run ``signoff_efa3ae9`` shift-mode timing met
-setup by 17.7 ns at ss and hold by 0.072 ns at ff, and the scan shift
+shift order with its clock. In run ``signoff_9c345a7`` shift-mode timing met
+setup by 17.7 ns at ss and hold by 0.103 ns at ff, and the scan shift
 simulation of the final netlist passed every chain in 4,458 cycles with the
 resets held high.
 
 Open items
 ----------
 
-The following items of run ``signoff_efa3ae9`` concern the chip:
+The following items of run ``signoff_9c345a7`` concern the chip:
 
-* The ``core_clk`` insertion delay of 5.588 ns at most at ss (mean 5.296 by the
+* The ``core_clk`` insertion delay of 5.592 ns at most at ss (mean 5.293 by the
   clock tree check) is above the specification's 3.5 ns.
-* Two pins exceed the 1 ns slew limit at ss, both at 1.019 ns on the net of
-  one hold buffer.
 * Power, IR drop and the SRAM paths of the timing models rest on the SRAM's
   typical-only view and are estimates.
 * The IR drop assumes a supply that meets every strap along its whole

@@ -1,6 +1,70 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 9c345a7. Its release run is ``signoff_9c345a7``:
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 9c345a7 with an
+empty ``build/``, then ``make views VIEWS_RUN=signoff_9c345a7`` on the same
+build (``runs/signoff_9c345a7.rst``). The commits after 9c345a7 record that
+run. Against release 1.0 only the repair of the routed layout changed: the
+roots of ``reg_clk`` and ``pix_clk`` are aligned to ``core_clk`` again after
+the routed tree repair, and a last routed pass repairs slew and load in
+functional mode after the shift-mode hold repair.
+
+The release run ended SIGNOFF PASS: the sign-off command passed all 29 of its
+checks that had something to judge (lock, design, size, structure, grid,
+bench, macros, placement, crossings, antenna, coverage, parasitics,
+electrical, corners, slack, equiv, exceptions, clocks, constrained, sdc,
+gatesim, power, ir, rtl, mutants, routing, lvs, drc, goals); frozen, rebuilt,
+levels, faults and record had nothing to judge. The own checks that passed:
+the cell check of every netlist and the final DEF, the scan shift simulation
+through all eight chains, the four-state simulation of the final netlist,
+and the views' read-back checks, each with its self test. The clock tree
+check passes on skew (0.650 ns) and hold-buffer area (4.66%) and fails on
+insertion delay, so ``make signoff`` exits 1.
+
+Closed since 1.0: the two slew misses (none at any corner in either mode),
+and the alignment of ``reg_clk`` (0.14 ns before ``core_clk`` by sign-off's
+extraction, 0.11 ns after by the flow's, against 0.2 ns). Setup at ss is
++0.079 ns and hold at ff +0.103 ns in both modes.
+
+Open in 1.1, each in ``signoff/pending`` with figure and cause:
+
+* Core clock insertion delay: 5.592 ns at most at ss (mean 5.293) against
+  3.5 ns. The farthest clock sinks, the write-port clock pins of the south
+  row of SRAMs and the south end of the west edge strip, lie at least
+  2.88 mm from any place of the clock pin on the north edge; at the best
+  repeated ``clkbuf_8`` line (0.72 ns a millimetre at ss) and the fan-out
+  stages of the budget that sums to about 4.0 ns (floorplan document, Clock
+  trees, Insertion delay budget). A designed distribution reached 3.80 ns
+  but did not route cleanly within the 0.7 ns spread (run
+  ``clock_distribution``).
+* Global-route overflow: 8,251 tracks after the tree, 4,678 of them real
+  demand on met1 and met2 over the patch line ring and 3,573 from the
+  router's capacity model on met3 and met4. Set true, the capacity removed
+  the latter but gave a layout with 0.96 ns of ``core_clk`` spread and ten
+  slew misses (run ``route_capacity``). Detailed routing clears the overflow.
+
+Known weaknesses of 1.1 are those of 1.0 below, and: the root alignment
+leans on the 0.2 ns by which the flow's extraction reads ``core_clk``'s tree
+faster than sign-off's; ``pix_clk``'s root chain took a buffer more than
+asked (0.16 ns after ``core_clk`` by sign-off's extraction; it is
+asynchronous in functional mode and meets hold in shift mode).
+
+Rebuilding 1.1 takes the same command as 1.0 (below). Its routed stages gave
+the same figures three times from the same routed database at eight threads:
+two trials and the release run.
+
+Next release: a floorplan whose clock sinks all lie within about 2 mm of the
+clock pin (the south row's SRAMs turned so that their write-port clock pins
+face the central channel, no registers in the far ends of the edge strips
+and datapath stubs) with a designed distribution from the trial flow in
+``runs/clock_distribution.patch``; and a search region with room enough that
+the met1 and met2 demand over the patch line ring fits, so that the global
+route can take met3 and met4 at their true capacity without overflow.
+
 Release 1.0
 -----------
 
@@ -17,7 +81,7 @@ the sign-off command passed, ``electrical`` is open, and the clock tree check
 fails on insertion delay.
 
 Signed off in the release run
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The checks of the sign-off command that passed: lock, design, size, structure,
 grid, bench, placement, antenna, macros, crossings, parasitics, corners,
@@ -30,7 +94,7 @@ read-back checks; each with its self test. The clock tree check passes on
 skew (0.64 ns) and hold-buffer area (4.78%) and fails on insertion delay.
 
 Open, with figure and cause
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each item stands in ``signoff/pending``:
 
@@ -55,7 +119,7 @@ Each item stands in ``signoff/pending``:
   ``route_overflow``).
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * The tree builder's result swings by up to 3 ns with small changes of its
   input; a changed netlist or placement may land elsewhere.
@@ -70,7 +134,7 @@ Known weaknesses
 * The testbench runs only the 80-lane build.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 On a machine with the tools of ``tools/README.rst`` and the ``signoff``
 command: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an
@@ -80,7 +144,7 @@ gave the same slacks, latencies and hold-buffer area, and the last two the
 same routed DEF; the flow pins its thread count to eight.
 
 Next release
-------------
+~~~~~~~~~~~~
 
 * A clock distribution whose longest pin-to-tap wire is about 2 mm, from
   the trial flow kept in ``runs/clock_distribution.patch``, with the far

@@ -152,3 +152,25 @@ whole run, which the sign-off's ``record`` check compares.
      - 0
      - 0.841 mm2 of cells, 85.2%
      - ``signoff_efa3ae9.rst``
+   * - ``route_capacity``
+     - 9c345a7's routed stages (before its root offset) on the tree of
+       ``signoff_efa3ae9``
+     - global route to final layout, release adjustments and met3/met4 at 0
+     - +0.179 and +0.154 (flow's extraction)
+     - 0
+     - +0.113 and +0.102 (ff)
+     - 8,251 and 4,454 after the tree
+     - 0
+     -
+     - ``route_overflow.rst`` (Capacity set true in the release flow)
+   * - ``signoff_9c345a7``
+     - 9c345a7
+     - ``make signoff`` and ``make views`` from a clean checkout, recorded:
+       the release run of 1.1, SIGNOFF PASS
+     - +0.079
+     - 0
+     - +0.103
+     - 8,251 after the tree
+     - 0
+     - 0.840 mm2 of cells, 85%
+     - ``signoff_9c345a7.rst``

@@ -138,7 +138,85 @@ and met4, and its global route after the tree overflows by about 8,250
 tracks, which detailed routing clears. The overflow item stays open:
 detailed routing does not start from zero overflow in any flow tried, and
 the capacity on met3 and met4 was set true only in the trial flow, which did
-not reach the release.
+not reach the release. The next section tries it in the release flow.
+
+Capacity set true in the release flow
+-------------------------------------
+
+Run ``route_capacity``: the release flow's stages from the global route on
+(the placement and tree of run ``signoff_efa3ae9``, eight and six threads),
+with the routed stages of commit 9c345a7 (the limits pass after the
+shift-mode hold repair; the roots of ``reg_clk`` and ``pix_clk`` aligned to
+``core_clk``'s mean without the 0.1 ns offset), once with the release
+adjustments and once with met3 and met4 at 0. The global route after the
+tree, by layer (tracks of overflow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustments (met1, met2, met3, met4)
+     - met1
+     - met2
+     - met3
+     - met4
+     - Total
+   * - 0.20, 0.25, 0.10, 0.10 (release)
+     - 3,040
+     - 1,638
+     - 3,156
+     - 417
+     - 8,251
+   * - 0.20, 0.25, 0, 0
+     - 3,059
+     - 1,395
+     - 0
+     - 0
+     - 4,454
+
+With their tracks counted true, met3 and met4 carry the same demand (148,807
+and 150,919 tracks on met3) without overflow, so the 3,573 tracks there in
+the release flow come from the capacity model alone. What remains, about
+4,450 tracks on met1 and met2, is demand over the patch line ring, where the
+router's own estimate finds up to 136% of what detailed routing can fill
+near (1407, 731) um.
+
+The layout routed from the true capacity came out worse at every later stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release adjustments
+     - met3 and met4 at 0
+   * - detailed route, last violations
+     - 0
+     - 0
+   * - routed repair in functional mode: pins at or over a limit at its end
+     - 0
+     - 181 (31 past the library's limit, worst by 67%)
+   * - ``core_clk`` spread after the routed tree repair, flow's extraction
+     - 0.649 ns
+     - 0.952 ns
+   * - final: slew misses
+     - 0
+     - 10 (worst 1.17 ns)
+   * - final: ``core_clk`` latency, max and spread
+     - 5.618 ns, 0.653 ns
+     - 5.847 ns, 0.963 ns
+   * - final: setup slack at ss, hold slack at ff
+     - +0.179 ns, +0.113 ns
+     - +0.154 ns, +0.102 ns
+
+The detailed routes of the second layout went round the ring further (slews
+of 2.3 to 2.5 ns on nets of the refinement lanes before the repair), and its
+limits could not be repaired without losing setup: the last round of the
+limits pass was undone at -0.381 ns. A first try of this layout also ran
+``repair_design`` in shift mode after the hold repair; blind to the
+functional paths there, its 189 buffers on 142 nets took functional setup to
+-1.25 ns, so the limits pass runs in functional mode only. The release keeps
+0.10 on met3 and met4: setting their capacity true removes the overflow that
+the model makes there but gives a layout that misses the skew target and
+the slew limit, and the overflow that is real demand stays on met1 and met2.
 
 In the trial flow, the make rule of the global route holds the overflow
 table's total to the router's own count, since the router writes no congestion report when it
