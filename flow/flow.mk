@@ -145,6 +145,7 @@ check-floorplan-selftest: $(CHECK_FLOORPLAN_DB) scripts/check_floorplan.tcl scri
 	grep -q '^FAIL  pin_sides' $(PNR_DIR)/check_bad_case.log
 	grep -q '^FAIL  keep_out' $(PNR_DIR)/check_bad_case.log
 	grep -q '^FAIL  scan_outputs' $(PNR_DIR)/check_bad_case.log
+	grep -q '^FAIL  scan_chains: 1 links through an odd number of inverters' $(PNR_DIR)/check_bad_case.log
 	grep -q '^FAIL  scan_chains' $(PNR_DIR)/check_bad_case.log
 	@echo "floorplan check rejects the bad case"
 

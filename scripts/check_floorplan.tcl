@@ -340,26 +340,31 @@ proc port_driven_by {net port_net} {
 }
 
 # the flop whose scan input a net reaches, directly or through lockup
-# latches and buffers
+# latches, buffers and inverters (timing repair may put an inverter pair on a
+# scan path), with whether an odd number of inverters stands between
 proc next_scan_flop {net} {
-    set queue [list $net]
+    set queue [list [list $net 0]]
     for {set depth 0} {$depth < 8 && [llength $queue]} {incr depth} {
         set following {}
-        foreach current $queue {
+        foreach item $queue {
+            lassign $item current inverted
             foreach iterm [$current getITerms] {
                 set pin [[$iterm getMTerm] getName]
                 set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
                 if {$pin eq "SCD"} {
-                    return $inst
+                    return [list $inst $inverted]
                 }
                 if {$pin eq "D" && [$inst findITerm GATE_N] ne "NULL"} {
-                    lappend following [[$inst findITerm Q] getNet]
-                } elseif {$pin eq "A" && [regexp {__(buf|bufbuf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
-                    lappend following [[$inst findITerm X] getNet]
+                    lappend following [list [[$inst findITerm Q] getNet] $inverted]
+                } elseif {$pin eq "A" && [regexp {__(buf|bufbuf|clkbuf)_[0-9]+$} $master]} {
+                    lappend following [list [[$inst findITerm X] getNet] $inverted]
+                } elseif {$pin eq "A" && [regexp {__(inv|clkinv)_[0-9]+$} $master]} {
+                    lappend following [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
                 }
             }
         }
-        set queue [lsearch -all -inline -not -exact $following NULL]
+        set queue [lsearch -all -inline -not -exact -index 0 $following NULL]
     }
     return ""
 }
@@ -376,6 +381,7 @@ if {$stitched == 0} {
     result [expr {$stitched == [llength $scan_flops]}] scan_chains "$stitched of [llength $scan_flops] scan inputs connected"
     set chains 0
     set lengths {}
+    set inverted_links 0
     foreach bterm [$block getBTerms] {
         if {![string match scan_in* [$bterm getName]]} {
             continue
@@ -384,10 +390,15 @@ if {$stitched == 0} {
         set length 0
         set seen [dict create]
         while {$net ne "NULL"} {
-            set flop [next_scan_flop $net]
-            if {$flop eq "" || [dict exists $seen $flop]} {
+            set found [next_scan_flop $net]
+            if {$found eq ""} {
                 break
             }
+            lassign $found flop inverted
+            if {[dict exists $seen $flop]} {
+                break
+            }
+            incr inverted_links $inverted
             dict set seen $flop 1
             incr length
             set net [[$flop findITerm Q] getNet]
@@ -399,6 +410,7 @@ if {$stitched == 0} {
     result [expr {$total == [llength $scan_flops]}] scan_chains "$chains chains of $lengths flip-flops, [llength $scan_flops] scan flip-flops"
     result [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] scan_chains \
         "chain lengths within one flip-flop"
+    result [expr {$inverted_links == 0}] scan_chains "$inverted_links links through an odd number of inverters"
 
     # each scan output through an AND with test_mode, so it stays low in use
     set test_mode [[$block findBTerm test_mode] getNet]

@@ -49,4 +49,49 @@ foreach inst [$block getInsts] {
     }
 }
 
+# the first link of a chain, through a single inverter
+proc first_scan_input {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                return $iterm
+            }
+            if {$pin eq "A" && ![$iterm isOutputSignal]} {
+                foreach output {X Y} {
+                    set candidate [[$iterm getInst] findITerm $output]
+                    if {$candidate ne "NULL"} {
+                        set next [$candidate getNet]
+                    }
+                }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} {
+        continue
+    }
+    set scan_input [first_scan_input [$bterm getNet]]
+    if {$scan_input eq ""} {
+        continue
+    }
+    set inst [$scan_input getInst]
+    set link [$scan_input getNet]
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__inv_1] scan_bad_inverter]
+    set inverted [odb::dbNet_create $block scan_bad_inverted]
+    $inst setDoNotTouch 0
+    $scan_input disconnect
+    [$inverter findITerm A] connect $link
+    [$inverter findITerm Y] connect $inverted
+    $scan_input connect $inverted
+    set location [$inst getLocation]
+    $inverter setLocation [lindex $location 0] [lindex $location 1]
+    $inverter setPlacementStatus PLACED
+    break
+}
+
 write_db $::env(BAD_DB)
