@@ -141,6 +141,17 @@ of the south half and the first 150 um of the north half. Stubs leave out the
 read data strips. The port registers and the register file take the north ends
 of the channels. The rest of the vertical channels is kept for routing.
 
+Each south stub lies below its own region's part of the central channel: the
+front region has the stubs of channels 0 and 1, the coarse region that of
+channel 2, the search region those of channels 3 and 4. The region edges in
+the central channel stand where the three regions keep the areas planned for
+them. With the stubs of channels 1 and 2 given to the east neighbour of the
+region above them, the search region's wires to its stub in channel 2 ran
+across the coarse region: the global route after the tree overflowed by
+8,251 tracks, 2,800 of them horizontal across x 1,100 to 1,500 um and 1,800
+vertical in the stub (run ``signoff_9c345a7``), against 2,828 with each stub
+below its own region (run ``floorplan_stubs``).
+
 The north halves of channels 1 and 3 carry the AXI4 traffic between the port
 registers and the datapath, so they hold no datapath stub. Channel 4 has two
 write sides, whose shared write bus runs down the channel, and the refinement
@@ -165,25 +176,25 @@ built, so that clock, repair and hold buffers stand next to their loads.
      - Starting density
    * - front
      - ``u_pixel_fifo``, ``u_line_counter``, ``u_decimator``
-     - central channel from the west core edge to 110 um short of column 1's
-       east edge, west strip stub
-     - 74,187
-     - 139,179
+     - central channel from the west core edge to 192 um short of column 1's
+       east edge, west strip stub, channel 1 south stub
+     - 74,156
+     - 141,131
      - 53%
    * - coarse
      - ``u_coarse``, ``u_reference_reader``
-     - central channel on to 50 um short of column 2's east edge, channel 1
+     - central channel on to 207 um short of column 2's east edge, channel 2
        south stub
-     - 127,168
-     - 220,146
-     - 58%
+     - 127,237
+     - 226,515
+     - 56%
    * - search
      - ``u_patch_fetch``, ``u_refine``, ``u_ring``
      - central channel on to 80 um from the east core edge, south stubs of
-       channels 2 to 4, north stub of channel 4
-     - 386,656
-     - 651,408
-     - 59%
+       channels 3 and 4, north stub of channel 4
+     - 384,015
+     - 643,087
+     - 60%
    * - output
      - ``u_vector_out``
      - east end of the central channel

@@ -78,26 +78,28 @@ set read_sides {east west east west east}
 # placement regions: units and boxes over the floorplan landmarks. The
 # datapath takes the central channel and stubs of the vertical channels next
 # to it; the port registers and the register file take the channels' north ends.
+# Each south stub lies below its own region's part of the central channel, so
+# that no region's traffic crosses another's to reach its stub.
 set regions {
     front {
         units {u_pixel_fifo u_line_counter u_decimator}
         boxes {
             {$core_left $central_bottom $front_right $central_top}
             {$ch0_free_left $south_stub $ch0_free_right $central_bottom}
+            {$ch1_free_left $south_stub $ch1_free_right $central_bottom}
         }
     }
     coarse {
         units {u_coarse u_reference_reader}
         boxes {
             {$front_right $central_bottom $coarse_right $central_top}
-            {$ch1_free_left $south_stub $ch1_free_right $central_bottom}
+            {$ch2_free_left $south_stub $ch2_free_right $central_bottom}
         }
     }
     search {
         units {u_patch_fetch u_refine u_ring}
         boxes {
             {$coarse_right $central_bottom $search_right $central_top}
-            {$ch2_free_left $south_stub $ch2_free_right $central_bottom}
             {$ch3_free_left $south_stub $ch3_free_right $central_bottom}
             {$ch4_free_left $short_south_stub $ch4_free_right $central_bottom}
             {$ch4_free_left $central_top $ch4_free_right $north_stub}
@@ -125,10 +127,11 @@ set regions {
     }
 }
 
-# region edges in the central channel
+# region edges in the central channel, placed so that the front, coarse and
+# search regions keep the areas planned for them (Floorplan, Regions)
 set region_edges {
-    front_right {$col1_right - 110}
-    coarse_right {$col2_right - 50}
+    front_right {$col1_right - 192}
+    coarse_right {$col2_right - 207}
     search_right {$core_right - 80}
 }
 set south_stub_height 600.0
