@@ -150,7 +150,7 @@ region above them, the search region's wires to its stub in channel 2 ran
 across the coarse region: the global route after the tree overflowed by
 8,251 tracks, 2,800 of them horizontal across x 1,100 to 1,500 um and 1,800
 vertical in the stub (run ``signoff_9c345a7``), against 2,828 with each stub
-below its own region (run ``floorplan_stubs``).
+below its own region (runs ``floorplan_stubs`` and ``signoff_f8451a7``).
 
 The north halves of channels 1 and 3 carry the AXI4 traffic between the port
 registers and the datapath, so they hold no datapath stub. Channel 4 has two
@@ -443,10 +443,11 @@ after the routed tree repair the roots of ``reg_clk`` and ``pix_clk`` get
 more ``clkbuf_2`` cells, each taken at the chain's own delay on the
 extracted layout (about 0.17 ns), until their mean latency is within half a
 cell of ``core_clk``'s plus 0.1 ns. The flow's extraction reads
-``core_clk``'s tree about 0.2 ns faster at ss than sign-off's, and
-``reg_clk``'s the same (5.31 against 5.51 ns, and 5.25 against 5.22 ns, on
-one layout of run ``route_capacity``), so an offset of half that keeps
-``reg_clk`` within 0.2 ns of ``core_clk`` by either extraction.
+``core_clk``'s tree 0.15 to 0.2 ns faster at ss than sign-off's, and
+``reg_clk``'s about the same (5.31 against 5.51 ns, and 5.25 against
+5.22 ns, on one layout of run ``route_capacity``; 5.18 against 5.32 ns, and
+5.23 against 5.19 ns, in run ``signoff_f8451a7``), so an offset of 0.1 ns
+keeps ``reg_clk`` within 0.2 ns of ``core_clk`` by either extraction.
 
 .. list-table::
    :header-rows: 1
@@ -458,33 +459,34 @@ one layout of run ``route_capacity``), so an offset of half that keeps
      - Latency, fast (ns)
    * - ``core_clk``
      - 17,085
-     - 5.29 (4.94 to 5.59)
-     - 0.65
-     - 1.80
+     - 5.18 (4.82 to 5.50)
+     - 0.68
+     - 1.76
    * - ``reg_clk``
      - 189
-     - 5.40 (5.22 to 5.44)
-     - 0.22
-     - 1.91
+     - 5.23 (5.06 to 5.26)
+     - 0.20
+     - 1.86
    * - ``pix_clk``
      - 175
-     - 5.50 (5.47 to 5.53)
-     - 0.06
-     - 1.94
+     - 5.42 (5.38 to 5.57)
+     - 0.19
+     - 1.90
 
 Latencies are the middle of the early and late arrival at the registers and at
 the twenty SRAM clock pins, from the extracted layout of run
-``signoff_9c345a7``. The insertion delay of ``core_clk`` is above the planned
+``signoff_f8451a7``. The insertion delay of ``core_clk`` is above the planned
 3.5 ns. The tree builder makes trees of fanout about 2 at their upper levels
 (9 to 14 cells deep), and the farthest registers and SRAM clock
 pins lie about 3 mm of wire from the clock pin, which at about 1 ns a
 millimetre of repeated wire takes most of the budget on its own; routing in
 the crowded central channel adds up to 0.5 ns (run ``clock_study``).
-With the roots aligned on the routed layout, ``reg_clk`` arrives 0.11 ns
+With the roots aligned on the routed layout, ``reg_clk`` arrives 0.06 ns
 after ``core_clk`` on average by the flow's extraction and 0.14 ns before it
-by sign-off's (5.371 against 5.507 ns), within the 0.2 ns target for the
-edge-aligned clocks; ``pix_clk``'s root rounded 3.6 buffers up to four, so it
-arrives 0.16 ns after ``core_clk`` by sign-off's extraction.
+by sign-off's (5.186 against 5.324 ns), within the 0.2 ns target for the
+edge-aligned clocks; ``pix_clk`` arrives 0.11 ns after ``core_clk`` by
+sign-off's extraction. In run ``signoff_9c345a7``, on the former floorplan,
+the same step gave 0.11 ns after and 0.14 ns before.
 
 Insertion delay budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -559,18 +561,20 @@ about 0.2 ns of its own: a level of segment drivers between spine and taps
 made the estimated tree 0.3 ns slower (run ``clock_distribution``).
 
 How far the wire can shrink is bounded by where the clock sinks stand. On the
-routed layout of run ``signoff_efa3ae9``, the registers and SRAM clock pins
+routed layout of run ``signoff_f8451a7``, the registers and SRAM clock pins
 of ``core_clk`` reach from x 15 to 2569 um and from y 36 um up: the
 write-port clock pins (``clk0``) of the south row of SRAMs face the south
 edge of the die, and the west edge strip holds registers down to its south
 end. From the clock pin's place (x 1505 um on the north edge) the farthest
 sink is 3.14 mm away by Manhattan distance; from the best place on the
-north edge (x 1230 um) still 2.88 mm, from the best place on any other edge
-at least as far, and from the middle of the die 2.0 mm. A line of
+north edge (x 1230 um) still 2.87 mm, on the south edge 2.85 mm, on the
+west and east edges 3.20 and 3.35 mm, and from the middle of the die
+1.99 mm (the layout of run ``signoff_efa3ae9`` gave 2.88 mm on the north
+edge). A line of
 ``clkbuf_8`` repeated at the best spacing that keeps its slew under the 1 ns
 limit (stages of about 1.5 mm, 0.35 pF, 0.90 ns of slew) takes 0.72 ns a
 millimetre at ss by the Liberty tables (0.80 ns at 1 mm stages, 1.02 ns at
-0.5 mm), so 2.88 mm takes about 2.1 ns, and with the fan-out stages of the
+0.5 mm), so 2.85 mm takes about 2.1 ns, and with the fan-out stages of the
 table above (tap, mid and gate copy, 1.9 ns at the slews such a line gives)
 the path sums to about 4.0 ns. Within this floorplan no clock pin place
 reaches 3.5 ns at ss: that needs every clock sink within about 2 mm of wire

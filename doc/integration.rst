@@ -24,7 +24,7 @@ icecap-me is delivered as one hard block, ``icecap_me``, of 2585.20 x
    * - Scan chain order
      - ``icecap_me_scan_chains.txt``
 
-The figures below are those of run ``signoff_9c345a7`` (commit 9c345a7), whose
+The figures below are those of run ``signoff_f8451a7`` (commit f8451a7), whose
 views are listed with their checksums in ``manifest.txt``. That run ended
 SIGNOFF PASS; the project's own clock tree check fails on the insertion delay
 of ``core_clk`` (below). The SRAMs have a typical-only
@@ -40,7 +40,7 @@ block, the project's constraints count each budget from the register nearest
 the mean clock arrival at that corner, so port-path slacks can differ from
 those of the written files by up to 9 ps (output hold at ff on the layout of
 run ``signoff_efa3ae9``; not measured again on that of run
-``signoff_9c345a7``).
+``signoff_f8451a7``).
 
 Clocks
 ------
@@ -54,8 +54,8 @@ Paths between ``core_clk`` and ``reg_clk`` are timed as synchronous paths, with
 both clocks ideal at the pins and the uncertainty of the constraints (0.4 ns
 setup, 50 ps hold). Any offset between the two rising edges at the pins beyond
 that comes out of the worst slacks of these paths in the table below. With the
-sign-off's extraction, ``reg_clk`` may reach its pin at most 0.154 ns before or
-0.281 ns after ``core_clk`` reaches its own.
+sign-off's extraction, ``reg_clk`` may reach its pin at most 0.231 ns before or
+0.273 ns after ``core_clk`` reaches its own.
 
 No clock buffer of the block is stronger than ``clkbuf_8``. The insertion
 delay of ``core_clk`` is above the specification's 3.5 ns by about 2 ns at
@@ -74,53 +74,53 @@ models include the trees.
      - tt 25 C 1.80 V
      - ff -40 C 1.95 V
    * - ``core_clk`` insertion delay, layout extraction
-     - 5.293 (4.942 to 5.592)
-     - 2.799 (2.617 to 2.959)
-     - 1.797 (1.680 to 1.898)
+     - 5.176 (4.822 to 5.497)
+     - 2.736 (2.547 to 2.906)
+     - 1.755 (1.638 to 1.863)
    * - ``core_clk`` insertion delay, sign-off extraction
-     - 5.508 (5.173 to 5.847)
-     - 2.958 (2.785 to 3.158)
-     - 1.899 (1.786 to 2.028)
+     - 5.324 (4.994 to 5.629)
+     - 2.850 (2.663 to 3.037)
+     - 1.825 (1.711 to 1.949)
    * - ``core_clk`` skew, layout / sign-off extraction
-     - 0.650 / 0.674
-     - 0.342 / 0.373
-     - 0.218 / 0.242
+     - 0.675 / 0.635
+     - 0.360 / 0.374
+     - 0.226 / 0.238
    * - ``reg_clk`` insertion delay, layout extraction
-     - 5.401 (5.222 to 5.443)
-     - 2.900 (2.815 to 2.921)
-     - 1.905 (1.845 to 1.918)
+     - 5.232 (5.062 to 5.262)
+     - 2.821 (2.732 to 2.837)
+     - 1.859 (1.799 to 1.870)
    * - ``reg_clk`` insertion delay, sign-off extraction
-     - 5.375 (5.222 to 5.408)
-     - 2.899 (2.841 to 2.914)
-     - 1.907 (1.865 to 1.918)
+     - 5.188 (5.078 to 5.213)
+     - 2.807 (2.759 to 2.819)
+     - 1.854 (1.820 to 1.861)
    * - ``reg_clk`` skew, layout / sign-off extraction
-     - 0.221 / 0.185
-     - 0.106 / 0.074
-     - 0.073 / 0.054
+     - 0.199 / 0.135
+     - 0.104 / 0.060
+     - 0.071 / 0.042
    * - ``pix_clk`` insertion delay, layout extraction
-     - 5.502 (5.470 to 5.527)
-     - 2.965 (2.939 to 2.981)
-     - 1.943 (1.919 to 1.955)
+     - 5.417 (5.382 to 5.571)
+     - 2.910 (2.891 to 2.992)
+     - 1.901 (1.889 to 1.950)
    * - ``pix_clk`` insertion delay, sign-off extraction
-     - 5.666 (5.654 to 5.686)
-     - 3.098 (3.087 to 3.111)
-     - 2.027 (2.013 to 2.036)
+     - 5.438 (5.394 to 5.615)
+     - 2.942 (2.918 to 3.030)
+     - 1.923 (1.910 to 1.976)
    * - ``pix_clk`` skew, layout / sign-off extraction
-     - 0.056 / 0.032
-     - 0.043 / 0.023
-     - 0.036 / 0.023
+     - 0.188 / 0.222
+     - 0.101 / 0.112
+     - 0.061 / 0.066
    * - ``reg_clk`` to ``core_clk``, worst setup / hold slack, sign-off
        extraction
-     - 6.956 / 0.602
-     - 9.727 / 0.248
-     - 10.816 / 0.154
+     - 9.195 / 0.814
+     - 11.029 / 0.350
+     - 11.681 / 0.231
    * - ``core_clk`` to ``reg_clk``, worst setup / hold slack, sign-off
        extraction
-     - 0.602 / 1.309
-     - 3.393 / 0.569
-     - 4.542 / 0.281
+     - 2.236 / 1.268
+     - 4.248 / 0.573
+     - 5.106 / 0.273
 
-All figures are from the final layout of run ``signoff_9c345a7`` in the
+All figures are from the final layout of run ``signoff_f8451a7`` in the
 functional mode. An insertion delay is the mean over the clock's sinks, with
 the earliest and latest in parentheses. Each sink's delay is the middle of its
 early and late rising arrival at an edge-triggered register clock pin or, for
@@ -137,8 +137,8 @@ the sign-off report, which also count the lockup latches but not the SRAM
 clock pins. The trees are the same in scan shift, and the sign-off report
 gives the same arrivals there.
 
-The sign-off report gives a ``core_clk`` skew of 0.980 ns at ss. It counts the
-two lockup latches on ``core_clk`` (``scan_lockup_0_0`` at 4.866 ns), which
+The sign-off report gives a ``core_clk`` skew of 0.945 ns at ss. It counts the
+two lockup latches on ``core_clk`` (``scan_lockup_0_0`` at 4.803 ns), which
 open on the falling edge, and leaves out the SRAM clock pins.
 
 Resets
@@ -398,17 +398,17 @@ Each lockup latch (``dlxtn_1``) is transparent while the clock of the domain
 that ends is low. The chains are stitched by location, so their contents
 change with every layout. The test program must take them from the chain file
 of the views (``icecap_me_scan_chains.txt``), which lists every element in
-shift order with its clock. In run ``signoff_9c345a7`` shift-mode timing met
-setup by 17.7 ns at ss and hold by 0.103 ns at ff, and the scan shift
+shift order with its clock. In run ``signoff_f8451a7`` shift-mode timing met
+setup by 18.7 ns at ss and hold by 0.125 ns at ff, and the scan shift
 simulation of the final netlist passed every chain in 4,458 cycles with the
 resets held high.
 
 Open items
 ----------
 
-The following items of run ``signoff_9c345a7`` concern the chip:
+The following items of run ``signoff_f8451a7`` concern the chip:
 
-* The ``core_clk`` insertion delay of 5.592 ns at most at ss (mean 5.293 by the
+* The ``core_clk`` insertion delay of 5.497 ns at most at ss (mean 5.176 by the
   clock tree check) is above the specification's 3.5 ns.
 * Power, IR drop and the SRAM paths of the timing models rest on the SRAM's
   typical-only view and are estimates.

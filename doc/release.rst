@@ -4,14 +4,22 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 is commit 9c345a7. Its release run is ``signoff_9c345a7``:
-``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 9c345a7 with an
-empty ``build/``, then ``make views VIEWS_RUN=signoff_9c345a7`` on the same
-build (``runs/signoff_9c345a7.rst``). The commits after 9c345a7 record that
-run. Against release 1.0 only the repair of the routed layout changed: the
-roots of ``reg_clk`` and ``pix_clk`` are aligned to ``core_clk`` again after
-the routed tree repair, and a last routed pass repairs slew and load in
-functional mode after the shift-mode hold repair.
+Release 1.1 is commit f8451a7. Its release run is ``signoff_f8451a7``:
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of f8451a7 with an
+empty ``build/``, then ``make views VIEWS_RUN=signoff_f8451a7`` on the same
+build (``runs/signoff_f8451a7.rst``). The commits after f8451a7 record that
+run. Against release 1.0 the RTL, constraints and synthesis are the same;
+changed are:
+
+* the floorplan: each south stub lies below its own region's part of the
+  central channel (the stubs of channels 1 and 2 had belonged to the east
+  neighbour of the region above them), with the region edges moved so that
+  each region keeps its planned area;
+* the repair of the routed layout: the roots of ``reg_clk`` and ``pix_clk``
+  are aligned to ``core_clk`` again after the routed tree repair, and a last
+  routed pass repairs slew and load in functional mode after the shift-mode
+  hold repair (first run alone as ``signoff_9c345a7``, also SIGNOFF PASS);
+* the floorplan check traces scan chains through inverters.
 
 The release run ended SIGNOFF PASS: the sign-off command passed all 29 of its
 checks that had something to judge (lock, design, size, structure, grid,
@@ -19,51 +27,54 @@ bench, macros, placement, crossings, antenna, coverage, parasitics,
 electrical, corners, slack, equiv, exceptions, clocks, constrained, sdc,
 gatesim, power, ir, rtl, mutants, routing, lvs, drc, goals); frozen, rebuilt,
 levels, faults and record had nothing to judge. The own checks that passed:
-the cell check of every netlist and the final DEF, the scan shift simulation
-through all eight chains, the four-state simulation of the final netlist,
-and the views' read-back checks, each with its self test. The clock tree
-check passes on skew (0.650 ns) and hold-buffer area (4.66%) and fails on
-insertion delay, so ``make signoff`` exits 1.
+the cell check of every netlist and the final DEF, the floorplan check, the
+scan shift simulation through all eight chains, the four-state simulation
+of the final netlist, and the views' read-back checks, each with its self
+test. The clock tree check passes on skew (0.675 ns) and hold-buffer area
+(3.81%) and fails on insertion delay, so ``make signoff`` exits 1.
 
 Closed since 1.0: the two slew misses (none at any corner in either mode),
 and the alignment of ``reg_clk`` (0.14 ns before ``core_clk`` by sign-off's
-extraction, 0.11 ns after by the flow's, against 0.2 ns). Setup at ss is
-+0.079 ns and hold at ff +0.103 ns in both modes.
+extraction, 0.06 ns after by the flow's, against 0.2 ns). Setup at ss is
++0.819 ns and hold at ff +0.125 ns in both modes; hold buffers take 3.81% of
+the cell area (4.78% in 1.0).
 
 Open in 1.1, each in ``signoff/pending`` with figure and cause:
 
-* Core clock insertion delay: 5.592 ns at most at ss (mean 5.293) against
+* Core clock insertion delay: 5.497 ns at most at ss (mean 5.176) against
   3.5 ns. The farthest clock sinks, the write-port clock pins of the south
   row of SRAMs and the south end of the west edge strip, lie at least
-  2.88 mm from any place of the clock pin on the north edge; at the best
-  repeated ``clkbuf_8`` line (0.72 ns a millimetre at ss) and the fan-out
-  stages of the budget that sums to about 4.0 ns (floorplan document, Clock
-  trees, Insertion delay budget). A designed distribution reached 3.80 ns
-  but did not route cleanly within the 0.7 ns spread (run
+  2.85 mm from any place on the die's edge (2.87 mm on the north edge); at
+  the best repeated ``clkbuf_8`` line (0.72 ns a millimetre at ss) and the
+  fan-out stages of the budget that sums to about 4.0 ns (floorplan
+  document, Clock trees, Insertion delay budget). A designed distribution
+  reached 3.80 ns but did not route cleanly within the 0.7 ns spread (run
   ``clock_distribution``).
-* Global-route overflow: 8,251 tracks after the tree, 4,678 of them real
-  demand on met1 and met2 over the patch line ring and 3,573 from the
-  router's capacity model on met3 and met4. Set true, the capacity removed
-  the latter but gave a layout with 0.96 ns of ``core_clk`` spread and ten
-  slew misses (run ``route_capacity``). Detailed routing clears the overflow.
+* Global-route overflow: 2,828 tracks after the tree (8,251 in 1.0), at the
+  mouth of the coarse region's stub in channel 2 and in the narrow stub of
+  channel 3. With met3 and met4 at their true capacity it fell to 958, but
+  that layout's ``core_clk`` spread was 0.72 ns, over the 0.7 ns target (run
+  ``floorplan_stubs``), so the release keeps 0.10 on met3 and met4.
+  Detailed routing clears the overflow.
 
 Known weaknesses of 1.1 are those of 1.0 below, and: the root alignment
-leans on the 0.2 ns by which the flow's extraction reads ``core_clk``'s tree
-faster than sign-off's; ``pix_clk``'s root chain took a buffer more than
-asked (0.16 ns after ``core_clk`` by sign-off's extraction; it is
-asynchronous in functional mode and meets hold in shift mode).
+leans on the flow's extraction reading ``core_clk``'s tree faster than
+sign-off's (0.15 to 0.2 ns at ss); ``pix_clk``'s spread rose to 0.19 ns
+(0.22 ns by sign-off's extraction; it is asynchronous in functional mode and
+meets hold in shift mode); the timing exceptions cover 58 endpoints, two
+more than in 1.0, which was not traced.
 
-Rebuilding 1.1 takes the same command as 1.0 (below). Its routed stages gave
-the same figures three times from the same routed database at eight threads:
-two trials and the release run.
+Rebuilding 1.1 takes the same command as 1.0 (below). Its flow gave the same
+figures at four and eight threads (trials s2 and s4 of run
+``floorplan_stubs`` and the release run).
 
 Next release: a floorplan whose clock sinks all lie within about 2 mm of the
 clock pin (the south row's SRAMs turned so that their write-port clock pins
 face the central channel, no registers in the far ends of the edge strips
 and datapath stubs) with a designed distribution from the trial flow in
-``runs/clock_distribution.patch``; and a search region with room enough that
-the met1 and met2 demand over the patch line ring fits, so that the global
-route can take met3 and met4 at their true capacity without overflow.
+``runs/clock_distribution.patch``; and relief at the two remaining crowded
+mouths, so that the global route can take met3 and met4 at their true
+capacity without overflow and within the spread target.
 
 Release 1.0
 -----------

@@ -166,7 +166,7 @@ whole run, which the sign-off's ``record`` check compares.
    * - ``signoff_9c345a7``
      - 9c345a7
      - ``make signoff`` and ``make views`` from a clean checkout, recorded:
-       the release run of 1.1, SIGNOFF PASS
+       the first run of 1.1's routed repair, SIGNOFF PASS
      - +0.079
      - 0
      - +0.103
@@ -174,3 +174,24 @@ whole run, which the sign-off's ``record`` check compares.
      - 0
      - 0.840 mm2 of cells, 85%
      - ``signoff_9c345a7.rst``
+   * - ``floorplan_stubs``
+     - 9c345a7 with the stubs of channels 1 and 2 moved (f8451a7 for s2)
+     - floorplan to final layout, three trials
+     - +0.315 (s2), +0.407 (s3), flow's extraction
+     - 0
+     - +0.133 (s2), +0.140 (s3)
+     - 11,150 (s1), 2,828 (s2), 958 (s3) after the tree
+     - 0
+     - 0.812 mm2 of cells (s2)
+     - ``route_overflow.rst`` (Each stub below its own region)
+   * - ``signoff_f8451a7``
+     - f8451a7
+     - ``make signoff`` and ``make views`` from a clean checkout, recorded:
+       the release run of 1.1, SIGNOFF PASS
+     - +0.819
+     - 0
+     - +0.125
+     - 2,828 after the tree
+     - 0
+     - 0.815 mm2 of cells, 85%
+     - ``signoff_f8451a7.rst``

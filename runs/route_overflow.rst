@@ -237,3 +237,92 @@ yellow and orange: gcells over capacity).
 Congestion after the clock tree in trial H of run ``clock_distribution``:
 designed distribution, adjustments 0.20, 0.25, 0 and 0, and the search stub
 in the north half of channel 2.
+
+Each stub below its own region
+------------------------------
+
+Run ``floorplan_stubs``: the flow of commit 9c345a7 from the floorplan on, on
+the netlist of run ``signoff_9c345a7``, four and eight threads, with the
+south stubs of channels 1 and 2 moved: in the release floorplan up to then,
+each belonged to the east neighbour of the region above it (channel 1 to
+the coarse region, channel 2 to the search region). The overflow of that
+floorplan lay where the search region's wires to its stub in channel 2 had
+to cross the coarse region: by 100 um columns, 2,800 tracks of horizontal
+overflow between x 1,100 and 1,500 um (above column 2, coarse region) and
+1,800 of vertical overflow in the stub itself (x 1,000 to 1,100 um), of
+8,251 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Stubs and region edges
+     - Placer's utilization of the region (front, coarse, search)
+     - Demand (tracks)
+     - Overflow after the tree (met1, met2, met3, met4)
+   * - release (run ``signoff_9c345a7``)
+     - channel 1 to coarse, 2 to search
+     - 55%, 65%, 68%
+     - 579,918
+     - 8,251 (3,040, 1,638, 3,156, 417)
+   * - s1
+     - channel 1 to front, 2 to coarse, front and coarse edges 175 um west
+     - 72%, 57%, 67%
+     - 635,532
+     - 11,150 (3,817, 2,918, 3,564, 851)
+   * - s2
+     - the same, front edge 82 um and coarse edge 157 um west, areas kept
+     - 56%, 64%, 68%
+     - 557,204
+     - 2,828 (636, 719, 1,219, 254)
+   * - s3
+     - as s2, met3 and met4 at their true capacity
+     - 56%, 64%, 68%
+     - 559,330
+     - 958 (477, 481, 0, 0)
+
+In s1 the front region's share of the central channel shrank by more than
+its new stub gave (the stub of channel 1 is narrowed by two read data
+strips), it was filled to 72%, and the wires grew by a tenth. s2 keeps each
+region's area and took the overflow to about a third. The rest of s2 and s3
+lies at two mouths: horizontal at x 850 to 1,000 um, where the coarse
+region meets its stub in channel 2, and vertical in the narrow stub of
+channel 3 (y 450 to 700 um).
+
+Both layouts routed clean and were carried to the end of the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's extraction)
+     - s2
+     - s3
+   * - setup at ss, hold at ff
+     - +0.315 ns, +0.133 ns
+     - +0.407 ns, +0.140 ns
+   * - ``core_clk`` latency max, spread
+     - 5.497 ns, 0.675 ns
+     - 5.446 ns, 0.720 ns
+   * - hold buffers
+     - 3.81%
+     - 3.10%
+   * - slew misses
+     - 0
+     - 0
+
+s3 misses the 0.7 ns spread of the clock tree check, so the release takes
+s2: the floorplan of commit f8451a7, with 0.10 kept on met3 and met4. A
+repeat of s2 at eight threads from the floorplan on gave the same figures.
+Sign-off's ``slack``, ``electrical`` and ``clocks`` checks on the s2 layout
+passed, with setup +0.819 ns and hold +0.125 ns.
+
+
+.. image:: congestion_stubs.png
+   :width: 600
+
+Congestion after the clock tree with each stub below its own region (run
+``signoff_f8451a7``, the same layout as trial s2; adjustments 0.20, 0.25,
+0.10 and 0.10; yellow and orange: gcells over capacity). Set beside the map
+of the former release above, the crowding over column 2 and in the stub of
+channel 2 is gone; what remains stands where the coarse region meets channel
+2 and at the top of the narrow stub of channel 3.

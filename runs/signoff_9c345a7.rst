@@ -1,5 +1,5 @@
-Release run of 1.1
-==================
+Whole run of the new routed repair
+==================================
 
 Run ``signoff_9c345a7``: ``make signoff SIGNOFF_FLAGS=--record`` on a fresh
 clone of commit 9c345a7 with an empty ``build/`` and the lock folder beside
@@ -18,7 +18,8 @@ roots of ``reg_clk`` and ``pix_clk`` to ``core_clk`` again after the routed
 tree repair, and a last routed pass repairs slew and load in functional
 mode after the shift-mode hold repair (``doc/floorplan.rst``, Clock trees
 and Placement and routing). Synthesis, placement, the trees and the routes up
-to the routed repair are those of run ``signoff_efa3ae9``.
+to the routed repair are those of run ``signoff_efa3ae9``. Release 1.1 adds
+a floorplan change on top (run ``signoff_f8451a7``).
 
 Report lines::
 
