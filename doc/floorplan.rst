@@ -141,16 +141,18 @@ of the south half and the first 150 um of the north half. Stubs leave out the
 read data strips. The port registers and the register file take the north ends
 of the channels. The rest of the vertical channels is kept for routing.
 
-Each south stub lies below its own region's part of the central channel: the
-front region has the stubs of channels 0 and 1, the coarse region that of
-channel 2, the search region those of channels 3 and 4. The region edges in
-the central channel stand where the three regions keep the areas planned for
-them. With the stubs of channels 1 and 2 given to the east neighbour of the
-region above them, the search region's wires to its stub in channel 2 ran
-across the coarse region: the global route after the tree overflowed by
-8,251 tracks, 2,800 of them horizontal across x 1,100 to 1,500 um and 1,800
-vertical in the stub (run ``signoff_9c345a7``), against 2,828 with each stub
-below its own region (runs ``floorplan_stubs`` and ``signoff_f8451a7``).
+The front region has the stubs of channels 0 and 1, the coarse region that
+of channel 2, the search region those of channels 3 and 4; the region edges
+in the central channel stand where the three regions keep the areas planned
+for them. The search region, whose wiring is the densest, so takes more of
+its area in the central channel and less in stubs, and the stubs of
+channels 1 and 2 stand below the next region's part of the central channel.
+With the search region holding the stub of channel 2 below the west end of
+its own part (and the coarse region that of channel 1), the global route
+after the tree overflowed by 8,251 tracks, 1,800 of them vertical in that
+stub and 2,800 horizontal in the central channel just east of its mouth
+(run ``signoff_9c345a7``), against 2,828 now (runs ``floorplan_stubs`` and
+``signoff_f8451a7``).
 
 The north halves of channels 1 and 3 carry the AXI4 traffic between the port
 registers and the datapath, so they hold no datapath stub. Channel 4 has two

@@ -11,10 +11,12 @@ build (``runs/signoff_f8451a7.rst``). The commits after f8451a7 record that
 run. Against release 1.0 the RTL, constraints and synthesis are the same;
 changed are:
 
-* the floorplan: each south stub lies below its own region's part of the
-  central channel (the stubs of channels 1 and 2 had belonged to the east
-  neighbour of the region above them), with the region edges moved so that
-  each region keeps its planned area;
+* the floorplan: the stubs of channels 1 and 2 go one region west (to the
+  front and coarse regions), and the search region, whose wiring is the
+  densest, takes the area of its former stub in the central channel; the
+  region edges move so that each region keeps its planned area (the
+  comments of ``flow/icecap_me/setup.tcl`` that describe it were corrected
+  in a later commit, with no change of result);
 * the repair of the routed layout: the roots of ``reg_clk`` and ``pix_clk``
   are aligned to ``core_clk`` again after the routed tree repair, and a last
   routed pass repairs slew and load in functional mode after the shift-mode

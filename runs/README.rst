@@ -183,7 +183,8 @@ whole run, which the sign-off's ``record`` check compares.
      - 11,150 (s1), 2,828 (s2), 958 (s3) after the tree
      - 0
      - 0.812 mm2 of cells (s2)
-     - ``route_overflow.rst`` (Each stub below its own region)
+     - ``route_overflow.rst`` (Search area moved from a stub to the central
+       channel)
    * - ``signoff_f8451a7``
      - f8451a7
      - ``make signoff`` and ``make views`` from a clean checkout, recorded:

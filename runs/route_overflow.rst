@@ -238,19 +238,23 @@ Congestion after the clock tree in trial H of run ``clock_distribution``:
 designed distribution, adjustments 0.20, 0.25, 0 and 0, and the search stub
 in the north half of channel 2.
 
-Each stub below its own region
-------------------------------
+Search area moved from a stub to the central channel
+----------------------------------------------------
 
 Run ``floorplan_stubs``: the flow of commit 9c345a7 from the floorplan on, on
 the netlist of run ``signoff_9c345a7``, four and eight threads, with the
-south stubs of channels 1 and 2 moved: in the release floorplan up to then,
-each belonged to the east neighbour of the region above it (channel 1 to
-the coarse region, channel 2 to the search region). The overflow of that
-floorplan lay where the search region's wires to its stub in channel 2 had
-to cross the coarse region: by 100 um columns, 2,800 tracks of horizontal
-overflow between x 1,100 and 1,500 um (above column 2, coarse region) and
-1,800 of vertical overflow in the stub itself (x 1,000 to 1,100 um), of
-8,251 in all.
+south stubs of channels 1 and 2 given one region west. In the floorplan up
+to then, the search region, whose wiring is the densest, held the stub of
+channel 2 below the west end of its part of the central channel, and the
+coarse region that of channel 1 below its own part. The overflow of that
+floorplan lay at the search region's stub: by 100 um columns, 1,800 tracks
+of vertical overflow in the stub itself (x 1,000 to 1,100 um) and 2,800 of
+horizontal overflow in the central channel just east of its mouth (x 1,100
+to 1,500 um), of 8,251 in all. In the trials the stub of channel 2 goes to
+the coarse region and that of channel 1 to the front region, and the region
+edges in the central channel move west, so that the search region takes the
+area of its former stub in the central channel. Both moved stubs then stand
+below the next region's part of the central channel.
 
 .. list-table::
    :header-rows: 1
@@ -285,9 +289,10 @@ In s1 the front region's share of the central channel shrank by more than
 its new stub gave (the stub of channel 1 is narrowed by two read data
 strips), it was filled to 72%, and the wires grew by a tenth. s2 keeps each
 region's area and took the overflow to about a third. The rest of s2 and s3
-lies at two mouths: horizontal at x 850 to 1,000 um, where the coarse
-region meets its stub in channel 2, and vertical in the narrow stub of
-channel 3 (y 450 to 700 um).
+lies at two mouths: horizontal at x 850 to 1,000 um, at the west end of the
+search region's part of the central channel, where the wires of the coarse
+region's stub in channel 2 climb into it (patch fetch nets most of all), and
+vertical in the narrow stub of channel 3 (y 450 to 700 um).
 
 Both layouts routed clean and were carried to the end of the flow:
 
@@ -320,9 +325,11 @@ passed, with setup +0.819 ns and hold +0.125 ns.
 .. image:: congestion_stubs.png
    :width: 600
 
-Congestion after the clock tree with each stub below its own region (run
-``signoff_f8451a7``, the same layout as trial s2; adjustments 0.20, 0.25,
+Congestion after the clock tree with the stubs of channels 1 and 2 moved one
+region west (run ``signoff_f8451a7``, the same layout as trial s2; adjustments 0.20, 0.25,
 0.10 and 0.10; yellow and orange: gcells over capacity). Set beside the map
-of the former release above, the crowding over column 2 and in the stub of
-channel 2 is gone; what remains stands where the coarse region meets channel
-2 and at the top of the narrow stub of channel 3.
+of the former release above, the crowding in the stub of channel 2 and east
+of its mouth is gone; what remains stands at the west end of the search
+region's part, where the wires of the coarse region's stub in channel 2
+climb into the central channel, and at the top of the narrow stub of
+channel 3.

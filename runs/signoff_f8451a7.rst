@@ -14,9 +14,11 @@ on insertion delay; the cell checks, scan shift and four-state simulations
 pass, and every self test rejects its bad cases (the floorplan check's now
 also a chain link through a single inverter).
 
-What changed against run ``signoff_9c345a7``: each south stub lies below its
-own region (``doc/floorplan.rst``, Regions; ``runs/route_overflow.rst``, Each
-stub below its own region), and the floorplan check traces scan chains
+What changed against run ``signoff_9c345a7``: the stubs of channels 1 and 2
+go one region west, and the search region takes the area of its former stub
+in the central channel (``doc/floorplan.rst``, Regions;
+``runs/route_overflow.rst``, Search area moved from a stub to the central
+channel), and the floorplan check traces scan chains
 through inverters. Synthesis is the same; placement and everything after it
 are new. The layout equals that of trial s2 of run ``floorplan_stubs`` in
 every figure of the flow's reports.

@@ -78,8 +78,10 @@ set read_sides {east west east west east}
 # placement regions: units and boxes over the floorplan landmarks. The
 # datapath takes the central channel and stubs of the vertical channels next
 # to it; the port registers and the register file take the channels' north ends.
-# Each south stub lies below its own region's part of the central channel, so
-# that no region's traffic crosses another's to reach its stub.
+# The search region, whose wiring is the densest, takes its area in the
+# central channel rather than in the narrow stub of channel 2, which goes to
+# the coarse region, and the stub of channel 1 to the front region; these two
+# stubs stand below the next region's part of the central channel.
 set regions {
     front {
         units {u_pixel_fifo u_line_counter u_decimator}
