@@ -579,11 +579,26 @@ millimetre at ss by the Liberty tables (0.80 ns at 1 mm stages, 1.02 ns at
 0.5 mm), so 2.85 mm takes about 2.1 ns, and with the fan-out stages of the
 table above (tap, mid and gate copy, 1.9 ns at the slews such a line gives)
 the path sums to about 4.0 ns. Within this floorplan no clock pin place
-reaches 3.5 ns at ss: that needs every clock sink within about 2 mm of wire
-of the clock pin, which means the south row's SRAMs turned so that their
-write-port clock pins face the central channel, and no registers in the far
-ends of the edge strips and datapath stubs: a change of macro orientation
-and regions that was not tried.
+reaches 3.5 ns at ss, and turning the macros does not change that. The two
+clock pins of a macro stand at opposite corners (``clk0`` at one end of the
+write port's short side, ``clk1`` at the far end of the read side), so a
+south-row macro turned over brings ``clk0`` to the central channel and
+``clk1`` to within 30 um of the die's south edge. With the macro rows flush
+with the north and south core edges, one clock pin of every macro lies by
+the far edge: from its best place on the north edge (x 1126 um) the clock
+pin is 2.77 mm from the farthest SRAM clock pin, and 2.60 mm if the
+decimator's macro were mirrored so that its ``clk0`` stood at its east end,
+which would turn its read side to the west edge strip. An SRAM clock pin
+needs no gate copy, so the line and a leaf buffer take it to about 2.4 ns.
+The registers bind. Were every register in the central channel, its west
+end would still lie 2.33 mm from the middle of the north edge, and 1.7 ns of
+line with the 1.9 ns of tap, mid and gate copy make 3.6 ns. The central
+channel (0.85 mm2) cannot hold the block's 0.82 mm2 of cells within the
+regions' 60% density limit, so registers stay in the stubs, 2.9 mm away,
+and the fan-out below the taps has to shrink too. Without the mid level
+(about 0.6 ns) such a path sums to about 3.4 ns before any routing reserve,
+with each tap loaded by 15 or more gate copies and leaf buffers. That was not
+tried.
 
 ``make check-clock-tree`` reads the final database with its slow-corner
 parasitics and fails if the insertion delay of ``core_clk`` at any register or

@@ -70,13 +70,14 @@ Rebuilding 1.1 takes the same command as 1.0 (below). Its flow gave the same
 figures at four and eight threads (trials s2 and s4 of run
 ``floorplan_stubs`` and the release run).
 
-Next release: a floorplan whose clock sinks all lie within about 2 mm of the
-clock pin (the south row's SRAMs turned so that their write-port clock pins
-face the central channel, no registers in the far ends of the edge strips
-and datapath stubs) with a designed distribution from the trial flow in
-``runs/clock_distribution.patch``; and relief at the two remaining crowded
-mouths, so that the global route can take met3 and met4 at their true
-capacity without overflow and within the spread target.
+Next release: a designed distribution from the trial flow in
+``runs/clock_distribution.patch`` with one fan-out level fewer below the
+taps, since registers stay in the datapath stubs about 2.9 mm from the clock
+pin and turning the SRAMs does not bring their clock pins nearer (each keeps
+one of its two by the die's edge; Floorplan, Insertion delay budget); and
+relief at the two remaining crowded mouths, so that the global route can
+take met3 and met4 at their true capacity without overflow and within the
+spread target.
 
 Release 1.0
 -----------
