@@ -234,8 +234,8 @@ A channel's signals are the nets whose global routes on met2 or met4 cross
 the middle of a channel half and that reach, through any buffers, a pin
 outside that half. Nets wholly inside the half belong to its own cells. The
 usable tracks are those of met2 (0.46 um pitch) and met4 (0.92 um pitch) less
-the met4 straps, scaled by the global-route adjustments of 25% on met2 and
-10% on met4. No half is planned above 70% of its tracks. The table is that of
+the met4 straps, with the global route's adjustment of 25% on met2 (met4 has
+none). No half is planned above 70% of its tracks. The table is that of
 the global route after the clock tree.
 
 .. list-table::

@@ -16,7 +16,10 @@ puts "antenna diodes at the SRAMs: [protect_macro_nets $sram_master $diode_cell 
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+# Allowed to end congested, the router stops at the first round in which
+# every gcell edge has free tracks, while its rounds still gain. Without that
+# it goes on until they stop gaining.
+global_route -congestion_iterations 150 -verbose \
     -congestion_report_file $build_dir/4_groute_congestion.rpt
 
 # overflow and channel use by routing area

@@ -166,7 +166,9 @@ set pin_layers_horizontal {met3}
 # routing
 set signal_layers met1-met4
 set clock_layers met3-met4
-set route_adjustments {met1 0.20 met2 0.25 met3 0.10 met4 0.10}
+# An adjustment removes whole tracks from a gcell edge, so 10% took 15.6% of
+# met3 and 16.5% of met4. These two keep their full capacity.
+set route_adjustments {met1 0.20 met2 0.25 met3 0 met4 0}
 set vertical_layers {met2 met4}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
