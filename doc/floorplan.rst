@@ -151,8 +151,10 @@ With the search region holding the stub of channel 2 below the west end of
 its own part (and the coarse region that of channel 1), the global route
 after the tree overflowed by 8,251 tracks, 1,800 of them vertical in that
 stub and 2,800 horizontal in the central channel just east of its mouth
-(run ``signoff_9c345a7``), against 2,828 now (runs ``floorplan_stubs`` and
-``signoff_f8451a7``).
+(run ``signoff_9c345a7``), against 2,828 with these regions and the former
+route settings (run ``signoff_f8451a7``). The search region fills its
+boxes to the 60% limit, and neither more area for it in other stubs nor
+less elsewhere lowered the overflow (run ``overflow_regions``).
 
 The north halves of channels 1 and 3 carry the AXI4 traffic between the port
 registers and the datapath, so they hold no datapath stub. Channel 4 has two
@@ -236,7 +238,7 @@ outside that half. Nets wholly inside the half belong to its own cells. The
 usable tracks are those of met2 (0.46 um pitch) and met4 (0.92 um pitch) less
 the met4 straps, with the global route's adjustment of 25% on met2 (met4 has
 none). No half is planned above 70% of its tracks. The table is that of
-the global route after the clock tree.
+the global route after the clock tree in run ``signoff_8058a27``.
 
 .. list-table::
    :header-rows: 1
@@ -248,64 +250,64 @@ the global route after the clock tree.
      - Use
    * - west strip, north
      - 40.5
-     - 42
-     - 101
-     - 41%
+     - 40
+     - 105
+     - 38%
    * - west strip, south
      - 40.5
-     - 29
-     - 101
-     - 29%
+     - 21
+     - 105
+     - 20%
    * - channel 1, north
      - 100.5
-     - 112
-     - 251
-     - 45%
+     - 113
+     - 261
+     - 43%
    * - channel 1, south
      - 100.5
-     - 87
-     - 251
+     - 92
+     - 261
      - 35%
    * - channel 2, north
      - 100.5
-     - 155
-     - 251
-     - 62%
+     - 137
+     - 261
+     - 53%
    * - channel 2, south
      - 100.5
-     - 128
-     - 251
-     - 51%
+     - 119
+     - 261
+     - 46%
    * - channel 3, north
      - 100.5
-     - 126
-     - 253
-     - 50%
+     - 127
+     - 263
+     - 48%
    * - channel 3, south
      - 100.5
-     - 77
-     - 253
-     - 30%
+     - 161
+     - 263
+     - 61%
    * - channel 4, north
      - 100.5
-     - 100
-     - 253
-     - 40%
+     - 85
+     - 263
+     - 32%
    * - channel 4, south
      - 100.5
-     - 36
-     - 253
-     - 14%
+     - 44
+     - 263
+     - 17%
    * - east strip, north
      - 39.8
-     - 8
-     - 99
-     - 8%
+     - 12
+     - 103
+     - 12%
    * - east strip, south
      - 39.8
-     - 5
-     - 99
-     - 5%
+     - 13
+     - 103
+     - 13%
 
 The global route writes this table to ``4_groute_channels.txt`` and the
 overflow by area to ``4_groute_overflow.txt``.
@@ -448,8 +450,10 @@ cell of ``core_clk``'s plus 0.1 ns. The flow's extraction reads
 ``core_clk``'s tree 0.15 to 0.2 ns faster at ss than sign-off's, and
 ``reg_clk``'s about the same (5.31 against 5.51 ns, and 5.25 against
 5.22 ns, on one layout of run ``route_capacity``; 5.18 against 5.32 ns, and
-5.23 against 5.19 ns, in run ``signoff_f8451a7``), so an offset of 0.1 ns
-keeps ``reg_clk`` within 0.2 ns of ``core_clk`` by either extraction.
+5.23 against 5.19 ns, in run ``signoff_f8451a7``; 5.03 against 5.16 ns, and
+5.22 against 5.18 ns, in run ``signoff_8058a27``), so an offset of 0.1 ns
+keeps ``reg_clk`` within 0.2 ns of ``core_clk`` by either extraction, with
+0.01 ns to spare by the flow's in run ``signoff_8058a27``.
 
 .. list-table::
    :header-rows: 1
@@ -461,34 +465,35 @@ keeps ``reg_clk`` within 0.2 ns of ``core_clk`` by either extraction.
      - Latency, fast (ns)
    * - ``core_clk``
      - 17,085
-     - 5.18 (4.82 to 5.50)
-     - 0.68
-     - 1.76
+     - 5.03 (4.73 to 5.39)
+     - 0.66
+     - 1.72
    * - ``reg_clk``
      - 189
-     - 5.23 (5.06 to 5.26)
-     - 0.20
+     - 5.22 (5.07 to 5.26)
+     - 0.19
      - 1.86
    * - ``pix_clk``
      - 175
-     - 5.42 (5.38 to 5.57)
-     - 0.19
-     - 1.90
+     - 5.17 (5.14 to 5.29)
+     - 0.15
+     - 1.82
 
 Latencies are the middle of the early and late arrival at the registers and at
 the twenty SRAM clock pins, from the extracted layout of run
-``signoff_f8451a7``. The insertion delay of ``core_clk`` is above the planned
+``signoff_8058a27``. The insertion delay of ``core_clk`` is above the planned
 3.5 ns. The tree builder makes trees of fanout about 2 at their upper levels
 (9 to 14 cells deep), and the farthest registers and SRAM clock
 pins lie about 3 mm of wire from the clock pin, which at about 1 ns a
 millimetre of repeated wire takes most of the budget on its own; routing in
 the crowded central channel adds up to 0.5 ns (run ``clock_study``).
-With the roots aligned on the routed layout, ``reg_clk`` arrives 0.06 ns
-after ``core_clk`` on average by the flow's extraction and 0.14 ns before it
-by sign-off's (5.186 against 5.324 ns), within the 0.2 ns target for the
-edge-aligned clocks; ``pix_clk`` arrives 0.11 ns after ``core_clk`` by
-sign-off's extraction. In run ``signoff_9c345a7``, on the former floorplan,
-the same step gave 0.11 ns after and 0.14 ns before.
+With the roots aligned on the routed layout, ``reg_clk`` arrives 0.19 ns
+after ``core_clk`` on average by the flow's extraction and 0.02 ns after it
+by sign-off's (5.179 against 5.162 ns), within the 0.2 ns target for the
+edge-aligned clocks; ``pix_clk`` arrives 0.04 ns after ``core_clk`` by
+sign-off's extraction. In run ``signoff_f8451a7`` the same step gave
+0.06 ns after and 0.14 ns before, and in run ``signoff_9c345a7``, on the
+former floorplan, 0.11 ns after and 0.14 ns before.
 
 Insertion delay budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -613,14 +618,20 @@ Routing and fill
 ----------------
 
 Signals route on met1 to met4 and clocks on met3 and met4. The global route
-takes away 20% of the tracks on met1, 25% on met2 and 10% on met3 and met4
-for the detailed router. The central channel is short of horizontal tracks
-(met1 and met3) under larger adjustments: with 45% on met1 and 20% on met3 its
-overflow was about 10,000 tracks, against about 250 over the whole block at
-these values before the clock tree. The clock trees and hold buffers bring
-the global route after the clock tree back to about 8,000 tracks of overflow,
-nearly all horizontal and in the search region, and the detailed router
-clears it to no violation.
+takes away 20% of the tracks on met1 and 25% on met2 for the detailed router.
+met3 and met4 keep their full capacity, because an adjustment removes whole
+tracks from a gcell edge (10% took 15.6% of met3 and 16.5% of met4). The
+central channel is short of horizontal tracks (met1 and met3) under larger
+adjustments: with 45% on met1 and 20% on met3 its overflow was about 10,000
+tracks, against about 250 over the whole block at the former values before
+the clock tree. The router runs up to 150 rounds and stops when they no
+longer gain; allowed to end congested, it stopped at the first round in which
+every gcell edge had free tracks. The clock trees and hold buffers bring the
+global route after the clock tree to 708 tracks over the reserve on met1 and
+met2, and the route ahead of detailed routing to 987 (run
+``signoff_8058a27``), at the west end of the search region's part of the
+central channel and at the top of the stub of channel 3. Every gcell edge
+keeps free tracks, and the detailed router ends with no violation.
 
 Antenna diodes (``diode_2``) are added on the global routes with a margin of
 30% below the ratios, the detailed router cures what remains, and the repair

@@ -24,7 +24,7 @@ icecap-me is delivered as one hard block, ``icecap_me``, of 2585.20 x
    * - Scan chain order
      - ``icecap_me_scan_chains.txt``
 
-The figures below are those of run ``signoff_f8451a7`` (commit f8451a7), whose
+The figures below are those of run ``signoff_8058a27`` (commit 8058a27), whose
 views are listed with their checksums in ``manifest.txt``. That run ended
 SIGNOFF PASS; the project's own clock tree check fails on the insertion delay
 of ``core_clk`` (below). The SRAMs have a typical-only
@@ -40,7 +40,7 @@ block, the project's constraints count each budget from the register nearest
 the mean clock arrival at that corner, so port-path slacks can differ from
 those of the written files by up to 9 ps (output hold at ff on the layout of
 run ``signoff_efa3ae9``; not measured again on that of run
-``signoff_f8451a7``).
+``signoff_8058a27``).
 
 Clocks
 ------
@@ -54,11 +54,11 @@ Paths between ``core_clk`` and ``reg_clk`` are timed as synchronous paths, with
 both clocks ideal at the pins and the uncertainty of the constraints (0.4 ns
 setup, 50 ps hold). Any offset between the two rising edges at the pins beyond
 that comes out of the worst slacks of these paths in the table below. With the
-sign-off's extraction, ``reg_clk`` may reach its pin at most 0.231 ns before or
-0.273 ns after ``core_clk`` reaches its own.
+sign-off's extraction, ``reg_clk`` may reach its pin at most 0.175 ns before or
+0.240 ns after ``core_clk`` reaches its own.
 
 No clock buffer of the block is stronger than ``clkbuf_8``. The insertion
-delay of ``core_clk`` is above the specification's 3.5 ns by about 2 ns at
+delay of ``core_clk`` is above the specification's 3.5 ns by about 1.9 ns at
 the slow corner, so the chip must either feed
 ``core_clk`` to this block that much earlier than to neighbours balanced to
 3.5 ns or take the difference out of the interface budgets. The port budgets
@@ -74,53 +74,53 @@ models include the trees.
      - tt 25 C 1.80 V
      - ff -40 C 1.95 V
    * - ``core_clk`` insertion delay, layout extraction
-     - 5.176 (4.822 to 5.497)
-     - 2.736 (2.547 to 2.906)
-     - 1.755 (1.638 to 1.863)
+     - 5.031 (4.726 to 5.389)
+     - 2.667 (2.498 to 2.841)
+     - 1.715 (1.612 to 1.804)
    * - ``core_clk`` insertion delay, sign-off extraction
-     - 5.324 (4.994 to 5.629)
-     - 2.850 (2.663 to 3.037)
-     - 1.825 (1.711 to 1.949)
+     - 5.163 (4.901 to 5.549)
+     - 2.770 (2.628 to 2.954)
+     - 1.779 (1.691 to 1.886)
    * - ``core_clk`` skew, layout / sign-off extraction
-     - 0.675 / 0.635
-     - 0.360 / 0.374
-     - 0.226 / 0.238
+     - 0.662 / 0.648
+     - 0.343 / 0.326
+     - 0.191 / 0.196
    * - ``reg_clk`` insertion delay, layout extraction
-     - 5.232 (5.062 to 5.262)
-     - 2.821 (2.732 to 2.837)
-     - 1.859 (1.799 to 1.870)
+     - 5.224 (5.070 to 5.256)
+     - 2.821 (2.742 to 2.838)
+     - 1.857 (1.800 to 1.867)
    * - ``reg_clk`` insertion delay, sign-off extraction
-     - 5.188 (5.078 to 5.213)
-     - 2.807 (2.759 to 2.819)
-     - 1.854 (1.820 to 1.861)
+     - 5.180 (5.098 to 5.204)
+     - 2.809 (2.778 to 2.819)
+     - 1.851 (1.825 to 1.858)
    * - ``reg_clk`` skew, layout / sign-off extraction
-     - 0.199 / 0.135
-     - 0.104 / 0.060
-     - 0.071 / 0.042
+     - 0.186 / 0.105
+     - 0.096 / 0.041
+     - 0.067 / 0.033
    * - ``pix_clk`` insertion delay, layout extraction
-     - 5.417 (5.382 to 5.571)
-     - 2.910 (2.891 to 2.992)
-     - 1.901 (1.889 to 1.950)
+     - 5.168 (5.136 to 5.290)
+     - 2.779 (2.760 to 2.844)
+     - 1.819 (1.809 to 1.856)
    * - ``pix_clk`` insertion delay, sign-off extraction
-     - 5.438 (5.394 to 5.615)
-     - 2.942 (2.918 to 3.030)
-     - 1.923 (1.910 to 1.976)
+     - 5.200 (5.158 to 5.353)
+     - 2.815 (2.791 to 2.892)
+     - 1.843 (1.831 to 1.890)
    * - ``pix_clk`` skew, layout / sign-off extraction
-     - 0.188 / 0.222
-     - 0.101 / 0.112
-     - 0.061 / 0.066
+     - 0.153 / 0.194
+     - 0.085 / 0.101
+     - 0.047 / 0.059
    * - ``reg_clk`` to ``core_clk``, worst setup / hold slack, sign-off
        extraction
-     - 9.195 / 0.814
-     - 11.029 / 0.350
-     - 11.681 / 0.231
+     - 9.109 / 0.476
+     - 10.932 / 0.217
+     - 11.621 / 0.175
    * - ``core_clk`` to ``reg_clk``, worst setup / hold slack, sign-off
        extraction
-     - 2.236 / 1.268
-     - 4.248 / 0.573
-     - 5.106 / 0.273
+     - 2.605 / 1.173
+     - 4.364 / 0.515
+     - 5.085 / 0.240
 
-All figures are from the final layout of run ``signoff_f8451a7`` in the
+All figures are from the final layout of run ``signoff_8058a27`` in the
 functional mode. An insertion delay is the mean over the clock's sinks, with
 the earliest and latest in parentheses. Each sink's delay is the middle of its
 early and late rising arrival at an edge-triggered register clock pin or, for
@@ -137,9 +137,10 @@ the sign-off report, which also count the lockup latches but not the SRAM
 clock pins. The trees are the same in scan shift, and the sign-off report
 gives the same arrivals there.
 
-The sign-off report gives a ``core_clk`` skew of 0.945 ns at ss. It counts the
-two lockup latches on ``core_clk`` (``scan_lockup_0_0`` at 4.803 ns), which
-open on the falling edge, and leaves out the SRAM clock pins.
+The sign-off report gives a ``core_clk`` skew of 1.038 ns at ss. It counts the
+two lockup latches on ``core_clk`` (``scan_lockup_1_0`` at 4.452 ns), which
+open on the falling edge, and leaves out the SRAM clock pins; its registers
+alone span 4.901 to 5.490 ns.
 
 Resets
 ------
@@ -398,17 +399,17 @@ Each lockup latch (``dlxtn_1``) is transparent while the clock of the domain
 that ends is low. The chains are stitched by location, so their contents
 change with every layout. The test program must take them from the chain file
 of the views (``icecap_me_scan_chains.txt``), which lists every element in
-shift order with its clock. In run ``signoff_f8451a7`` shift-mode timing met
-setup by 18.7 ns at ss and hold by 0.125 ns at ff, and the scan shift
+shift order with its clock. In run ``signoff_8058a27`` shift-mode timing met
+setup by 19.1 ns at ss and hold by 0.127 ns at ff, and the scan shift
 simulation of the final netlist passed every chain in 4,458 cycles with the
 resets held high.
 
 Open items
 ----------
 
-The following items of run ``signoff_f8451a7`` concern the chip:
+The following items of run ``signoff_8058a27`` concern the chip:
 
-* The ``core_clk`` insertion delay of 5.497 ns at most at ss (mean 5.176 by the
+* The ``core_clk`` insertion delay of 5.389 ns at most at ss (mean 5.031 by the
   clock tree check) is above the specification's 3.5 ns.
 * Power, IR drop and the SRAM paths of the timing models rest on the SRAM's
   typical-only view and are estimates.

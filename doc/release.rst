@@ -1,6 +1,63 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 8058a27. Its release run is ``signoff_8058a27``:
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 8058a27 with an
+empty ``build/``, then ``make views VIEWS_RUN=signoff_8058a27`` on the same
+build (``runs/signoff_8058a27.rst``). The commits after 8058a27 record that
+run. Against release 1.1 the RTL, constraints, synthesis, floorplan,
+placement and clock trees are the same; changed are the global routes:
+
+* met3 and met4 keep their full track capacity, since an adjustment removes
+  whole tracks from a gcell edge (10% took 15.6% of met3 and 16.5% of met4);
+* both global routes run without ``-allow_congestion`` for up to 150 rounds.
+  Allowed to end congested, the router had stopped at round 22 of 50, the
+  first in which every gcell edge had free tracks, while each round still
+  gained about 100 tracks. It now ends by itself when the rounds stop
+  gaining (43 rounds after the tree).
+
+Sign-off passed all 29 of its checks that had something to judge. Measured
+against 1.1 (run ``signoff_f8451a7``):
+
+* global-route overflow after the tree 708 tracks (2,828), all on met1 and
+  met2 within their reserve, and 987 ahead of detailed routing (2,759);
+  every gcell edge keeps free tracks and detailed routing ends clean;
+* ``core_clk`` insertion delay 5.389 ns at most, mean 5.031 (5.497, 5.176),
+  spread 0.662 ns (0.675), own check at ss;
+* setup +0.676 ns at ss (+0.819), hold +0.127 ns at ff (+0.125), hold
+  buffers 3.16% (3.81%), cell area 0.805 mm2 (0.815);
+* ``reg_clk``'s mean arrival 0.02 ns after ``core_clk``'s by sign-off's
+  extraction (0.14 ns before), 0.19 ns after by the flow's.
+
+Open in 1.2 (``signoff/pending``):
+
+* ``core_clk`` insertion delay, 5.389 ns against 3.5 ns. Turning the SRAMs
+  does not shorten the path, since each keeps one of its two clock pins by
+  the die's edge, and the registers that the datapath stubs hold need one
+  fan-out level fewer below the taps as well (Floorplan, Insertion delay
+  budget).
+* Global-route overflow, 708 tracks after the tree over the met1 and met2
+  reserve, at the west end of the search region's part of the central
+  channel and at the top of the stub of channel 3. The search region fills
+  its boxes to the 60% limit; moving area to it or from it, and
+  routability-driven placement, did not lower the total (run
+  ``overflow_regions``).
+
+Rebuilding 1.2 takes the same command as 1.0 (below). The release run gave
+the same figures as trial z4 of run ``router_rounds``, run on its own at
+eight threads from the tree of run ``signoff_f8451a7``.
+
+Known weaknesses of 1.2 are those of 1.1, and: ``reg_clk``'s alignment is
+0.19 ns late by the flow's extraction against the 0.2 ns aim, and 0.02 ns
+by sign-off's; sign-off's clock skew figure, which counts the lockup
+latches (opening on the falling edge), rose from 0.945 to 1.038 ns; in 6 of
+18 trials of run ``overflow_regions`` every tree that the flow builds came out in the tree
+builder's deep form (7.1 to 9.1 ns by the estimate), so a later change of
+placement may need another choice of tree settings.
+
 Release 1.1
 -----------
 

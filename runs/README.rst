@@ -196,3 +196,36 @@ whole run, which the sign-off's ``record`` check compares.
      - 0
      - 0.815 mm2 of cells, 85%
      - ``signoff_f8451a7.rst``
+   * - ``overflow_regions``
+     - 3e4bb0d with met3/met4 at 0 and the trial's regions or placement
+     - floorplan to global route, 18 trials
+     - --
+     - --
+     - --
+     - 81 to 4,824 in the central channel, 852 to 6,251 in all, after the
+       tree
+     - --
+     - search region filled to 62 to 76%
+     - ``route_overflow.rst`` (Search region areas and routability-driven
+       placement)
+   * - ``router_rounds``
+     - f8451a7's placement and tree; 8058a27's global routes (z4)
+     - global route to final layout, three trials
+     - +0.311 (z4), flow's extraction
+     - 0
+     - +0.123 (z4, ff)
+     - 708 after the tree, 987 before detailed routing (z4)
+     - 0
+     - 0.803 mm2 of cells (z4)
+     - ``route_overflow.rst`` (Router rounds)
+   * - ``signoff_8058a27``
+     - 8058a27
+     - ``make signoff`` and ``make views`` from a clean checkout, recorded:
+       the release run of 1.2, SIGNOFF PASS
+     - +0.676
+     - 0
+     - +0.127
+     - 708 after the tree, 987 before detailed routing
+     - 0
+     - 0.805 mm2 of cells, 84%
+     - ``signoff_8058a27.rst``

@@ -333,3 +333,179 @@ of its mouth is gone; what remains stands at the west end of the search
 region's part, where the wires of the coarse region's stub in channel 2
 climb into the central channel, and at the top of the narrow stub of
 channel 3.
+
+Search region areas and routability-driven placement
+----------------------------------------------------
+
+Run ``overflow_regions``: the flow of commit 3e4bb0d from the floorplan to the
+global route, on the netlist of run ``signoff_f8451a7``, four threads, with
+met3 and met4 at their full capacity as in trial s3 above (958 tracks, 489 of
+them in the central channel and 446 in the stub of channel 3). Each trial
+changes the search region's boxes, another region's edge or the placement.
+Overflow is that of the global route after the tree; the fill is the
+placer's utilization of the search region; the tree is the flow's estimate
+of ``core_clk``'s latest sink at ss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change against s3
+     - Search fill
+     - Overflow (central channel; crowded stubs)
+     - Tree (ns)
+   * - v1
+     - stub of channel 3 cut to 300 um
+     - 69.7%
+     - 3,411 (3,106)
+     - 4.72
+   * - v2, v3
+     - v1 with the west end of the search region's part (x 777 to
+       984 um) held to 45% or 35% during global placement
+     - 74.6%, 75.6%
+     - 4,385 (3,757), 5,094 (4,824)
+     - 5.06, 4.63
+   * - w1
+     - a 300 um search stub in the north half of channel 2
+     - 65.4%
+     - 4,137 (2,854; north half of channel 2 872)
+     - 5.27
+   * - w2
+     - the south stub of channel 4 at 600 um
+     - 64.7%
+     - 1,338 (81; channel 4 south 993, channel 3 200)
+     - 4.85
+   * - w3
+     - w1 and w2
+     - 62.4%
+     - 5,488 (3,492; channel 2 north 1,185, channel 4 south 619)
+     - 4.86
+   * - x1, x2, x3
+     - the north stub of channel 4 up to the register region; with the
+       stub of channel 3 at 450 um (x2) or the south stub of channel 4 at
+       600 um (x3)
+     - 66.4%, 67.3%, 63.3%
+     - 3,982, 2,822, 2,449 (2,929, 2,658, 1,913)
+     - 4.87, 7.33, 7.19
+   * - r1
+     - routability-driven global placement
+     - 67.9%
+     - 852 (265; channel 3 557)
+     - 7.59
+   * - r2
+     - r1 with the route adjustments set before placement
+     - 67.9%
+     - 954 (203; channel 3 713)
+     - 7.64
+   * - r3
+     - r1 and w2
+     - 64.7%
+     - 1,678 (81; channel 3 813, channel 4 south 723)
+     - 4.99
+   * - q3, q4, q5
+     - r1 (q4: r2) with the stub of channel 3 at 300 um; q5 adds a 300 um
+       stub in the north half of channel 3
+     - 69.7%, 69.7%, 68.3%
+     - 4,051, 4,272, 6,251 (3,809, 4,050, 4,014; q5: channel 3 north 1,241)
+     - 7.07, 4.91, 4.74
+   * - y1, y2
+     - front and coarse region edges 53 and 96 um further west, so that
+       front and coarse start at 60% and search at 57%; y2 also
+       routability-driven
+     - 64.4% (coarse 69.1%)
+     - 5,111, 5,174 (3,839, 3,729)
+     - 7.22, 4.88
+
+The search region is at its limit. Its cells fill 60% of its boxes at the
+floorplan, the limit of the region table, and 68% in global placement. Each
+trial that took area from it crowded the central channel (v1, q3, q4), and
+each that added area crowded the place where the area was added: the mouth of
+channel 2 at the west end of the search part (w1), the mouth of a deep south
+stub in channel 4 (w2, r3), where the shared write bus of two banks runs, and
+the AXI4 traffic in the north half of channel 3 (q5). Moving area from the
+front and coarse regions crowded their own parts of the central channel
+(y1, y2). The stub of channel 3 holds about 780 cells of the refinement
+lanes, whose operands come from the patch line ring in the central channel,
+so its vertical wires crowd its top.
+
+Routability-driven placement spread the central channel (203 to 265 tracks
+there) but pushed cells into the stub of channel 3, so the total stayed near
+900. In r1 and r2, as in x2, x3, q3 and y1, all three trees that the flow
+builds (one at each leaf slew aim) came out in the tree builder's deep form,
+with paths of 15 to 36 levels and 7.1 to 9.1 ns at ss by the estimate, and
+the flow then has no tree of the shallow form (paths of 9 to 14 levels, 4.6
+to 5.0 ns) to choose.
+No trial took the overflow to zero, and none was carried further; the
+release floorplan stays.
+
+Router rounds
+-------------
+
+Run ``router_rounds``: the global routes of the placement and tree of run
+``signoff_f8451a7`` with more rounds. With ``-allow_congestion`` the router
+ends at the first round in which every gcell edge has free tracks: in the
+release run that was round 22 of 50, with each round still taking about 100
+tracks off (3,143, 3,062, then 2,828). Without it the router goes on until
+its rounds stop gaining, and it ended by itself after 43 to 47 rounds of
+the 150 allowed. Trials z1 and z2 changed the global route stage alone (six
+threads) and ran on to the final layout; z4 also changed the global route of
+the routing stage (eight threads). Figures are from the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - met3, met4
+     - Overflow after the tree
+     - Overflow before detailed routing
+     - Setup at ss, hold at ff (ns)
+     - ``core_clk`` max, spread (ns)
+     - Hold buffers
+   * - release (run ``signoff_f8451a7``)
+     - 0.10
+     - 2,828
+     - 2,759
+     - +0.315, +0.133
+     - 5.497, 0.675
+     - 3.81%
+   * - z1
+     - 0.10
+     - 2,100
+     - 2,537
+     - +0.369, +0.140
+     - 5.143, 0.726
+     - 2.73%
+   * - z2
+     - 0
+     - 708
+     - 1,018
+     - +0.991, +0.133
+     - 5.410, 0.681
+     - 3.13%
+   * - z4
+     - 0
+     - 708 (met1 399, met2 309)
+     - 987
+     - +0.311, +0.123
+     - 5.389, 0.662
+     - 3.16%
+
+Every route ended with all gcell edges holding free tracks; what is left is
+overflow against the reserve on met1 and met2, at the same two places, the
+west end of the search region's part (127% of what detailed routing can
+fill, by the router's own estimate) and the top of the stub of channel 3.
+Detailed routing ended without violations in every trial. z1 missed the
+0.7 ns spread, as s3 had; z2 and z4 held it. Sign-off's ``slack``,
+``electrical`` and ``clocks`` checks on the z2 layout passed, with setup
++1.305 ns and hold +0.128 ns. The flow takes z4's settings (commit 8058a27):
+met3 and met4 at full capacity, and both global routes without
+``-allow_congestion``, up to 150 rounds.
+
+.. image:: congestion_rounds.png
+   :width: 600
+
+Congestion after the clock tree in run ``signoff_8058a27`` (the same layout
+as trial z4; adjustments 0.20 and 0.25 on met1 and met2, none on met3 and
+met4; yellow and orange: gcells over the adjusted capacity). What remains
+stands at the west end of the search region's part of the central channel
+and at the top of the stub of channel 3.
