@@ -229,3 +229,14 @@ whole run, which the sign-off's ``record`` check compares.
      - 0
      - 0.805 mm2 of cells, 84%
      - ``signoff_8058a27.rst``
+   * - ``gate_groups``
+     - 4932441 with smaller clock-gate groups, on the placement of
+       ``signoff_8058a27``
+     - clock tree, two trials
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2,220 and 1,082 gate copies (535 in the release)
+     - ``clock_distribution.rst`` (Smaller clock-gate groups)

@@ -181,3 +181,38 @@ fed the far taps from trunks of their own or shortened the datapath stubs;
 the insertion delay of ``core_clk`` stays open. Trials B, D, G and I were
 stopped or not routed once their figures showed them worse than the trial
 they changed; their routed latencies were not measured.
+
+Smaller clock-gate groups
+-------------------------
+
+Run ``gate_groups``: the tree stage of commit 4932441 on the placement of run
+``signoff_8058a27``, three threads, with the tree builder and smaller groups
+of registers for each clock-gate copy, so that a copy could drive its
+registers with no tree of its own below it (the fan-out level that the budget
+asks to remove). Latest sink of ``core_clk`` at ss by the estimate, for the
+flow's three leaf slew aims:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups (sinks, span)
+     - Gate copies
+     - Tree at 0.130, 0.150, 0.163 ns (ns)
+     - Kept tree: max, spread (ns)
+   * - 64, 400 um (release)
+     - 535
+     - 8.346, 8.297, 4.629
+     - 4.634, 0.308
+   * - 16, 100 um
+     - 2,220
+     - 8.172, 7.749, 4.943
+     - 4.952, 0.283
+   * - 32, 200 um
+     - 1,082
+     - 8.282, 7.444, 6.754
+     - 6.754, 0.368
+
+More copies give the upper tree more sinks, and its levels grew faster than
+the levels below the gates shrank: the best tree came out 0.32 ns later with
+groups of 16, and with groups of 32 every tree came out in the deep form.
+Neither was carried further; the release keeps groups of 64 within 400 um.
