@@ -602,8 +602,10 @@ channel (0.85 mm2) cannot hold the block's 0.82 mm2 of cells within the
 regions' 60% density limit, so registers stay in the stubs, 2.9 mm away,
 and the fan-out below the taps has to shrink too. Without the mid level
 (about 0.6 ns) such a path sums to about 3.4 ns before any routing reserve,
-with each tap loaded by 15 or more gate copies and leaf buffers. That was not
-tried.
+with each tap loaded by 15 or more gate copies and leaf buffers. A designed
+distribution without the mid level was not tried; with the tree builder,
+smaller clock-gate groups meant to drop the level below each gate made the
+tree later (run ``gate_groups``).
 
 ``make check-clock-tree`` reads the final database with its slow-corner
 parasitics and fails if the insertion delay of ``core_clk`` at any register or
