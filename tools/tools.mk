@@ -53,6 +53,9 @@ TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $
 # the layout scripts run in the place and route tool
 PNR = $(LAYPNR)
 
+# overflow tables of the global route stage against the router's log
+ROUTE_OVERFLOW_CHECK = $(PYTHON) tools/route_overflow.py
+
 # gate-level simulation of a netlist in four states with the kit's functional
 # models and no timing; $(1) top, $(2) files, $(3) include folders
 NETLIST_SIM_THREADS ?= 4
