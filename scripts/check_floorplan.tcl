@@ -340,8 +340,9 @@ proc port_driven_by {net port_net} {
 }
 
 # the flop whose scan input a net reaches, directly or through lockup
-# latches, buffers and inverters (timing repair may put an inverter pair on a
-# scan path), with whether an odd number of inverters stands between
+# latches, buffers and inverters (timing repair may put an inverter pair, or
+# an inverting buffer and an inverter, on a scan path), with whether an odd
+# number of inverters stands between
 proc next_scan_flop {net} {
     set queue [list [list $net 0]]
     for {set depth 0} {$depth < 8 && [llength $queue]} {incr depth} {
@@ -359,7 +360,7 @@ proc next_scan_flop {net} {
                     lappend following [list [[$inst findITerm Q] getNet] $inverted]
                 } elseif {$pin eq "A" && [regexp {__(buf|bufbuf|clkbuf)_[0-9]+$} $master]} {
                     lappend following [list [[$inst findITerm X] getNet] $inverted]
-                } elseif {$pin eq "A" && [regexp {__(inv|clkinv)_[0-9]+$} $master]} {
+                } elseif {$pin eq "A" && [regexp {__(inv|clkinv|bufinv)_[0-9]+$} $master]} {
                     lappend following [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
                 }
             }
