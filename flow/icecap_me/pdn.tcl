@@ -12,18 +12,23 @@ define_pdn_grid -name core -voltage_domains CORE -pins met5
 # rails
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 
-# met4 straps: a pair every 40 um between the edge strips, one pair in the
-# middle of each strip; the macros cut them down to the channels
+# met4 straps: one pair in the middle of each vertical channel and of each
+# edge strip, where they run the whole core height. The central channel's
+# rails are fed from its ends and from the channels, so no straps stand over
+# the macro columns, whose via stacks would take met2 and met3 tracks.
 set strap_width 1.6
 set strap_pitch 40.0
+set channel_strap_spacing 20.0
 set core_left [dict get $marks core_left]
 set core_right [dict get $marks core_right]
-set strip_count [expr {int(($core_right - $core_left - 2 * $edge_strip) / $strap_pitch)}]
-add_pdn_stripe -grid core -layer met4 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
-    -pitch $strap_pitch -offset [expr {$edge_strip + $strap_pitch / 4}] -number_of_straps $strip_count
 foreach strip_left [list 0.0 [expr {$core_right - $core_left - $edge_strip}]] {
     add_pdn_stripe -grid core -layer met4 -width $strap_width -spacing [expr {$edge_strip / 2 - 2 * $strap_width}] \
         -pitch $edge_strip -offset [expr {$strip_left + $edge_strip / 4 - $strap_width / 2}] -number_of_straps 1
+}
+for {set channel 1} {[dict exists $marks col[expr {$channel + 1}]_left]} {incr channel} {
+    set middle [expr {([dict get $marks ch${channel}_left] + [dict get $marks ch${channel}_right]) / 2.0 - $core_left}]
+    add_pdn_stripe -grid core -layer met4 -width $strap_width -spacing [expr {$channel_strap_spacing - $strap_width}] \
+        -pitch $strap_pitch -offset [expr {$middle - $channel_strap_spacing / 2}] -number_of_straps 1
 }
 
 # met5 straps across the block, pairs every 40 um in the stretches between
