@@ -78,7 +78,14 @@ $(PNR_DIR)/3_shift.odb: $(PNR_DIR)/3_cts.odb $(PNR_FLOW)/shift.tcl $(SHIFT_SDC) 
 
 $(PNR_DIR)/4_groute.odb: $(PNR_DIR)/3_shift.odb $(PNR_FLOW)/global_route.tcl $(PNR_COMMON)
 	$(call PNR_STEP,$(PNR_FLOW)/global_route.tcl,4_groute)
-	cat $(PNR_DIR)/4_groute_overflow.txt $(PNR_DIR)/4_groute_channels.txt
+	cat $(PNR_DIR)/4_groute_overflow.txt $(PNR_DIR)/4_groute_repaired_overflow.txt $(PNR_DIR)/4_groute_channels.txt
+	$(ROUTE_OVERFLOW_CHECK) --log $(PNR_DIR)/4_groute.log --tree $(PNR_DIR)/4_groute_overflow.txt \
+		--repaired $(PNR_DIR)/4_groute_repaired_overflow.txt
+	awk 'NR == 2 { $$2 += 1 } { print }' $(PNR_DIR)/4_groute_repaired_overflow.txt > $(PNR_DIR)/4_groute_bad_overflow.txt
+	$(PYTHON) scripts/expect_failure.py $(ROUTE_OVERFLOW_CHECK) --log $(PNR_DIR)/4_groute.log \
+		--tree $(PNR_DIR)/4_groute_overflow.txt --repaired $(PNR_DIR)/4_groute_bad_overflow.txt \
+		> $(PNR_DIR)/4_groute_bad_overflow.log
+	grep '^FAIL  overflow after repair' $(PNR_DIR)/4_groute_bad_overflow.log
 	grep '^slack ' $(PNR_DIR)/4_groute.log
 
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_groute.odb $(PNR_FLOW)/route.tcl $(PNR_COMMON)

@@ -16,6 +16,9 @@ puts "antenna diodes at the SRAMs: [protect_macro_nets $sram_master $diode_cell 
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 
+file delete $build_dir/4_groute_congestion.rpt $build_dir/4_groute_repaired_congestion.rpt
+puts "global route: after the tree"
+
 # Allowed to end congested, the router stops at the first round in which
 # every gcell edge has free tracks, while its rounds still gain. Without that
 # it goes on until they stop gaining.
@@ -26,7 +29,7 @@ global_route -congestion_iterations 150 -verbose \
 set marks [landmarks $macro_columns]
 set areas [routing_areas $marks [expr {[llength [lindex $macro_columns 0]] + 1}]]
 write_guides $build_dir/4_groute.guide
-report_overflow_by_area $build_dir/4_groute_congestion.rpt $areas $build_dir/4_groute_overflow.txt
+report_overflow_by_area [routed_report $build_dir/4_groute_congestion.rpt] $areas $build_dir/4_groute_overflow.txt
 report_channel_budget $build_dir/4_groute.guide $areas $vertical_layers $route_adjustments $build_dir/4_groute_channels.txt
 
 # antenna diodes on the global routes, with a margin below the ratios; the
@@ -54,7 +57,15 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
-global_route -end_incremental
+
+# The routes of this session are the detailed router's guides. The router
+# writes its congestion report only where overflow is left.
+puts "global route: after repair"
+global_route -end_incremental -congestion_report_file $build_dir/4_groute_repaired_congestion.rpt
+puts "global route: end"
+write_guides $build_dir/4_groute_repaired.guide
+report_overflow_by_area [routed_report $build_dir/4_groute_repaired_congestion.rpt] $areas \
+    $build_dir/4_groute_repaired_overflow.txt
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -6,7 +6,8 @@ read_db $build_dir/1_floorplan.odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# Routability-driven placement widens cells where the global routes crowd.
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 # Legalization takes the partial blockages at the channel mouths as full
 # ones, so they go once the global placement has spread the cells.

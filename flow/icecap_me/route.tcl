@@ -16,8 +16,10 @@ foreach {layer adjustment} $route_adjustments {
 unset_dont_touch [get_cells {scan_enable_* scan_lockup_* scan_out_gate_* pin_buffer_*}]
 unset_dont_touch [get_nets scan_enable_*]
 
-# rounds until they stop gaining, as in the global route stage
-global_route -congestion_iterations 150
+# The detailed route follows the global routes that the last stage left
+# after its repair, whose overflow it reported. A fresh global route here
+# would end elsewhere.
+read_guides $build_dir/4_groute_repaired.guide
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $build_dir/5_route_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -droute_time_limit $route_time_limit -verbose 1

@@ -423,6 +423,15 @@ proc area_of_point {areas x y} {
     return over_macros
 }
 
+# The router writes no congestion report when it ends without overflow. The
+# make rule holds the table's total to the router's own count.
+proc routed_report {report_file} {
+    if {[file exists $report_file]} {
+        return $report_file
+    }
+    return /dev/null
+}
+
 # global-route overflow (the router's congestion report) summed by routing area
 proc report_overflow_by_area {report_file areas out_file} {
     set overflow [dict create]
