@@ -11,6 +11,11 @@ open_routed_layout 5_eco_shift
 read_extracted 5_eco_limits
 puts "before the repair"
 report_corner_slacks $corners
+
+# The test and scan enables are set free for the repair and its reports, as
+# in the global route stage. Their trees switch on the tester, and sign-off
+# judges their slew, which a net held constant does not show.
+unset_case_analysis [get_ports {test_mode scan_en}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 remove_fillers
@@ -23,8 +28,9 @@ check_placement -verbose
 
 read_extracted 5_eco_limits
 puts "after the repair"
-report_corner_slacks $corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+report_corner_slacks $corners
 report_hold_buffers hold*
 puts "antenna nets after the repair: [check_antennas]"
 detailed_route -check_only -output_drc $build_dir/5_eco_drc.rpt
