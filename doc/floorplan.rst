@@ -238,7 +238,7 @@ outside that half. Nets wholly inside the half belong to its own cells. The
 usable tracks are those of met2 (0.46 um pitch) and met4 (0.92 um pitch) less
 the met4 straps, with the global route's adjustment of 25% on met2 (met4 has
 none). No half is planned above 70% of its tracks. The table is that of
-the global route after the clock tree in run ``signoff_8058a27``.
+the global route after the clock tree in run ``signoff_5913fb1``.
 
 .. list-table::
    :header-rows: 1
@@ -250,67 +250,69 @@ the global route after the clock tree in run ``signoff_8058a27``.
      - Use
    * - west strip, north
      - 40.5
-     - 40
+     - 41
      - 105
-     - 38%
+     - 39%
    * - west strip, south
      - 40.5
-     - 21
+     - 23
      - 105
-     - 20%
+     - 22%
    * - channel 1, north
      - 100.5
-     - 113
-     - 261
-     - 43%
+     - 103
+     - 268
+     - 38%
    * - channel 1, south
      - 100.5
-     - 92
-     - 261
-     - 35%
+     - 86
+     - 268
+     - 32%
    * - channel 2, north
      - 100.5
-     - 137
-     - 261
-     - 53%
+     - 112
+     - 268
+     - 42%
    * - channel 2, south
      - 100.5
-     - 119
-     - 261
+     - 123
+     - 268
      - 46%
    * - channel 3, north
      - 100.5
-     - 127
-     - 263
-     - 48%
+     - 146
+     - 268
+     - 55%
    * - channel 3, south
      - 100.5
-     - 161
-     - 263
-     - 61%
+     - 179
+     - 268
+     - 67%
    * - channel 4, north
      - 100.5
      - 85
-     - 263
+     - 268
      - 32%
    * - channel 4, south
      - 100.5
-     - 44
-     - 263
-     - 17%
+     - 60
+     - 268
+     - 22%
    * - east strip, north
      - 39.8
-     - 12
+     - 11
      - 103
-     - 12%
+     - 11%
    * - east strip, south
      - 39.8
-     - 13
+     - 16
      - 103
-     - 13%
+     - 16%
 
 The global route writes this table to ``4_groute_channels.txt`` and the
-overflow by area to ``4_groute_overflow.txt``.
+overflow by area to ``4_groute_overflow.txt``, and that of the routes after
+its repair to ``4_groute_repaired_overflow.txt``. The make rule holds both
+tables to the router's own count.
 
 Pin plan
 --------
@@ -365,12 +367,19 @@ Power grid
 ----------
 
 The supplies are ``vccd1`` and ``vssd1``. Cell rails run on met1 (0.48 um)
-along every row. Vertical met4 straps (1.6 um) stand in pairs every 40 um,
-20 um between the two nets, over the core between the edge strips, and one
-pair stands in each edge strip. The macros obstruct met1 to met4, so these
-straps remain in the channels and the central channel. Horizontal met5 straps
-(1.6 um) stand in pairs every 40 um across the whole block and are its supply
-pins.
+along every row. Vertical met4 straps (1.6 um) stand in one pair in the
+middle of each vertical channel, 20 um between the two nets, and one pair in
+each edge strip, over the whole core height. Horizontal met5 straps (1.6 um)
+stand in pairs every 40 um across the whole block and are its supply pins.
+
+The central channel has no met4 straps, and its rails are fed from the
+channels and the edge strips, at most about 260 um away. A strap joins every
+rail it crosses by a met1-to-met4 via stack, whose met2 and met3 pads take
+tracks from the signals. Pairs every 40 um over the central channel took
+about 5% of its met2 and met3 capacity for a drop of 0.018%, and removing
+them lowered the global route's overflow by more than half (run
+``supply_straps``). In run ``signoff_5913fb1`` the drop is 0.10% against
+3%, and the worst rail current 0.046 mA against 1.34 mA.
 
 The rotated macros have the met4 sides of their supply ring horizontal, 1.36
 to 3.10 um (``vssd1``) and 4.76 to 6.50 um (``vccd1``) from each short edge. A
@@ -451,9 +460,9 @@ cell of ``core_clk``'s plus 0.1 ns. The flow's extraction reads
 ``reg_clk``'s about the same (5.31 against 5.51 ns, and 5.25 against
 5.22 ns, on one layout of run ``route_capacity``; 5.18 against 5.32 ns, and
 5.23 against 5.19 ns, in run ``signoff_f8451a7``; 5.03 against 5.16 ns, and
-5.22 against 5.18 ns, in run ``signoff_8058a27``), so an offset of 0.1 ns
-keeps ``reg_clk`` within 0.2 ns of ``core_clk`` by either extraction, with
-0.01 ns to spare by the flow's in run ``signoff_8058a27``.
+5.22 against 5.18 ns, in run ``signoff_8058a27``; 4.92 against 5.03 ns, and
+5.00 against 4.97 ns, in run ``signoff_5913fb1``), so an offset of 0.1 ns
+keeps ``reg_clk`` within 0.2 ns of ``core_clk`` by either extraction.
 
 .. list-table::
    :header-rows: 1
@@ -465,33 +474,34 @@ keeps ``reg_clk`` within 0.2 ns of ``core_clk`` by either extraction, with
      - Latency, fast (ns)
    * - ``core_clk``
      - 17,085
-     - 5.03 (4.73 to 5.39)
-     - 0.66
-     - 1.72
+     - 4.92 (4.69 to 5.18)
+     - 0.50
+     - 1.69
    * - ``reg_clk``
      - 189
-     - 5.22 (5.07 to 5.26)
-     - 0.19
-     - 1.86
+     - 5.00 (4.84 to 5.04)
+     - 0.20
+     - 1.77
    * - ``pix_clk``
      - 175
-     - 5.17 (5.14 to 5.29)
-     - 0.15
-     - 1.82
+     - 4.94 (4.92 to 5.09)
+     - 0.17
+     - 1.75
 
 Latencies are the middle of the early and late arrival at the registers and at
 the twenty SRAM clock pins, from the extracted layout of run
-``signoff_8058a27``. The insertion delay of ``core_clk`` is above the planned
+``signoff_5913fb1``. The insertion delay of ``core_clk`` is above the planned
 3.5 ns. The tree builder makes trees of fanout about 2 at their upper levels
 (9 to 14 cells deep), and the farthest registers and SRAM clock
 pins lie about 3 mm of wire from the clock pin, which at about 1 ns a
 millimetre of repeated wire takes most of the budget on its own; routing in
 the crowded central channel adds up to 0.5 ns (run ``clock_study``).
-With the roots aligned on the routed layout, ``reg_clk`` arrives 0.19 ns
-after ``core_clk`` on average by the flow's extraction and 0.02 ns after it
-by sign-off's (5.179 against 5.162 ns), within the 0.2 ns target for the
-edge-aligned clocks; ``pix_clk`` arrives 0.04 ns after ``core_clk`` by
-sign-off's extraction. In run ``signoff_f8451a7`` the same step gave
+With the roots aligned on the routed layout, ``reg_clk`` arrives 0.08 ns
+after ``core_clk`` on average by the flow's extraction and 0.06 ns before it
+by sign-off's (4.967 against 5.026 ns), within the 0.2 ns target for the
+edge-aligned clocks; ``pix_clk`` arrives 0.03 ns after ``core_clk`` by
+sign-off's extraction. In run ``signoff_8058a27`` the same step gave
+0.19 ns after and 0.02 ns after, in run ``signoff_f8451a7``
 0.06 ns after and 0.14 ns before, and in run ``signoff_9c345a7``, on the
 former floorplan, 0.11 ns after and 0.14 ns before.
 
@@ -628,12 +638,19 @@ adjustments: with 45% on met1 and 20% on met3 its overflow was about 10,000
 tracks, against about 250 over the whole block at the former values before
 the clock tree. The router runs up to 150 rounds and stops when they no
 longer gain; allowed to end congested, it stopped at the first round in which
-every gcell edge had free tracks. The clock trees and hold buffers bring the
-global route after the clock tree to 708 tracks over the reserve on met1 and
-met2, and the route ahead of detailed routing to 987 (run
-``signoff_8058a27``), at the west end of the search region's part of the
-central channel and at the top of the stub of channel 3. Every gcell edge
-keeps free tracks, and the detailed router ends with no violation.
+every gcell edge had free tracks. Global placement is routability-driven.
+
+The detailed router follows the global routes that the global route stage
+leaves after its repair (``4_groute_repaired.guide``), whose overflow by area
+that stage reports (``4_groute_repaired_overflow.txt``). A fresh global route
+of the same layout would end elsewhere. In run ``signoff_5913fb1`` the global
+route after the clock tree overflows by 46 tracks, 42 of them in the stub of
+channel 3 and 4 over the macros' edges, and the routes ahead of detailed
+routing by 4, on four gcell edges in the stubs of channels 3 and 4, three of
+them in the columns of the channel straps. Every gcell edge keeps free tracks,
+and the detailed router ends with no violation. The figures depend on the
+placement draw: at two other seeds the same flow left 1,436 and 2,631 tracks
+ahead of detailed routing (run ``supply_straps``).
 
 Antenna diodes (``diode_2``) are added on the global routes with a margin of
 30% below the ratios, the detailed router cures what remains, and the repair
@@ -710,11 +727,12 @@ Flow
      - ``3_shift.odb``, ``.def``
    * - ``make global-route``
      - global route, overflow by area, channel budget, antenna diodes, repair
-       on the routes
+       on the routes, the repaired routes and their overflow by area
      - ``4_groute.odb``, ``.def``, ``.guide``, ``4_groute_overflow.txt``,
-       ``4_groute_channels.txt``, ``4_groute_units.txt``
+       ``4_groute_channels.txt``, ``4_groute_units.txt``,
+       ``4_groute_repaired.guide``, ``4_groute_repaired_overflow.txt``
    * - ``make route``
-     - detailed route, filler cells
+     - detailed route on the repaired global routes, filler cells
      - ``5_route.odb``, ``.def``, ``5_route_drc.rpt``
    * - ``make eco``
      - repair of the routed layout: clock trees, root delays of ``reg_clk``

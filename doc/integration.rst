@@ -24,7 +24,7 @@ icecap-me is delivered as one hard block, ``icecap_me``, of 2585.20 x
    * - Scan chain order
      - ``icecap_me_scan_chains.txt``
 
-The figures below are those of run ``signoff_8058a27`` (commit 8058a27), whose
+The figures below are those of run ``signoff_5913fb1`` (commit 5913fb1), whose
 views are listed with their checksums in ``manifest.txt``. That run ended
 SIGNOFF PASS; the project's own clock tree check fails on the insertion delay
 of ``core_clk`` (below). The SRAMs have a typical-only
@@ -40,7 +40,7 @@ block, the project's constraints count each budget from the register nearest
 the mean clock arrival at that corner, so port-path slacks can differ from
 those of the written files by up to 9 ps (output hold at ff on the layout of
 run ``signoff_efa3ae9``; not measured again on that of run
-``signoff_8058a27``).
+``signoff_5913fb1``).
 
 Clocks
 ------
@@ -54,11 +54,11 @@ Paths between ``core_clk`` and ``reg_clk`` are timed as synchronous paths, with
 both clocks ideal at the pins and the uncertainty of the constraints (0.4 ns
 setup, 50 ps hold). Any offset between the two rising edges at the pins beyond
 that comes out of the worst slacks of these paths in the table below. With the
-sign-off's extraction, ``reg_clk`` may reach its pin at most 0.175 ns before or
-0.240 ns after ``core_clk`` reaches its own.
+sign-off's extraction, ``reg_clk`` may reach its pin at most 0.211 ns before or
+0.219 ns after ``core_clk`` reaches its own.
 
 No clock buffer of the block is stronger than ``clkbuf_8``. The insertion
-delay of ``core_clk`` is above the specification's 3.5 ns by about 1.9 ns at
+delay of ``core_clk`` is above the specification's 3.5 ns by about 1.7 ns at
 the slow corner, so the chip must either feed
 ``core_clk`` to this block that much earlier than to neighbours balanced to
 3.5 ns or take the difference out of the interface budgets. The port budgets
@@ -74,53 +74,53 @@ models include the trees.
      - tt 25 C 1.80 V
      - ff -40 C 1.95 V
    * - ``core_clk`` insertion delay, layout extraction
-     - 5.031 (4.726 to 5.389)
-     - 2.667 (2.498 to 2.841)
-     - 1.715 (1.612 to 1.804)
+     - 4.922 (4.685 to 5.184)
+     - 2.619 (2.498 to 2.763)
+     - 1.690 (1.608 to 1.772)
    * - ``core_clk`` insertion delay, sign-off extraction
-     - 5.163 (4.901 to 5.549)
-     - 2.770 (2.628 to 2.954)
-     - 1.779 (1.691 to 1.886)
+     - 5.026 (4.785 to 5.353)
+     - 2.706 (2.584 to 2.894)
+     - 1.743 (1.662 to 1.865)
    * - ``core_clk`` skew, layout / sign-off extraction
-     - 0.662 / 0.648
-     - 0.343 / 0.326
-     - 0.191 / 0.196
+     - 0.498 / 0.568
+     - 0.265 / 0.310
+     - 0.164 / 0.203
    * - ``reg_clk`` insertion delay, layout extraction
-     - 5.224 (5.070 to 5.256)
-     - 2.821 (2.742 to 2.838)
-     - 1.857 (1.800 to 1.867)
+     - 5.003 (4.839 to 5.042)
+     - 2.693 (2.612 to 2.713)
+     - 1.772 (1.716 to 1.786)
    * - ``reg_clk`` insertion delay, sign-off extraction
-     - 5.180 (5.098 to 5.204)
-     - 2.809 (2.778 to 2.819)
-     - 1.851 (1.825 to 1.858)
+     - 4.969 (4.893 to 4.991)
+     - 2.686 (2.661 to 2.700)
+     - 1.770 (1.749 to 1.780)
    * - ``reg_clk`` skew, layout / sign-off extraction
-     - 0.186 / 0.105
-     - 0.096 / 0.041
-     - 0.067 / 0.033
+     - 0.203 / 0.098
+     - 0.101 / 0.039
+     - 0.070 / 0.031
    * - ``pix_clk`` insertion delay, layout extraction
-     - 5.168 (5.136 to 5.290)
-     - 2.779 (2.760 to 2.844)
-     - 1.819 (1.809 to 1.856)
+     - 4.943 (4.921 to 5.089)
+     - 2.663 (2.648 to 2.744)
+     - 1.745 (1.734 to 1.788)
    * - ``pix_clk`` insertion delay, sign-off extraction
-     - 5.200 (5.158 to 5.353)
-     - 2.815 (2.791 to 2.892)
-     - 1.843 (1.831 to 1.890)
+     - 5.060 (5.027 to 5.210)
+     - 2.748 (2.729 to 2.829)
+     - 1.800 (1.787 to 1.847)
    * - ``pix_clk`` skew, layout / sign-off extraction
-     - 0.153 / 0.194
-     - 0.085 / 0.101
-     - 0.047 / 0.059
+     - 0.168 / 0.183
+     - 0.096 / 0.100
+     - 0.054 / 0.060
    * - ``reg_clk`` to ``core_clk``, worst setup / hold slack, sign-off
        extraction
-     - 9.109 / 0.476
-     - 10.932 / 0.217
-     - 11.621 / 0.175
+     - 9.062 / 0.786
+     - 10.948 / 0.354
+     - 11.634 / 0.211
    * - ``core_clk`` to ``reg_clk``, worst setup / hold slack, sign-off
        extraction
-     - 2.605 / 1.173
-     - 4.364 / 0.515
-     - 5.085 / 0.240
+     - 2.439 / 1.025
+     - 4.383 / 0.456
+     - 5.096 / 0.219
 
-All figures are from the final layout of run ``signoff_8058a27`` in the
+All figures are from the final layout of run ``signoff_5913fb1`` in the
 functional mode. An insertion delay is the mean over the clock's sinks, with
 the earliest and latest in parentheses. Each sink's delay is the middle of its
 early and late rising arrival at an edge-triggered register clock pin or, for
@@ -137,10 +137,10 @@ the sign-off report, which also count the lockup latches but not the SRAM
 clock pins. The trees are the same in scan shift, and the sign-off report
 gives the same arrivals there.
 
-The sign-off report gives a ``core_clk`` skew of 1.038 ns at ss. It counts the
-two lockup latches on ``core_clk`` (``scan_lockup_1_0`` at 4.452 ns), which
-open on the falling edge, and leaves out the SRAM clock pins; its registers
-alone span 4.901 to 5.490 ns.
+The sign-off report gives a ``core_clk`` skew of 0.924 ns at ss. It counts the
+two lockup latches on ``core_clk`` (``scan_lockup_1_0`` and
+``scan_lockup_5_1``), which open on the falling edge, and leaves out the SRAM
+clock pins.
 
 Resets
 ------
@@ -237,9 +237,10 @@ Power and IR drop
 Power was computed by the sign-off command on the final netlist with its
 parasitics at tt 25 C 1.80 V in the functional mode, from the activity of the
 testbench's workload (``test=workload``, 6.48 ms at the signed-off periods,
-100% of the 227,942 pins annotated). The SRAM share rests on the macro's
-typical-only view, and the sign-off configuration adds the specification's
-6 mW to each SRAM on top of it, so the total is an estimate.
+100% of the 218,688 pins annotated), in run ``signoff_5913fb1``. The SRAM
+share rests on the macro's typical-only view, and the sign-off configuration
+adds the specification's 6 mW to each SRAM on top of it, so the total is an
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -247,25 +248,25 @@ typical-only view, and the sign-off configuration adds the specification's
    * - Part
      - Power (mW)
    * - Clock network
-     - 15.4
+     - 10.8
    * - Sequential cells
      - 8.9
    * - Combinational cells
-     - 1.1
-   * - Ten SRAMs, from their typical view
-     - 41.6
-   * - Ten SRAMs, 6 mW each added
-     - 60.0
+     - 1.2
+   * - Ten SRAMs, from their typical view with 6 mW each added
+     - 101.6
    * - Total
-     - 127.0
+     - 122.5
 
-The static IR drop of that total, with each SRAM at 10.16 mW, is 0.164 mV
-(0.009%) on ``vccd1`` and 0.269 mV (0.015%) on ``vssd1`` at 1.80 V. The sign-off
-command feeds each net along the whole length of every one of its met5
-straps, which stands for a chip grid that meets every strap. The drop in the
-chip's grid up to the straps adds to the block's, since the specification's
-3% per rail is shared between the levels. A chip that meets the straps only at
-their ends must add the drop along them in its own analysis.
+The static IR drop of that total, with each SRAM at 10.16 mW, is 1.79 mV
+(0.10%) on ``vccd1`` and 1.72 mV (0.10%) on ``vssd1`` at 1.80 V. Within the
+block the central channel's rails are fed from the met4 straps of the vertical
+channels, up to about 260 um away. The sign-off command feeds each net along
+the whole length of every one of its met5 straps, which stands for a chip grid
+that meets every strap. The drop in the chip's grid up to the straps adds to
+the block's, since the specification's 3% per rail is shared between the
+levels. A chip that meets the straps only at their ends must add the drop
+along them in its own analysis.
 
 Supply straps
 -------------
@@ -364,11 +365,11 @@ and ``scan_en`` is low. Capture is not a timed mode.
      - Lockup latch
    * - 0
      - 2,178
-     - 2,005 ``core_clk``, 173 ``pix_clk``
-     - ``scan_lockup_0_0`` on ``core_clk``
+     - ``core_clk``
+     -
    * - 1
      - 2,179
-     - 2,177 ``core_clk``, 2 ``pix_clk``
+     - 2,006 ``core_clk``, 173 ``pix_clk``
      - ``scan_lockup_1_0`` on ``core_clk``
    * - 2
      - 2,178
@@ -384,32 +385,33 @@ and ``scan_en`` is low. Capture is not a timed mode.
      -
    * - 5
      - 2,178
-     - 2 ``reg_clk``, 2,176 ``core_clk``
-     - ``scan_lockup_5_0`` on ``reg_clk``
+     - 2 ``reg_clk``, 2,174 ``core_clk``, 2 ``pix_clk``
+     - ``scan_lockup_5_0`` on ``reg_clk``, ``scan_lockup_5_1`` on
+       ``core_clk``
    * - 6
      - 2,179
-     - 139 ``reg_clk``, 2,040 ``core_clk``
+     - 158 ``reg_clk``, 2,021 ``core_clk``
      - ``scan_lockup_6_0`` on ``reg_clk``
    * - 7
      - 2,179
-     - 48 ``reg_clk``, 2,131 ``core_clk``
+     - 29 ``reg_clk``, 2,150 ``core_clk``
      - ``scan_lockup_7_0`` on ``reg_clk``
 
 Each lockup latch (``dlxtn_1``) is transparent while the clock of the domain
 that ends is low. The chains are stitched by location, so their contents
 change with every layout. The test program must take them from the chain file
 of the views (``icecap_me_scan_chains.txt``), which lists every element in
-shift order with its clock. In run ``signoff_8058a27`` shift-mode timing met
-setup by 19.1 ns at ss and hold by 0.127 ns at ff, and the scan shift
+shift order with its clock. In run ``signoff_5913fb1`` shift-mode timing met
+setup by 18.5 ns at ss and hold by 0.136 ns at ff, and the scan shift
 simulation of the final netlist passed every chain in 4,458 cycles with the
 resets held high.
 
 Open items
 ----------
 
-The following items of run ``signoff_8058a27`` concern the chip:
+The following items of run ``signoff_5913fb1`` concern the chip:
 
-* The ``core_clk`` insertion delay of 5.389 ns at most at ss (mean 5.031 by the
+* The ``core_clk`` insertion delay of 5.184 ns at most at ss (mean 4.922 by the
   clock tree check) is above the specification's 3.5 ns.
 * Power, IR drop and the SRAM paths of the timing models rest on the SRAM's
   typical-only view and are estimates.

@@ -1,6 +1,63 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 5913fb1. Its release run is ``signoff_5913fb1``:
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 5913fb1 with an
+empty ``build/``, then ``make views VIEWS_RUN=signoff_5913fb1`` on the same
+build (``runs/signoff_5913fb1.rst``). The commits after 5913fb1 record that
+run. Against release 1.2 the RTL, constraints and synthesis are the same;
+changed are the power grid, placement and routing:
+
+* the met4 straps stand in one pair in each vertical channel and edge strip
+  and no longer over the macro columns. Their met1-to-met4 via stacks at
+  every rail took about 5% of the central channel's met2 and met3 tracks;
+* global placement is routability-driven;
+* the detailed router follows the global routes that the global route stage
+  leaves after its repair, whose overflow that stage reports, where it used
+  to route globally afresh. The make rule holds the overflow tables to the
+  router's own count;
+* the last limits repair sets the test and scan enables free, so that their
+  trees are repaired for slew (a first release run of commit 385a74e failed
+  sign-off's ``electrical`` check on three pins of the ``test_mode`` tree);
+* the floorplan check follows scan paths through inverting buffers.
+
+Sign-off passed all 29 of its checks that had something to judge. Measured
+against 1.2 (run ``signoff_8058a27``):
+
+* global-route overflow after the tree 46 tracks (708), and 4 ahead of
+  detailed routing (987), on four gcell edges in the stubs of channels 3
+  and 4; detailed routing ends clean;
+* ``core_clk`` insertion delay 5.184 ns at most, mean 4.922 (5.389, 5.031),
+  spread 0.498 ns (0.662), own check at ss;
+* setup +1.102 ns at ss (+0.676), hold +0.136 ns at ff (+0.127), hold
+  buffers 3.78% (3.16%), cell area 0.814 mm2 (0.805);
+* IR drop 0.099% (0.018%), power 122.5 mW (122.2);
+* ``reg_clk``'s mean arrival 0.06 ns before ``core_clk``'s by sign-off's
+  extraction and 0.08 ns after by the flow's (0.02 and 0.19 ns after).
+
+Open in 1.3 (``signoff/pending``):
+
+* ``core_clk`` insertion delay, 5.184 ns against 3.5 ns, bound by the
+  distance of the farthest sinks from the die's edge and the fan-out levels
+  below the taps (Floorplan, Insertion delay budget).
+* Global-route overflow, 4 tracks ahead of detailed routing and 46 after the
+  tree, over the met1 and met2 reserve. The figure depends on the placement
+  draw: at two other seeds the same flow left 1,436 and 2,631 tracks (run
+  ``supply_straps``).
+
+Rebuilding 1.3 takes the same command as 1.0 (below). The flow of commit
+385a74e gave the same global routes in trial k4 of run ``supply_straps`` and
+in a ``make final`` of its own at eight threads.
+
+Known weaknesses of 1.3 are those of 1.2, and: the global-route overflow
+changes by hundreds of tracks with small changes of the floorplan or of the
+placement draw; the central channel still carries 92 nets between the
+coarse region's part and its stub in channel 2 across the west end of the
+search region.
+
 Release 1.2
 -----------
 

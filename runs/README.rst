@@ -240,3 +240,39 @@ whole run, which the sign-off's ``record`` check compares.
      - --
      - 2,220 and 1,082 gate copies (535 in the release)
      - ``clock_distribution.rst`` (Smaller clock-gate groups)
+   * - ``supply_straps``
+     - ``signoff_8058a27``'s placement and tree with parts of the power
+       grid removed; the flow of ea41d54, d00ecb4 and 385a74e at three
+       placement draws
+     - global route (seven grids), final layout (eleven flow trials)
+     - +0.047 to +0.833, flow's extraction
+     - 0
+     - --
+     - 4 to 6,381 ahead of detailed routing, 46 to 3,866 after the tree
+     - 0
+     - --
+     - ``route_overflow.rst`` (Supply straps, routability and the routes
+       kept for detailed routing)
+   * - ``signoff_385a74e``
+     - 385a74e
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout; stopped
+       in ``drc`` by a full disk
+     - +1.100 (the same layout in trial k4)
+     - 0
+     - +0.136
+     - 46 after the tree, 4 before detailed routing
+     - not run
+     - 0.811 mm2 of cells
+     - ``signoff_5913fb1.rst`` (first run); ``electrical`` failed on three
+       pins of the ``test_mode`` tree at 1.18 ns
+   * - ``signoff_5913fb1``
+     - 5913fb1
+     - ``make signoff`` and ``make views`` from a clean checkout, recorded:
+       the release run of 1.3, SIGNOFF PASS
+     - +1.102
+     - 0
+     - +0.136
+     - 46 after the tree, 4 before detailed routing
+     - 0
+     - 0.814 mm2 of cells, 85%
+     - ``signoff_5913fb1.rst``

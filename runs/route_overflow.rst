@@ -509,3 +509,195 @@ as trial z4; adjustments 0.20 and 0.25 on met1 and met2, none on met3 and
 met4; yellow and orange: gcells over the adjusted capacity). What remains
 stands at the west end of the search region's part of the central channel
 and at the top of the stub of channel 3.
+
+Supply straps, routability and the routes kept for detailed routing
+-------------------------------------------------------------------
+
+Run ``supply_straps``: global routes of the placement and tree of run
+``signoff_8058a27`` with parts of the power grid taken out of the database
+(four threads), then the flow from the floorplan on, on the netlist of that
+run, at three placement draws (``place_seed`` 1, 2 and 3; three to eight
+threads). Figures are the router's and the flow's own.
+
+The cause that the earlier runs missed is in the power grid. Every met4
+strap, a pair every 40 um over the whole central channel, joined each cell
+rail by a met1-to-met4 via stack. Its met2 pad (1.6 by 0.48 um) takes about
+five met2 tracks under the strap at every row, and its met3 pad blocks the
+met3 tracks along the rail where it crosses the strap: 13,288 such stacks in
+all. The grid carried far more than it had to, at 0.018% of IR drop against
+the specification's 3%. Taken out of the database, the stacks gave the
+global route these figures after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - met2 capacity
+     - met3 capacity
+     - Overflow (met1, met2)
+   * - release: a pair every 40 um, each joined to every rail
+     - 358,975
+     - 366,009
+     - 708 (399, 309)
+   * - stacks left off every other pair
+     - 375,718
+     - 384,905
+     - 367 (236, 131)
+   * - stacks left off three pairs in four
+     - 383,893
+     - 392,931
+     - 343 (185, 158)
+   * - straps over the macro columns removed, channels keep theirs
+     - 375,575
+     - 382,639
+     - 220 (81, 139)
+   * - one pair in each vertical channel and edge strip
+     - 383,479
+     - 391,928
+     - 390 (155, 235)
+   * - the same, with a pair in the middle of each macro column
+     - 381,911
+     - 390,482
+     - 322 (133, 189)
+   * - no stack but one edge strip's (capacity bound, rails unfed)
+     - 391,383
+     - 401,265
+     - 35 (29, 6)
+
+The capacity grows with every stack removed, but the router's end point does
+not follow it closely. With its timing weights off the same routes ended at
+728, 33 and 285 tracks for the release grid, the one-pair grid and the bound,
+so that a difference of a few hundred tracks between two such routes is
+within the router's scatter. The grid of commit d00ecb4 keeps one pair in
+each vertical channel and edge strip, running the whole core height, and no
+straps over the macro columns. The rails of the central channel are fed from
+the channels, at most about 260 um away. Sign-off's ``ir`` check on the
+layout of trial k1 read 0.176% (3.18 mV) of drop, and its current files gave
+these worst currents against the technology LEF's average limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Release grid
+     - New grid
+     - Limit
+   * - met1 rail
+     - 0.028 mA
+     - 0.065 mA
+     - 1.34 mA (2.8 mA/um at 0.48 um)
+   * - met1-to-met4 stack
+     - 0.029 mA
+     - 0.079 mA
+     - 1.45 mA (five cuts at 0.29 mA)
+   * - met4 strap
+     - 0.774 mA
+     - 0.774 mA
+     - 10.9 mA (6.8 mA/um at 1.6 um)
+   * - via4 at an SRAM ring
+     - 1.274 mA
+     - 1.274 mA
+     - 2.49 mA
+
+In release run ``signoff_5913fb1`` the drop was 0.10% (1.79 mV), with
+0.046 mA at worst on a rail and 0.050 mA in a stack. Current density is read
+here from sign-off's files; no check of the project judges it.
+
+What the grid leaves is placement demand at the two known places. Across
+the central channel at x = 938 um the routes after the tree cross 884 times,
+against 580 to 820 in the rest of the search region's part. 92 of these
+crossings are nets between the coarse region's part of the central
+channel (west of x = 777 um) and its stub in channel 2, which pass through
+the west end of the search region. The stub of channel 3 holds about 760
+cells of the refinement lanes and 200 of the ring, whose wires leave it at
+its top. Routability-driven placement spreads both, and the detailed route
+now follows the routes that the global route stage leaves after its repair
+(``4_groute_repaired.guide``), whose overflow the stage reports, in place of
+a fresh global route that ended elsewhere. Flow trials, with the overflow
+after the tree, after the repair on the global routes, and ahead of the
+detailed route (a fresh route, or the repaired routes where kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow
+     - Draw
+     - After the tree
+     - After repair
+     - Ahead of detailed routing
+     - ``core_clk`` latest (ns)
+     - Setup at ss (ns)
+   * - release grid and flow (commit ea41d54)
+     - 1, 2, 3
+     - 708, 3,866, 3,364
+     - 888, 4,820, 4,431
+     - 987, 6,381, 5,447
+     - 5.389, 6.107, 8.778
+     - +0.311, +0.136, +0.469
+   * - new grid (k1)
+     - 1, 2, 3
+     - 285, 1,632, 583
+     - 276, 2,979, 960
+     - 125, 3,561, 1,499
+     - 5.344, 8.586, 8.288
+     - +0.739, +0.152, +0.047
+   * - new grid, routability-driven placement (k2)
+     - 1, 2, 3
+     - 46, 569, 1,401
+     - 4, 1,436, 2,631
+     - 574, 1,819, 1,219
+     - 5.222, 5.660, 5.868
+     - +0.717, +0.415, +0.810
+   * - k2, detailed route on the repaired routes (k4, commit 385a74e)
+     - 1
+     - 46
+     - 4
+     - 4
+     - 5.183
+     - +0.482
+   * - k1 with the stub of channel 3 at 450 um (k3)
+     - 1
+     - 1,025
+     - 1,485
+     - 2,053
+     - 5.655
+     - +0.352
+   * - k4 with met4 straps of 1.2 um (k6)
+     - 1
+     - 313
+     - 271
+     - 271
+     - 5.579
+     - +0.833
+
+On every draw the new grid took the overflow to 13 to 56% of the release
+grid's figures. Routability-driven placement lowered it on two draws
+of three and raised it on the third; on all three its trees came out in the
+tree builder's shallow form (5.2 to 5.9 ns), where two of three draws on the new
+grid without it got deep trees (8.3 and 8.6 ns). Keeping the repaired routes gives the
+detailed router the routes whose overflow is reported; a fresh route of the
+same layout ended at 574 tracks against their 4. A shorter stub in channel 3
+and narrower straps both came out worse. The flow takes k4 (commits d00ecb4
+and 385a74e). Detailed routing ended without violations in every trial.
+
+The flow's overflow figures are now checked against the router's log. With
+one figure of the repaired table raised by one, the rule stopped with
+``FAIL  overflow after repair: the router counts 4 tracks, the table 5``.
+The floorplan check read chain 6 of the k4 placement as 158 flip-flops: its
+tracer did not follow an inverting buffer (``bufinv_8``) that repair had put
+on a scan path, so it counts ``bufinv`` as an inverter since commit 38d2861.
+
+What stays open: the overflow depends on the draw. The same flow leaves 1,436
+and 2,631 tracks ahead of detailed routing on draws 2 and 3, and the release
+draw leaves 4 tracks on four gcell edges, three of them in the columns of the
+channel straps in the stubs of channels 3 and 4. The central channel's
+crossing at the coarse region's stub is a floorplan matter that no trial has
+removed.
+
+.. image:: congestion_straps.png
+   :width: 600
+
+Congestion after the clock tree in run ``signoff_5913fb1`` (met4 straps in
+the vertical channels and edge strips only, routability-driven placement;
+yellow and orange: gcells over the adjusted capacity). What remains stands
+in the stub of channel 3; the central channel is clear.
