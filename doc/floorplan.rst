@@ -376,7 +376,8 @@ The central channel has no met4 straps, and its rails are fed from the
 channels and the edge strips, at most about 260 um away. A strap joins every
 rail it crosses by a met1-to-met4 via stack, whose met2 and met3 pads take
 tracks from the signals. Pairs every 40 um over the central channel took
-about 5% of its met2 and met3 capacity for a drop of 0.018%, and removing
+4.4% of the block's met2 and met3 capacity in the global route for a
+drop of 0.018%, and removing
 them lowered the global route's overflow by more than half (run
 ``supply_straps``). In run ``signoff_5913fb1`` the drop is 0.10% against
 3%, and the worst rail current 0.046 mA against 1.34 mA.

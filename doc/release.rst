@@ -13,7 +13,8 @@ changed are the power grid, placement and routing:
 
 * the met4 straps stand in one pair in each vertical channel and edge strip
   and no longer over the macro columns. Their met1-to-met4 via stacks at
-  every rail took about 5% of the central channel's met2 and met3 tracks;
+  every rail took 4.4% of the block's met2 and met3 capacity in the
+  global route;
 * global placement is routability-driven;
 * the detailed router follows the global routes that the global route stage
   leaves after its repair, whose overflow that stage reports, where it used
