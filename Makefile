@@ -37,7 +37,7 @@ EQ_NETLIST ?= $(SYNTH_DIR)/icecap_me.v
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
 .PHONY: cell-list synth synth-lanes check-cells check-cells-all check-cells-selftest signoff equivalence equivalence-selftest function early-placed ci \
-	worst-paths early tool-versions
+	worst-paths early tool-versions check-current-density check-current-density-selftest
 
 # approved cells
 cell-list: $(CELL_DIR)/approved.txt
@@ -134,7 +134,8 @@ early-placed: $(PNR_DIR)/2_place.def
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-cells-all check-clock-tree scan-shift scan-shift-selftest four-state four-state-selftest
+OWN_CHECKS := check-cells-all check-clock-tree scan-shift scan-shift-selftest four-state four-state-selftest \
+	check-current-density check-current-density-selftest
 
 signoff: $(PNR_DIR)/final.gds
 	$(MAKE) views
@@ -148,6 +149,40 @@ signoff: $(PNR_DIR)/final.gds
 # the cell check on every netlist and layout of the flow
 check-cells-all: $(CELL_DIR)/approved.txt check-cells-selftest $(PNR_DIR)/final.def
 	$(CHECK_CELLS) $(SYNTH_DIR)/icecap_me.v $(PNR_DIR)/1_floorplan.v $(PNR_DIR)/final.v $(PNR_DIR)/final.def
+
+# Current density of every supply segment of sign-off's IR run, against the
+# DC limits of the technology LEF. The inputs are not prerequisites: the
+# check itself fails on a missing one rather than have make rebuild the layout.
+SUPPLY_NETS := vccd1 vssd1
+SUPPLY_CURRENTS = $(SUPPLY_NETS:%=$(SIGNOFF_OUT)/ir/%.current.csv)
+CURRENT_DENSITY_DIR ?= $(dir $(SIGNOFF_OUT))current_density
+CURRENT_DENSITY = $(PYTHON) scripts/check_current_density.py --def $(PNR_DIR)/final.def --tech-lef $(1) \
+	--lef $(PNR_MACRO_LEF) --lef $(PNR_CELL_LEF)
+
+check-current-density:
+	@mkdir -p $(CURRENT_DENSITY_DIR)
+	$(call CURRENT_DENSITY,$(TECH_LEF)) $(SUPPLY_CURRENTS) > $(CURRENT_DENSITY_DIR)/report.txt 2>&1; \
+		status=$$?; cat $(CURRENT_DENSITY_DIR)/report.txt; exit $$status
+
+# The check must reject a rail segment carrying 10 mA, and must refuse to
+# judge a segment moved off the rail and a technology without met1's limit.
+check-current-density-selftest:
+	@mkdir -p $(CURRENT_DENSITY_DIR)/over $(CURRENT_DENSITY_DIR)/off_rail $(CURRENT_DENSITY_DIR)/no_limit
+	awk -F, -v OFS=, '!done && $$1 == "met1" && $$4 == "met1" { $$7 = "1.0e-02"; done = 1 } { print }' \
+		$(SIGNOFF_OUT)/ir/vccd1.current.csv > $(CURRENT_DENSITY_DIR)/over/vccd1.current.csv
+	$(PYTHON) scripts/expect_failure.py $(call CURRENT_DENSITY,$(TECH_LEF)) $(CURRENT_DENSITY_DIR)/over/vccd1.current.csv \
+		> $(CURRENT_DENSITY_DIR)/over.log 2>&1 || { tail -n 20 $(CURRENT_DENSITY_DIR)/over.log; exit 1; }
+	grep -E '^(  over: |FAIL  vccd1: 1 of )' $(CURRENT_DENSITY_DIR)/over.log
+	awk -F, -v OFS=, '!done && $$1 == "met1" && $$4 == "met1" { $$3 = sprintf("%.4f", $$3 + 1.36); $$6 = sprintf("%.4f", $$6 + 1.36); done = 1 } { print }' \
+		$(SIGNOFF_OUT)/ir/vccd1.current.csv > $(CURRENT_DENSITY_DIR)/off_rail/vccd1.current.csv
+	$(call CURRENT_DENSITY,$(TECH_LEF)) $(CURRENT_DENSITY_DIR)/off_rail/vccd1.current.csv \
+		> $(CURRENT_DENSITY_DIR)/off_rail.log 2>&1; test $$? -eq 2 || { tail -n 20 $(CURRENT_DENSITY_DIR)/off_rail.log; exit 1; }
+	grep -E '^  not judged: line [0-9]+: met1 segment .* lies on no vccd1 shape' $(CURRENT_DENSITY_DIR)/off_rail.log
+	sed '/^LAYER met1$$/,/^END met1$$/{/DCCURRENTDENSITY/d}' $(TECH_LEF) > $(CURRENT_DENSITY_DIR)/no_limit/tech.lef
+	$(call CURRENT_DENSITY,$(CURRENT_DENSITY_DIR)/no_limit/tech.lef) $(SIGNOFF_OUT)/ir/vccd1.current.csv \
+		> $(CURRENT_DENSITY_DIR)/no_limit.log 2>&1; test $$? -eq 2 || { tail -n 20 $(CURRENT_DENSITY_DIR)/no_limit.log; exit 1; }
+	grep -E '^  not judged: met1 has no DCCURRENTDENSITY' $(CURRENT_DENSITY_DIR)/no_limit.log
+	@echo "current density check rejects every bad case"
 
 # continuous integration: function, synthesis, equivalence, the flow through
 # placement and its floorplan targets
