@@ -59,9 +59,12 @@ set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 
 # The routes of this session are the detailed router's guides. The router
-# writes its congestion report only where overflow is left.
+# writes its congestion report only where overflow is left. Its rounds
+# against the overflow that the repair leaves are limited as in the first
+# route, since the default of a third as many left more overflow on
+# crowded placements.
 puts "global route: after repair"
-global_route -end_incremental -congestion_report_file $build_dir/4_groute_repaired_congestion.rpt
+global_route -end_incremental -congestion_iterations 150 -congestion_report_file $build_dir/4_groute_repaired_congestion.rpt
 puts "global route: end"
 write_guides $build_dir/4_groute_repaired.guide
 report_overflow_by_area [routed_report $build_dir/4_groute_repaired_congestion.rpt] $areas \
