@@ -638,7 +638,8 @@ central channel is short of horizontal tracks (met1 and met3) under larger
 adjustments: with 45% on met1 and 20% on met3 its overflow was about 10,000
 tracks, against about 250 over the whole block at the former values before
 the clock tree. The router runs up to 150 rounds and stops when they no
-longer gain; allowed to end congested, it stopped at the first round in which
+longer gain, after the clock tree and again after the repair on the global
+routes; allowed to end congested, it stopped at the first round in which
 every gcell edge had free tracks. Global placement is routability-driven.
 
 The detailed router follows the global routes that the global route stage
@@ -650,8 +651,9 @@ channel 3 and 4 over the macros' edges, and the routes ahead of detailed
 routing by 4, on four gcell edges in the stubs of channels 3 and 4, three of
 them in the columns of the channel straps. Every gcell edge keeps free tracks,
 and the detailed router ends with no violation. The figures depend on the
-placement draw: at two other seeds the same flow left 1,436 and 2,631 tracks
-ahead of detailed routing (run ``supply_straps``).
+placement draw: at five other seeds the same flow leaves 638 to 2,216 tracks
+ahead of detailed routing, and two of them get a clock tree of 7.5 ns or
+more (run ``placement_draws``).
 
 Antenna diodes (``diode_2``) are added on the global routes with a margin of
 30% below the ratios, the detailed router cures what remains, and the repair

@@ -24,9 +24,10 @@ icecap-me is delivered as one hard block, ``icecap_me``, of 2585.20 x
    * - Scan chain order
      - ``icecap_me_scan_chains.txt``
 
-The figures below are those of run ``signoff_5913fb1`` (commit 5913fb1), whose
-views are listed with their checksums in ``manifest.txt``. That run ended
-SIGNOFF PASS; the project's own clock tree check fails on the insertion delay
+The figures below are those of run ``signoff_5913fb1`` (commit 5913fb1).
+Release run ``signoff_6a3f96f`` rebuilt the same layout, with the same
+figures, and its views are listed with their checksums in ``manifest.txt``.
+Both runs ended SIGNOFF PASS; the project's own clock tree check fails on the insertion delay
 of ``core_clk`` (below). The SRAMs have a typical-only
 view, which the timing models and every figure below that involves the SRAMs
 rest on, so those figures are estimates.

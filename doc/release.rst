@@ -1,6 +1,35 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 6a3f96f. Its release run is ``signoff_6a3f96f``:
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 6a3f96f with an
+empty ``build/``, then ``make views VIEWS_RUN=signoff_6a3f96f`` on the same
+build (``runs/signoff_6a3f96f.rst``). The commits after 6a3f96f record that
+run. Against release 1.3 the RTL, constraints, synthesis and layout are the
+same (``final.def`` and every view but the GDS, whose date stamps differ,
+have the same checksums); changed are:
+
+* ``make signoff`` also runs the own check of supply current density, which
+  holds every segment of sign-off's IR run to the technology LEF's DC
+  limits, with its self test. The worst segment carries 0.51 of its limit
+  (via4 at an SRAM ring);
+* the global route after the repair on the global routes may take as many
+  rounds against overflow as the first route. The release draw's routes are
+  the same; on two other placement draws the routes ahead of detailed
+  routing overflowed by a fifth less.
+
+Sign-off passed all 29 of its checks that had something to judge, with the
+figures of 1.3. Open in 1.4 (``signoff/pending``): the ``core_clk``
+insertion delay, 5.184 ns against 3.5 ns, and the global-route overflow, 4
+tracks ahead of detailed routing and 46 after the tree. Run
+``placement_draws`` found the release draw the most favourable of six: the
+same flow leaves 638 to 2,216 tracks on the other five, and two of them get
+a tree of 7.5 ns or more, so a later netlist may land well away from 1.4's
+figures.
+
 Release 1.3
 -----------
 

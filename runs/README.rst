@@ -276,3 +276,29 @@ whole run, which the sign-off's ``record`` check compares.
      - 0
      - 0.814 mm2 of cells, 85%
      - ``signoff_5913fb1.rst``
+   * - ``placement_draws``
+     - 6a3f96f at six placement draws; trials of regions, supply stacks,
+       tree, placement, route and repair settings
+     - global route (placement estimate at six draws, 46 trials), detailed
+       route on three draws
+     - +0.83 to +1.38 at the six draws (-0.10 in one trial with a deep
+       tree), flow's estimate on the global routes
+     - 0
+     - +0.126 to +0.149 at ff, flow's estimate
+     - 4 to 2,216 ahead of detailed routing, 46 to 1,401 after the tree
+       (flow); 3,105 to 5,249 in trials with deep trees
+     - 0 after detailed routing (three draws)
+     - --
+     - ``route_overflow.rst`` (Placement draws)
+   * - ``signoff_6a3f96f``
+     - 6a3f96f
+     - ``make signoff`` and ``make views`` from a clean checkout, recorded:
+       the release run of 1.4, SIGNOFF PASS with the lock compared (a first
+       pass without the lock folder beside the clone counted 28 checks)
+     - +1.102
+     - 0
+     - +0.136
+     - 46 after the tree, 4 before detailed routing
+     - 0
+     - 0.814 mm2 of cells, 85%
+     - ``signoff_6a3f96f.rst``

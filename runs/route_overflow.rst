@@ -701,3 +701,151 @@ Congestion after the clock tree in run ``signoff_5913fb1`` (met4 straps in
 the vertical channels and edge strips only, routability-driven placement;
 yellow and orange: gcells over the adjusted capacity). What remains stands
 in the stub of channel 3; the central channel is clear.
+
+Placement draws
+---------------
+
+Run ``placement_draws``: the flow of commit 6a3f96f from the floorplan of run
+``signoff_5913fb1`` at six placement draws (``place_seed`` 1 to 6), the
+router's routability estimate of each placement (a global route of a copy
+without timing, before the clock tree), and trials from the floorplan, the
+placement or the tree on, at two to four threads. Figures are the flow's.
+
+The release figure of 4 tracks rests on a favourable draw. The router's
+estimate of the placements, with the tracks demanded beyond 115% of what
+detailed routing fills with ease, and the routes of the flow on each draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Beyond 115% (tracks)
+     - Die above 100%
+     - Tightest area (um)
+     - After the tree
+     - Ahead of detailed routing
+     - ``core_clk`` latest (ns)
+   * - 1 (release)
+     - 51
+     - 5%
+     - (1380, 897), 114%
+     - 46
+     - 4
+     - 4.83
+   * - 2
+     - 394
+     - 9%
+     - (41, 1049), 129%
+     - 569
+     - 1,143
+     - 4.94
+   * - 3
+     - 321
+     - 7%
+     - (566, 1049), 161%
+     - 1,401
+     - 2,216
+     - 4.98
+   * - 4
+     - 1,367
+     - 9%
+     - (2111, 676), 136%
+     - 435
+     - 708
+     - 7.69
+   * - 5
+     - 1,031
+     - 8%
+     - (566, 1049), 161%
+     - 1,060
+     - 1,389
+     - 5.01
+   * - 6
+     - 1,555
+     - 9%
+     - (566, 1049), 141%
+     - 504
+     - 638
+     - 7.49
+
+The routes ahead of detailed routing are those of commit 6a3f96f, whose
+route after the repair has as many rounds against overflow as the first
+route (150 in place of 50). That took draws 2 and 3 from 1,436 and 2,631
+tracks to 1,143 and 2,216 and left the release draw's routes unchanged. Two
+draws of six got the tree builder's deep form (7.5 and 7.7 ns), with 2,587
+and 3,444 hold buffers after the tree against 666 on the release draw.
+
+The draws differ in three ways. First, the search region settles in one of
+two arrangements: the refinement lanes in the stubs of channels 3 and 4 and
+at the east end (draws 1, 4, 5, 6), or the patch fetch in the stubs and the
+lanes spread along the central channel (draws 2 and 3). Second, the bottom
+left corner of bank 0 at the north mouth of channel 1, where the gcell row
+above y = 1048.8 um is nine tenths macro and holds the read port's chip
+select pin, with its clock pin just above, is the tightest place in three
+draws. Third, the
+clock trees differ: 315 mm of tree wire and 2,289 leaf buffers on draw 1,
+450 mm and 3,071 to 3,438 on draws 2 and 3, with twice the hold buffers.
+Detailed routing ended clean on every draw that was routed (draws 1 to 3,
+on the routes of the former 50 rounds), but began with 10,362 violations on
+draw 1 against 28,971 and 34,479 on draws 2 and 3, and took 30 s against
+3.4 and 6.4 minutes.
+
+Changes tried against the spread, each with its reason, over three draws
+(overflow ahead of detailed routing, draws 1, 2 and 3) or six (mean tracks
+beyond 115% in the router's estimate of the placement, 787 for the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Result
+   * - the refinement lanes in a region of their own (east end, a band
+       along the bottom of the central channel and the stubs of channels 3
+       and 4), both parts at 60%
+     - fix the better arrangement
+     - 3,105 (deep tree), 578, 670; estimate 1,139 to 1,993 on three draws
+   * - the same with five leaf slew aims, and the coarse region ending at
+       the mouth of channel 2 with its stub given to the patch fetch
+     - take the coarse region's stub traffic out of the search region
+     - 1,980, 924, 5,249 (deep tree)
+   * - five leaf slew aims in place of three
+     - more chances of the shallow tree
+     - 317, 1,436, 2,631 (draw 1 took another shallow tree)
+   * - sink clusters bounded (12 sinks and 50 um, or 16 and 80)
+     - fewer, steadier leaves
+     - 359, 2,972, 2,931 and 274, 803, 2,735, with more leaves, not fewer
+   * - one cut in each level of the rail-to-strap stacks, with five aims
+       and 150 rounds after the repair
+     - free the met2 tracks under the channel straps, where three of the
+       release's four edges lie (0.08 mA a stack against 0.29 mA a cut)
+     - 297, 1,138; draw 3 stopped in global route at bank 0's corner
+   * - the placer's routability aim at 0.9 of the capacity, also with a
+       density cap of 0.85
+     - room for what the tree and the repairs add
+     - 471, 1,539, 797 and 142, 2,018, 2,249; estimate 977
+   * - the north macro row 1.48 um lower, so that the bottom edges stand
+       just below a gcell row
+     - the corner of bank 0
+     - estimate 927
+   * - placement without timing
+     - spread the search region
+     - estimate 48,176
+   * - global route without timing
+     - shorter detours are not needed
+     - 420, 1,328, 2,766
+   * - design repair on the global routes at 20% of each slew limit and
+       10% of each load limit, and hold at 0.1 ns
+     - fewer buffers after the first route
+     - 27, 887, 2,135, and hold 0.1 ns at ff on the global routes
+
+No change lowered the overflow on every draw, and none came near zero on
+more than one. The flow keeps its placement and tree settings and takes the
+longer route after the repair. What stays open: the overflow ahead of
+detailed routing is 4 tracks on the release draw and 638 to 2,216 on the
+other five, and two draws in six get a tree of 7.5 ns or more. The global
+router also counts met3 and met4 at a closer pitch than their tracks once the
+first rounds leave overflow (met4 from 259,013 to 388,362 tracks on draw 2),
+and the detailed router uses it: 19 in 20 of the release's met4 wires
+longer than 10 um stand off the 0.92 um track grid. Overflow figures of this record and the
+earlier ones are against that capacity.
