@@ -55,3 +55,19 @@ proc repair_routed_clocks {rules max_skew route_limit} {
         -route_args [list -droute_time_limit $route_limit]
 }
 
+# Nets kept to a range of routing layers, which the global and detailed
+# routers and the repairs keep to as far as they can; the global router's
+# incremental route that follows routes them again.
+proc route_on_layers {nets layers} {
+    set_net_routing -layers $layers $nets
+}
+
+# The global router keeps the congestion markers of a route in the database
+# and writes them into the report of a later route that ends without overflow
+# (GRT-1279). Clearing them first leaves such a route without a report.
+proc clear_route_markers {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+}

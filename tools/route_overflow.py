@@ -2,32 +2,34 @@
 """Global-route overflow tables held to the router's own count (GRT-9010).
 
 The flow prints a marker ahead of each route; no GRT-9010 line in a route's
-part of the log means that it ended without overflow.
+part of the log means that it ended without overflow. The routes of the
+layer relief, each behind its own marker, follow the route after repair; the
+table of the routes kept for detailed routing is held to the last of them.
 """
 import argparse
 import re
 import sys
 
-MARKERS = ("global route: after the tree", "global route: after repair", "global route: end")
+TREE, REPAIR, RELIEF, END = ("global route: after the tree", "global route: after repair",
+                             "global route: relief", "global route: end")
 FIGURE = re.compile(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks")
 
 
 def log_figures(path):
+    """Overflow of each route in the log: the route after the tree, the route
+    after repair, and each relief route, in order."""
     lines = open(path).read().splitlines()
-    places = []
-    for marker in MARKERS:
-        found = [index for index, line in enumerate(lines) if line.strip() == marker]
-        if len(found) != 1:
-            raise ValueError(f"{path}: marker '{marker}' found {len(found)} times")
-        places.append(found[0])
-    if places != sorted(places):
-        raise ValueError(f"{path}: markers out of order")
+    places = [(index, line.strip()) for index, line in enumerate(lines)
+              if line.strip() in (TREE, REPAIR, RELIEF, END)]
+    names = [name for _, name in places]
+    if names[:2] != [TREE, REPAIR] or names[-1:] != [END] or any(name != RELIEF for name in names[2:-1]):
+        raise ValueError(f"{path}: markers {names}, not the tree's, the repair's, any relief and the end")
     figures = []
-    for start, end in zip(places, places[1:]):
+    for (start, name), (end, _) in zip(places, places[1:]):
         matches = [FIGURE.search(line) for line in lines[start:end]]
         matches = [match for match in matches if match]
         if len(matches) > 1:
-            raise ValueError(f"{path}: {len(matches)} overflow lines after '{lines[start].strip()}'")
+            raise ValueError(f"{path}: {len(matches)} overflow lines after '{name}' at line {start + 1}")
         figures.append(int(matches[0].group(2)) if matches else 0)
     return figures
 
@@ -49,7 +51,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--log", required=True)
     parser.add_argument("--tree", required=True, help="table of the route after the tree")
-    parser.add_argument("--repaired", required=True, help="table of the route after repair")
+    parser.add_argument("--repaired", required=True, help="table of the routes kept for detailed routing")
     args = parser.parse_args()
     try:
         figures = log_figures(args.log)
@@ -57,8 +59,13 @@ def main():
     except (OSError, ValueError) as error:
         print(f"FAIL  overflow: {error}")
         return 1
+    for number, figure in enumerate(figures[1:-1], start=0):
+        label = "after repair" if number == 0 else f"after relief round {number}"
+        print(f"note  overflow {label}: the router counts {figure} tracks")
     status = 0
-    for name, figure, total in zip(("after the tree", "after repair"), figures, totals):
+    last = "after repair" if len(figures) == 2 else f"after relief round {len(figures) - 2}"
+    kept = f"kept for detailed routing ({last})"
+    for name, figure, total in zip(("after the tree", kept), (figures[0], figures[-1]), totals):
         verdict = "pass" if figure == total else "FAIL"
         status |= verdict == "FAIL"
         print(f"{verdict}  overflow {name}: the router counts {figure} tracks, the table {total}")
