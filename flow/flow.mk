@@ -85,7 +85,7 @@ $(PNR_DIR)/4_groute.odb: $(PNR_DIR)/3_shift.odb $(PNR_FLOW)/global_route.tcl $(P
 	$(PYTHON) scripts/expect_failure.py $(ROUTE_OVERFLOW_CHECK) --log $(PNR_DIR)/4_groute.log \
 		--tree $(PNR_DIR)/4_groute_overflow.txt --repaired $(PNR_DIR)/4_groute_bad_overflow.txt \
 		> $(PNR_DIR)/4_groute_bad_overflow.log
-	grep '^FAIL  overflow after repair' $(PNR_DIR)/4_groute_bad_overflow.log
+	grep '^FAIL  overflow kept for detailed routing' $(PNR_DIR)/4_groute_bad_overflow.log
 	grep '^slack ' $(PNR_DIR)/4_groute.log
 
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_groute.odb $(PNR_FLOW)/route.tcl $(PNR_COMMON)

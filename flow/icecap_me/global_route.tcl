@@ -64,7 +64,57 @@ detailed_placement
 # route, since the default of a third as many left more overflow on
 # crowded placements.
 puts "global route: after repair"
+clear_route_markers
 global_route -end_incremental -congestion_iterations 150 -congestion_report_file $build_dir/4_groute_repaired_congestion.rpt
+
+# Layer relief. Where an edge still overflows, its lower layer (met1 across,
+# met2 upright) is full to the reserve while the layer above may have free
+# tracks, and the router's layer assignment left the wire below. The net that
+# crosses the edge on the lower layer in the longest run is moved to met3 and
+# met4, which also have a third of its resistance, and the nets so moved are
+# routed again. A round moves one net for each edge; the relief ends when no
+# overflow is left, when a round gains nothing, after its last round, or
+# when a round would take the nets moved past their bound. Moving thousands
+# of nets so crowded the vias to met3 and met4 that detailed routing did not
+# close on one placement draw (Global-route overflow, Layer relief), so the
+# relief takes on the last few edges of a placement and no more.
+set relief_report $build_dir/4_groute_repaired_congestion.rpt
+set relief_guide $build_dir/4_groute_relief.guide
+set lifted {}
+set entries [congestion_entries $relief_report]
+for {set round 1} {$round <= $relief_rounds && [llength $entries]} {incr round} {
+    set before [tcl::mathop::+ 0 {*}[lmap entry $entries {dict get $entry overflow}]]
+    write_guides $relief_guide
+    set chosen [nets_to_lift $entries $relief_guide $relief_layers $lifted]
+    file delete $relief_guide
+    if {![llength $chosen]} {
+        puts "relief round $round: no net to move at $before tracks"
+        break
+    }
+    if {[llength $lifted] + [llength $chosen] > $relief_max_nets} {
+        puts "relief round $round: [llength $chosen] nets to move at $before tracks, past the bound of $relief_max_nets nets; the overflow stays"
+        break
+    }
+    foreach item $chosen {
+        lassign $item name run entry
+        puts [format "relief round %d: %s, %.1f um on the lower layer across %s edge at (%s)" \
+            $round $name $run [dict get $entry kind] [join [lrange [dict get $entry box] 0 1] {, }]]
+        lappend lifted $name
+    }
+    global_route -start_incremental
+    route_on_layers [get_nets [lmap item $chosen {lindex $item 0}]] $relief_upper
+    puts "global route: relief"
+    file delete $relief_report
+    clear_route_markers
+    global_route -end_incremental -congestion_iterations 150 -congestion_report_file $relief_report
+    set entries [congestion_entries $relief_report]
+    set after [tcl::mathop::+ 0 {*}[lmap entry $entries {dict get $entry overflow}]]
+    puts "relief round $round: [llength $chosen] nets moved, overflow $before -> $after tracks"
+    if {$after >= $before} {
+        break
+    }
+}
+puts "relief: [llength $lifted] nets on $relief_upper"
 puts "global route: end"
 write_guides $build_dir/4_groute_repaired.guide
 report_overflow_by_area [routed_report $build_dir/4_groute_repaired_congestion.rpt] $areas \

@@ -170,6 +170,12 @@ set clock_layers met3-met4
 # met3 and 16.5% of met4. These two keep their full capacity.
 set route_adjustments {met1 0.20 met2 0.25 met3 0 met4 0}
 set vertical_layers {met2 met4}
+# layer relief after the repair on the global routes: the lower layer of
+# each direction, the upper pair, the rounds, and the most nets it may move
+set relief_layers {Horizontal met1 Vertical met2}
+set relief_upper met3-met4
+set relief_rounds 4
+set relief_max_nets 50
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

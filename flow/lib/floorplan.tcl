@@ -432,6 +432,126 @@ proc routed_report {report_file} {
     return /dev/null
 }
 
+# Entries of the router's congestion report: direction (Horizontal or
+# Vertical), gcell box in microns, capacity, usage and overflow of the edge,
+# and the nets that cross it. An entry without each of these fails.
+proc congestion_entries {report_file} {
+    set entries {}
+    if {![file exists $report_file]} {
+        return $entries
+    }
+    set channel [open $report_file]
+    set fields {}
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^violation type: (Horizontal|Vertical) congestion$} $line -> kind]} {
+            set fields [list kind $kind]
+        } elseif {[regexp {^\s*srcs: (.*)$} $line -> text]} {
+            set nets {}
+            foreach item [split [string trim $text]] {
+                if {![regexp {^net:(.+)$} $item -> name]} {
+                    error "$report_file: not a net: '$item'"
+                }
+                lappend nets $name
+            }
+            dict set fields nets $nets
+        } elseif {[regexp {capacity:([0-9]+) usage:([0-9]+) congestion:([0-9]+)} $line -> capacity usage overflow]} {
+            dict set fields capacity $capacity
+            dict set fields usage $usage
+            dict set fields overflow $overflow
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            dict set fields box [list $x0 $y0 $x1 $y1]
+            foreach key {kind nets capacity overflow box} {
+                if {![dict exists $fields $key]} {
+                    error "$report_file: an entry without its $key before '$line'"
+                }
+            }
+            lappend entries $fields
+            set fields {}
+        } elseif {[string trim $line] ne ""} {
+            error "$report_file: unread line '$line'"
+        }
+    }
+    close $channel
+    return $entries
+}
+
+# Guide boxes on one layer of the named nets, in database units.
+proc guide_boxes {guide_file names layer} {
+    set wanted [dict create]
+    foreach name $names {
+        dict set wanted $name 1
+    }
+    set boxes [dict create]
+    set channel [open $guide_file]
+    set current ""
+    while {[gets $channel line] >= 0} {
+        set fields [split $line]
+        if {[llength $fields] == 1 && $line ne "(" && $line ne ")"} {
+            set current [expr {[dict exists $wanted $line] ? $line : ""}]
+        } elseif {$current ne "" && [llength $fields] == 5 && [lindex $fields 4] eq $layer} {
+            dict lappend boxes $current [lrange $fields 0 3]
+        }
+    }
+    close $channel
+    return $boxes
+}
+
+# For each overflowing gcell edge, the net whose guide on the edge's lower
+# layer crosses the gcell's boundary in the edge's direction in the longest
+# run (clock and supply nets and the nets in skip excepted): the one to move
+# to the upper pair of layers. Returns a list of net, run in microns, entry.
+proc nets_to_lift {entries guide_file layers skip} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set names {}
+    foreach entry $entries {
+        lappend names {*}[dict get $entry nets]
+    }
+    set guides [dict create]
+    foreach layer [lsort -unique [dict values $layers]] {
+        dict set guides $layer [guide_boxes $guide_file [lsort -unique $names] $layer]
+    }
+    set chosen {}
+    set taken [dict create]
+    foreach name $skip {
+        dict set taken $name 1
+    }
+    foreach entry $entries {
+        set vertical [expr {[dict get $entry kind] eq "Vertical"}]
+        set layer [dict get $layers [dict get $entry kind]]
+        lassign [lmap value [dict get $entry box] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+        set best ""
+        set best_run 0
+        foreach name [dict get $entry nets] {
+            if {[dict exists $taken $name] || ![dict exists $guides $layer $name]} {
+                continue
+            }
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+                continue
+            }
+            foreach box [dict get $guides $layer $name] {
+                lassign $box bx0 by0 bx1 by1
+                if {$vertical} {
+                    set across [expr {$bx0 <= $x0 && $bx1 >= $x1 && (($by0 < $y0 && $by1 > $y0) || ($by0 < $y1 && $by1 > $y1))}]
+                    set run [expr {$by1 - $by0}]
+                } else {
+                    set across [expr {$by0 <= $y0 && $by1 >= $y1 && (($bx0 < $x0 && $bx1 > $x0) || ($bx0 < $x1 && $bx1 > $x1))}]
+                    set run [expr {$bx1 - $bx0}]
+                }
+                if {$across && $run > $best_run} {
+                    set best $name
+                    set best_run $run
+                }
+            }
+        }
+        if {$best ne ""} {
+            dict set taken $best 1
+            lappend chosen [list $best [expr {double($best_run) / $dbu}] $entry]
+        }
+    }
+    return $chosen
+}
+
 # global-route overflow (the router's congestion report) summed by routing area
 proc report_overflow_by_area {report_file areas out_file} {
     set overflow [dict create]
