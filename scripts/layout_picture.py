@@ -1,6 +1,7 @@
 """A layout DEF as a PNG, cells coloured by unit, with the router's congestion markers if given.
 
 klayout -zz -r layout_picture.py -rd def=D.def -rd lefs=A.lef,B.lef -rd out=P.png [-rd congestion=C.rpt]
+    [-rd window=X0,Y0,X1,Y1] (a part of the die, in microns)
 """
 
 import re
@@ -167,8 +168,16 @@ def main():
     for level, (_, colour) in enumerate(CONGESTION_COLOURS):
         style(f"congestion{level}", colour, colour, solid)
 
-    view.zoom_box(canvas.dbbox().enlarged(10, 10))
-    box = canvas.dbbox()
+    window = globals().get("window")
+    if window:
+        values = [float(value) for value in window.split(",")]
+        if len(values) != 4 or values[2] <= values[0] or values[3] <= values[1]:
+            sys.exit(f"layout_picture: window '{window}' is not x0,y0,x1,y1 in microns")
+        box = pya.DBox(*values)
+        view.zoom_box(box)
+    else:
+        view.zoom_box(canvas.dbbox().enlarged(10, 10))
+        box = canvas.dbbox()
     height = int(width * box.height() / box.width())
     view.save_image(out, width, height)
     print(f"wrote {out} ({width}x{height})")
