@@ -643,17 +643,29 @@ routes; allowed to end congested, it stopped at the first round in which
 every gcell edge had free tracks. Global placement is routability-driven.
 
 The detailed router follows the global routes that the global route stage
-leaves after its repair (``4_groute_repaired.guide``), whose overflow by area
-that stage reports (``4_groute_repaired_overflow.txt``). A fresh global route
-of the same layout would end elsewhere. In run ``signoff_5913fb1`` the global
-route after the clock tree overflows by 46 tracks, 42 of them in the stub of
-channel 3 and 4 over the macros' edges, and the routes ahead of detailed
-routing by 4, on four gcell edges in the stubs of channels 3 and 4, three of
-them in the columns of the channel straps. Every gcell edge keeps free tracks,
-and the detailed router ends with no violation. The figures depend on the
-placement draw: at five other seeds the same flow leaves 638 to 2,216 tracks
-ahead of detailed routing, and two of them get a clock tree of 7.5 ns or
-more (run ``placement_draws``).
+leaves after its repair and a layer relief (``4_groute_repaired.guide``),
+whose overflow by area that stage reports (``4_groute_repaired_overflow.txt``).
+A fresh global route of the same layout would end elsewhere. Where an edge
+still overflows after the repair, its lower layer (met1 across, met2
+upright) is full to the reserve; the relief moves the net that crosses the
+edge on that layer in the longest run to met3 and met4 and routes the moved
+nets again, in up to four rounds and for at most 50 nets in all. Thousands
+of moved nets crowd the vias to met3 and met4 at their pins: on two other
+placement draws a relief without the bound left 814 and 39,473 detailed
+routing violations, where the same draw without it routed clean (run
+``layer_relief``). The relief is for the last few edges of a placement.
+
+In the release run the global route after the clock tree overflows by 46
+tracks, 42 of them in the stub of channel 3 and 4 over the macros' edges. The
+routes after the repair overflow by 4 tracks on four gcell edges in the
+stubs of channels 3 and 4, three of them in the columns of the channel
+straps, each with the usage of met2 and met4 together within their capacity;
+the relief moves four nets and leaves no overflow ahead of detailed
+routing, which ends with no violation. The figures depend on the placement
+draw: at five other seeds the same flow leaves 638 to 2,216 tracks ahead of
+detailed routing, which the bounded relief leaves alone, and two of them
+get a clock tree of 7.5 ns or more (runs ``placement_draws`` and
+``layer_relief``).
 
 Antenna diodes (``diode_2``) are added on the global routes with a margin of
 30% below the ratios, the detailed router cures what remains, and the repair

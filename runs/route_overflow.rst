@@ -849,3 +849,186 @@ first rounds leave overflow (met4 from 259,013 to 388,362 tracks on draw 2),
 and the detailed router uses it: 19 in 20 of the release's met4 wires
 longer than 10 um stand off the 0.92 um track grid. Overflow figures of this record and the
 earlier ones are against that capacity.
+
+Layer relief
+------------
+
+Run ``layer_relief``: the global route stage of commit 217ed2c on the
+placement and tree of run ``signoff_6a3f96f`` (draw 1, eight threads) and on
+those of run ``placement_draws`` (draws 2 to 6, two to four threads), with
+and without the bound on the nets that the relief moves; detailed routing of
+draws 1 to 3; the routed stages of draw 1 and sign-off's ``slack``,
+``electrical``, ``clocks`` and ``ir`` checks on its layout (trial L1); and
+three other ways to the last tracks, tried on draw 1 first. Figures are the
+flow's and sign-off's.
+
+The routes that the release draw kept for detailed routing overflowed by one
+track at each of four gcell edges. The router's report gives, for each edge,
+its capacity and usage summed over the layers of the edge's direction (met2
+and met4 for these upright edges):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gcell (um)
+     - Capacity
+     - Usage
+     - Net moved
+     - Its run on met2 across the edge (um)
+   * - (1559.4, 476.1), channel 3, strap column
+     - 15
+     - 15
+     - ``net15003``
+     - 89.7
+   * - (1559.4, 483.0), channel 3, strap column
+     - 15
+     - 15
+     - ``net2319``
+     - 82.8
+   * - (2035.5, 593.4), channel 4
+     - 22
+     - 21
+     - ``net12086``
+     - 400.2
+   * - (2076.9, 669.3), channel 4, strap column
+     - 14
+     - 12
+     - ``net9773``
+     - 262.2
+
+At every edge the usage fits the capacity of both layers together: the
+track over is met2's, past its 25% reserve, where met4 had a free one. The
+router's layer assignment left the wire on the lower layer, and its rounds
+against overflow, which reroute nets in the plane, did not move it. The
+flow's global route stage now ends with a layer relief (commit 217ed2c): for
+each overflowing edge it moves the net that crosses the edge on the lower
+layer (met1 across, met2 upright) in the longest run to met3 and met4, and
+routes the moved nets again. On the release draw one round moved the four
+nets above and left no overflow. Against release 1.4 (run
+``signoff_6a3f96f``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Layer relief (trial L1)
+   * - Overflow after the tree (tracks)
+     - 46
+     - 46
+   * - Overflow after the repair on the global routes
+     - 4
+     - 4
+   * - Overflow ahead of detailed routing
+     - 4
+     - 0
+   * - Detailed route: first-pass and last violations
+     - 10,362 and 0
+     - 10,326 and 0
+   * - Setup at ss, hold at ff (sign-off, ns)
+     - +1.102, +0.136
+     - +0.984, +0.139
+   * - ``core_clk`` mean arrival at its port registers at ss, clock skew
+       (sign-off, ns)
+     - 5.026, 0.924
+     - 4.864, 0.935
+   * - Sign-off ``electrical``, IR drop
+     - pass, 0.099%
+     - pass, 0.100%
+
+The relief was also run without a bound on the other five draws, one net
+for each overflowing edge in each of four rounds. It lowered their overflow
+by a quarter to a half, with diminishing returns, and it broke detailed
+routing on both draws that were routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Ahead of detailed routing, without relief
+     - After rounds 1, 2, 3 and 4
+     - Nets moved
+     - Detailed route
+   * - 2
+     - 1,143
+     - 688, 564, 537, 515
+     - 1,902
+     - 814 violations left after 8 rounds (18 minutes)
+   * - 3
+     - 2,216
+     - 1,381, 1,329, 1,313, 1,265
+     - 3,354
+     - 39,473 violations left; the router stopped after two starts
+   * - 4
+     - 708
+     - 430, 375, 338, 306
+     - 1,308
+     - not routed
+   * - 5
+     - 1,389
+     - 1,117, 1,036, 970, 892
+     - 1,637
+     - not routed
+   * - 6
+     - 638
+     - 542, 501, 493, 480
+     - 986
+     - not routed
+
+Without the relief, draw 3's routes of the same flow routed clean in 5.9
+minutes (34,312 first-pass violations). Thousands of nets held to met3 and
+met4 need a via stack at each of their pins, and these crowd the cells' own
+met1 and met2. The relief is therefore bounded: it moves at most 50 nets in
+all, and a round that would pass the bound is not run. On draws 2 to 6 the
+first round would move 446 to 1,442 nets, so the relief leaves them as they
+were (draw 4 checked: ``504 nets to move at 708 tracks, past the bound of
+50 nets; the overflow stays``).
+
+Three other ways to the last tracks were tried on the release draw first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - the cells within one gcell of the overflowing gcells spaced by one
+       site on either side (43 cells) and legalized again, their nets routed
+       again
+     - 4 to 1 track; the last edge, in the strap column of channel 3,
+       carries 15 nets through and kept its track
+   * - the same at two sites or wider (50 to 160 cells), each step as a
+       trial taken back where it did not gain
+     - 6 and 5 tracks kept as steps; taken back, the router did not return
+       to its earlier state: the same step that gave 1 track gave 314 after
+       a step had been taken back, so trials cannot steer the global router
+   * - a reserve of 20% on met2 in place of 25% (12 tracks of 15 in place
+       of 11)
+     - after the tree 46 to 5, ahead of detailed routing 4 to 6; draws 2
+       and 3 627 and 2,097 (from 1,143 and 2,216), then mostly on met1
+       across the central channel at x = 900 to 1000 um
+
+The detailed router fills more than the reserve leaves where it must: on the
+routed layout of run ``signoff_6a3f96f`` it crossed more than 11 met2 wires
+at 1,021 gcell edges, 13 or more at 555, and all 15 tracks at some, without
+a violation (wire segments on met2 crossing each gcell boundary, counted
+from the routed DEF). The earlier runs above showed that routing without the
+reserve cost detours and violations in detailed routing, so the flow keeps
+it.
+
+What stays open: the relief takes the release draw's four tracks to zero,
+but the other five draws of the same flow keep 638 to 2,216 tracks ahead of
+detailed routing, which no bounded relief cures and a mass relief makes
+worse. A later netlist or placement is likely to land there; detailed
+routing ended clean on every such draw that was routed without the relief.
+
+.. image:: congestion_relief.png
+   :width: 600
+
+The stubs of channels 3 (left) and 4 (right) between y = 420 and 740 um,
+with the congestion markers of the routes after the repair on the release
+draw (yellow: one track over the reserve), as the routes of run
+``signoff_6a3f96f`` left them; the placement is that of run
+``signoff_217ed2c``, which is the same. Blue lines are the met4 straps,
+red cells ``u_refine``. After the relief the router leaves no marker, so the
+map after is empty. The picture is drawn by ``scripts/layout_picture.py``
+with its window option (``-rd window=1470,420,2150,740``).
