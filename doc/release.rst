@@ -1,6 +1,53 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 217ed2c. Its release run is ``signoff_217ed2c``:
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 217ed2c with an
+empty ``build/``, then ``make views VIEWS_RUN=signoff_217ed2c`` on the same
+build (``runs/signoff_217ed2c.rst``). The commits after 217ed2c record that
+run. Against release 1.4 the RTL, constraints, synthesis, floorplan,
+placement, clock trees and scan chains are the same; changed is the end of
+the global route stage:
+
+* a layer relief follows the repair on the global routes. For each gcell
+  edge that still overflows, the net that crosses it on the lower layer
+  (met1 across, met2 upright) in the longest run is moved to met3 and met4
+  and routed again, in up to four rounds and for at most 50 nets in all.
+  The routes after the repair overflowed by 4 tracks on four edges, each
+  with the usage of both layers within their capacity; one round moved four
+  nets and left no overflow, and detailed routing ended clean;
+* the global router's congestion markers are cleared before each route
+  after the first, since the router writes an earlier route's markers into
+  the report of a route that ends without overflow;
+* the overflow check of the global route stage holds the table of the routes
+  kept for detailed routing to the last relief route.
+
+Sign-off passed all 29 of its checks that had something to judge. Measured
+against 1.4 (run ``signoff_6a3f96f``):
+
+* global-route overflow ahead of detailed routing 0 tracks (4), after the
+  tree 46 (46);
+* setup +0.984 ns at ss (+1.102), hold +0.139 ns at ff (+0.136), hold
+  buffers 3.50% (3.78%);
+* ``core_clk`` insertion delay 5.128 ns at most, mean 4.771 (5.184, 4.922),
+  spread 0.685 ns (0.498) against the 0.7 ns target, own check at ss;
+* IR drop 0.100% (0.099%), power 122.7 mW (122.5), worst current density
+  ratio 0.512 (0.512).
+
+Open in 1.5 (``signoff/pending``): the ``core_clk`` insertion delay, 5.128 ns
+against 3.5 ns, which the closure issue lets stand.
+
+Known weaknesses of 1.5 are those of 1.4, and: the relief is bounded and
+takes on the last few edges only; without the bound it lowered the other
+five placement draws' overflow by a quarter to a half but left detailed
+routing unclosed on the two draws routed (814 and 39,473 violations), so
+those draws keep 638 to 2,216 tracks (run ``layer_relief``). The
+``core_clk`` spread came within 15 ps of its target after the routed clock
+repair on the new routes.
+
 Release 1.4
 -----------
 

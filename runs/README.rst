@@ -302,3 +302,29 @@ whole run, which the sign-off's ``record`` check compares.
      - 0
      - 0.814 mm2 of cells, 85%
      - ``signoff_6a3f96f.rst``
+   * - ``layer_relief``
+     - 217ed2c on the release draw and five other placement draws; trials
+       of cell spacing and of a smaller met2 reserve
+     - detailed route on three draws; routed stages and sign-off's slack,
+       electrical, clocks and ir checks on the release draw (trial L1)
+     - +0.984 (trial L1)
+     - 0
+     - +0.139 at ff (trial L1)
+     - 0 ahead of detailed routing on the release draw (4 before the
+       relief); 638 to 2,216 on draws 2 to 6, which the bounded relief
+       leaves alone
+     - 0 on the release draw and on draw 3 without relief; 814 and 39,473
+       left on draws 2 and 3 with 1,902 and 3,354 nets moved
+     - --
+     - ``route_overflow.rst`` (Layer relief)
+   * - ``signoff_217ed2c``
+     - 217ed2c
+     - ``make signoff`` and ``make views`` from a clean checkout, recorded:
+       the release run of 1.5, SIGNOFF PASS with the lock compared
+     - +0.984
+     - 0
+     - +0.139
+     - 46 after the tree, 0 before detailed routing (4 before the relief)
+     - 0
+     - 0.814 mm2 of cells, 85%
+     - ``signoff_217ed2c.rst``
