@@ -17,7 +17,7 @@ define VIEWS_SESSION
 		|| { tail -n 30 $(VIEWS_WORK)/$(3).log; exit 1; }
 endef
 
-.PHONY: views views-check-selftest
+.PHONY: views views-check-selftest clock-figures
 
 views: $(VIEWS_DIR)/manifest.txt views-check-selftest
 
@@ -194,3 +194,24 @@ views-check-selftest: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(T
 		|| { tail -n 20 $(VIEWS_BAD_DIR)/manifest.log; exit 1; }
 	grep '^FAIL  manifest' $(VIEWS_BAD_DIR)/manifest.log
 	@echo "views check rejects the bad cases"
+
+# Clock figures of the integration notes (scripts/clock_figures.tcl), one
+# corner and one extraction a session: the flow's, as in the views'
+# parasitics, and sign-off's, from the sign-off run in SIGNOFF_OUT.
+CLOCK_FIGURES = $(VIEWS_DIR)/work/clock_figures.txt
+CLOCK_FIGURE_CORNERS = ss:$(SLOW_LIB):ss_100C_1v60 tt:$(TYPICAL_LIB):tt_025C_1v80 ff:$(FAST_LIB):ff_n40C_1v95
+
+clock-figures: $(VIEWS_DIR)/manifest.txt scripts/clock_figures.tcl
+	rm -f $(CLOCK_FIGURES)
+	set -e; for item in $(CLOCK_FIGURE_CORNERS); do \
+		corner=$${item%%:*}; rest=$${item#*:}; lib=$${rest%%:*}; scene=$${rest#*:}; \
+		for source in layout:$(VIEWS_DIR)/$(TOP)_$$corner.spef signoff:$(SIGNOFF_OUT)/parasitics/$$scene.spef; do \
+			name=$${source%%:*}; out=$(VIEWS_DIR)/work/clock_figures_$${corner}_$$name; \
+			FIGURES_CORNER=$$corner FIGURES_CELL_LIB=$$lib FIGURES_SRAM_LIB=$(PNR_MACRO_LIB) \
+			FIGURES_DB=$(PNR_DIR)/6_final.odb FIGURES_SDC=$(FUNC_SDC) FIGURES_SPEF=$${source#*:} \
+			FIGURES_OUT=$$out.txt $(PNR) -exit scripts/clock_figures.tcl > $$out.log 2>&1 \
+				|| { tail -n 20 $$out.log; exit 1; }; \
+			sed "s/^/$$name /" $$out.txt >> $(CLOCK_FIGURES); \
+		done; \
+	done
+	cat $(CLOCK_FIGURES)
