@@ -24,11 +24,11 @@ icecap-me is delivered as one hard block, ``icecap_me``, of 2585.20 x
    * - Scan chain order
      - ``icecap_me_scan_chains.txt``
 
-The figures below are those of run ``signoff_5913fb1`` (commit 5913fb1).
-Release run ``signoff_6a3f96f`` rebuilt the same layout, with the same
-figures, and its views are listed with their checksums in ``manifest.txt``.
-Both runs ended SIGNOFF PASS; the project's own clock tree check fails on the insertion delay
-of ``core_clk`` (below). The SRAMs have a typical-only
+The figures below are those of release run ``signoff_217ed2c`` (commit
+217ed2c, release 1.5), whose views are listed with their checksums in
+``manifest.txt``, unless a paragraph names another run. The run ended
+SIGNOFF PASS; the project's own clock tree check fails on the insertion
+delay of ``core_clk`` (below). The SRAMs have a typical-only
 view, which the timing models and every figure below that involves the SRAMs
 rest on, so those figures are estimates.
 
@@ -40,8 +40,7 @@ to 0.1 ps. Timed one corner at a time, as the sign-off command times the
 block, the project's constraints count each budget from the register nearest
 the mean clock arrival at that corner, so port-path slacks can differ from
 those of the written files by up to 9 ps (output hold at ff on the layout of
-run ``signoff_efa3ae9``; not measured again on that of run
-``signoff_5913fb1``).
+run ``signoff_efa3ae9``; not measured again on the later layouts).
 
 Clocks
 ------
@@ -55,8 +54,8 @@ Paths between ``core_clk`` and ``reg_clk`` are timed as synchronous paths, with
 both clocks ideal at the pins and the uncertainty of the constraints (0.4 ns
 setup, 50 ps hold). Any offset between the two rising edges at the pins beyond
 that comes out of the worst slacks of these paths in the table below. With the
-sign-off's extraction, ``reg_clk`` may reach its pin at most 0.211 ns before or
-0.219 ns after ``core_clk`` reaches its own.
+sign-off's extraction, ``reg_clk`` may reach its pin at most 0.210 ns before or
+0.241 ns after ``core_clk`` reaches its own.
 
 No clock buffer of the block is stronger than ``clkbuf_8``. The insertion
 delay of ``core_clk`` is above the specification's 3.5 ns by about 1.7 ns at
@@ -75,70 +74,70 @@ models include the trees.
      - tt 25 C 1.80 V
      - ff -40 C 1.95 V
    * - ``core_clk`` insertion delay, layout extraction
-     - 4.922 (4.685 to 5.184)
-     - 2.619 (2.498 to 2.763)
-     - 1.690 (1.608 to 1.772)
+     - 4.771 (4.443 to 5.128)
+     - 2.547 (2.380 to 2.737)
+     - 1.646 (1.545 to 1.753)
    * - ``core_clk`` insertion delay, sign-off extraction
-     - 5.026 (4.785 to 5.353)
-     - 2.706 (2.584 to 2.894)
-     - 1.743 (1.662 to 1.865)
+     - 4.865 (4.569 to 5.234)
+     - 2.626 (2.470 to 2.820)
+     - 1.694 (1.601 to 1.804)
    * - ``core_clk`` skew, layout / sign-off extraction
-     - 0.498 / 0.568
-     - 0.265 / 0.310
-     - 0.164 / 0.203
+     - 0.685 / 0.665
+     - 0.356 / 0.350
+     - 0.209 / 0.203
    * - ``reg_clk`` insertion delay, layout extraction
-     - 5.003 (4.839 to 5.042)
-     - 2.693 (2.612 to 2.713)
-     - 1.772 (1.716 to 1.786)
+     - 4.841 (4.677 to 4.880)
+     - 2.606 (2.526 to 2.626)
+     - 1.715 (1.659 to 1.729)
    * - ``reg_clk`` insertion delay, sign-off extraction
-     - 4.969 (4.893 to 4.991)
-     - 2.686 (2.661 to 2.700)
-     - 1.770 (1.749 to 1.780)
+     - 4.809 (4.727 to 4.832)
+     - 2.600 (2.571 to 2.612)
+     - 1.714 (1.690 to 1.722)
    * - ``reg_clk`` skew, layout / sign-off extraction
-     - 0.203 / 0.098
-     - 0.101 / 0.039
-     - 0.070 / 0.031
+     - 0.203 / 0.105
+     - 0.101 / 0.040
+     - 0.071 / 0.032
    * - ``pix_clk`` insertion delay, layout extraction
-     - 4.943 (4.921 to 5.089)
-     - 2.663 (2.648 to 2.744)
-     - 1.745 (1.734 to 1.788)
+     - 4.947 (4.922 to 5.106)
+     - 2.665 (2.647 to 2.754)
+     - 1.746 (1.734 to 1.794)
    * - ``pix_clk`` insertion delay, sign-off extraction
-     - 5.060 (5.027 to 5.210)
-     - 2.748 (2.729 to 2.829)
-     - 1.800 (1.787 to 1.847)
+     - 5.060 (5.026 to 5.231)
+     - 2.749 (2.726 to 2.843)
+     - 1.801 (1.786 to 1.850)
    * - ``pix_clk`` skew, layout / sign-off extraction
-     - 0.168 / 0.183
-     - 0.096 / 0.100
-     - 0.054 / 0.060
+     - 0.184 / 0.205
+     - 0.107 / 0.117
+     - 0.059 / 0.064
    * - ``reg_clk`` to ``core_clk``, worst setup / hold slack, sign-off
        extraction
-     - 9.062 / 0.786
-     - 10.948 / 0.354
-     - 11.634 / 0.211
+     - 9.128 / 0.784
+     - 11.035 / 0.356
+     - 11.710 / 0.210
    * - ``core_clk`` to ``reg_clk``, worst setup / hold slack, sign-off
        extraction
-     - 2.439 / 1.025
-     - 4.383 / 0.456
-     - 5.096 / 0.219
+     - 2.760 / 1.067
+     - 4.365 / 0.485
+     - 5.144 / 0.241
 
-All figures are from the final layout of run ``signoff_5913fb1`` in the
-functional mode. An insertion delay is the mean over the clock's sinks, with
-the earliest and latest in parentheses. Each sink's delay is the middle of its
-early and late rising arrival at an edge-triggered register clock pin or, for
-``core_clk``, at one of the twenty SRAM clock pins (17,085 sinks for
-``core_clk``, 189 for ``reg_clk``, 175 for ``pix_clk``). Skew is the latest less
-the earliest. The layout extraction is the flow's own (max rules at ss,
-nominal at tt, min at ff), which the clock tree check reads. The sign-off
-extraction is that of the sign-off command, which times the block. The ss and
-ff figures of the layout extraction are those of the layout's final report.
-Its tt figures, every sign-off figure and the slacks were measured on the same
-layout in a session of their own, with the same definition and the functional
-constraints. The sign-off means agree within 4 ps with the clock arrivals of
-the sign-off report, which also count the lockup latches but not the SRAM
-clock pins. The trees are the same in scan shift, and the sign-off report
-gives the same arrivals there.
+All figures are from the final layout of run ``signoff_217ed2c`` in the
+functional mode, written by ``make clock-figures`` (``scripts/clock_figures.tcl``,
+one corner and one extraction a session). An insertion delay is the mean
+over the clock's sinks, with the earliest and latest in parentheses. Each
+sink's delay is the middle of its early and late rising arrival at an
+edge-triggered register clock pin or, for ``core_clk``, at one of the twenty
+SRAM clock pins (17,085 sinks for ``core_clk``, 189 for ``reg_clk``, 175 for
+``pix_clk``). Skew is the latest less the earliest. The layout extraction is
+the flow's own (max rules at ss, nominal at tt, min at ff), as in the views'
+parasitics, which the clock tree check reads at ss. The sign-off extraction
+is that of the sign-off command, which times the block. The layout
+extraction's ss figures equal those of the layout's final report and of the
+clock tree check, and the sign-off means agree within 1 ps with the clock
+arrivals of the sign-off report, which also count the lockup latches but not
+the SRAM clock pins. The trees are the same in scan shift, and the sign-off
+report gives the same arrivals there.
 
-The sign-off report gives a ``core_clk`` skew of 0.924 ns at ss. It counts the
+The sign-off report gives a ``core_clk`` skew of 0.935 ns at ss. It counts the
 two lockup latches on ``core_clk`` (``scan_lockup_1_0`` and
 ``scan_lockup_5_1``), which open on the falling edge, and leaves out the SRAM
 clock pins.
@@ -238,7 +237,7 @@ Power and IR drop
 Power was computed by the sign-off command on the final netlist with its
 parasitics at tt 25 C 1.80 V in the functional mode, from the activity of the
 testbench's workload (``test=workload``, 6.48 ms at the signed-off periods,
-100% of the 218,688 pins annotated), in run ``signoff_5913fb1``. The SRAM
+100% of the 217,560 pins annotated), in run ``signoff_217ed2c``. The SRAM
 share rests on the macro's typical-only view, and the sign-off configuration
 adds the specification's 6 mW to each SRAM on top of it, so the total is an
 estimate.
@@ -249,7 +248,7 @@ estimate.
    * - Part
      - Power (mW)
    * - Clock network
-     - 10.8
+     - 11.0
    * - Sequential cells
      - 8.9
    * - Combinational cells
@@ -257,10 +256,10 @@ estimate.
    * - Ten SRAMs, from their typical view with 6 mW each added
      - 101.6
    * - Total
-     - 122.5
+     - 122.7
 
 The static IR drop of that total, with each SRAM at 10.16 mW, is 1.79 mV
-(0.10%) on ``vccd1`` and 1.72 mV (0.10%) on ``vssd1`` at 1.80 V. Within the
+(0.10%) on ``vccd1`` and 1.69 mV (0.09%) on ``vssd1`` at 1.80 V. Within the
 block the central channel's rails are fed from the met4 straps of the vertical
 channels, up to about 260 um away. The sign-off command feeds each net along
 the whole length of every one of its met5 straps, which stands for a chip grid
@@ -402,17 +401,17 @@ Each lockup latch (``dlxtn_1``) is transparent while the clock of the domain
 that ends is low. The chains are stitched by location, so their contents
 change with every layout. The test program must take them from the chain file
 of the views (``icecap_me_scan_chains.txt``), which lists every element in
-shift order with its clock. In run ``signoff_5913fb1`` shift-mode timing met
-setup by 18.5 ns at ss and hold by 0.136 ns at ff, and the scan shift
+shift order with its clock. In run ``signoff_217ed2c`` shift-mode timing met
+setup by 18.5 ns at ss and hold by 0.139 ns at ff, and the scan shift
 simulation of the final netlist passed every chain in 4,458 cycles with the
 resets held high.
 
 Open items
 ----------
 
-The following items of run ``signoff_5913fb1`` concern the chip:
+The following items of run ``signoff_217ed2c`` concern the chip:
 
-* The ``core_clk`` insertion delay of 5.184 ns at most at ss (mean 4.922 by the
+* The ``core_clk`` insertion delay of 5.128 ns at most at ss (mean 4.771 by the
   clock tree check) is above the specification's 3.5 ns.
 * Power, IR drop and the SRAM paths of the timing models rest on the SRAM's
   typical-only view and are estimates.
