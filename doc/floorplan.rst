@@ -742,7 +742,8 @@ Flow
      - ``3_shift.odb``, ``.def``
    * - ``make global-route``
      - global route, overflow by area, channel budget, antenna diodes, repair
-       on the routes, the repaired routes and their overflow by area
+       on the routes, the repaired routes, the layer relief and the overflow
+       by area of the routes kept
      - ``4_groute.odb``, ``.def``, ``.guide``, ``4_groute_overflow.txt``,
        ``4_groute_channels.txt``, ``4_groute_units.txt``,
        ``4_groute_repaired.guide``, ``4_groute_repaired_overflow.txt``
