@@ -48,9 +48,12 @@ proc build_clock_trees {clock corner buffers root_buffer max_skew slew_aims} {
     return $best_aim
 }
 
-# the routed trees evened out, routed and extracted again
+# the routed trees evened out, routed and extracted again. Rounds are judged
+# by skew: judged by the worst slack, both rounds on the layout of run
+# signoff_217ed2c were taken back and the core clock's spread stayed at
+# 0.685 ns against 0.7 ns; the later repairs regain the slack a round costs.
 proc repair_routed_clocks {rules max_skew route_limit} {
-    repair_clock_tree -max_skew $max_skew \
+    repair_clock_tree -max_skew $max_skew -judge_by skew \
         -extract_args [list -ext_model_file $rules] \
         -route_args [list -droute_time_limit $route_limit]
 }
