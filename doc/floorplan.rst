@@ -439,7 +439,10 @@ The tree builder's result swings by up to 2 ns with small changes of its
 input, so the ``core_clk`` tree is built at three leaf slew aims (0.13, 0.15
 and 0.163 ns) and the one whose latest register comes earliest is kept. After
 routing, the trees are evened out to a skew of 0.4 ns on the extracted
-layout, since routing delays them most in the crowded central channel.
+layout, since routing delays them most in the crowded central channel. The
+repair's rounds are judged by skew: judged by the worst slack, it took back
+both rounds on the layout of run ``signoff_217ed2c`` and left a ``core_clk``
+spread of 0.685 ns; the later repairs regain the slack that a round costs.
 
 ``reg_clk`` is timed against ``core_clk`` as one clock, and in shift mode all
 three clocks are. The trees of ``reg_clk`` and ``pix_clk`` are therefore
