@@ -24,8 +24,8 @@ icecap-me is delivered as one hard block, ``icecap_me``, of 2585.20 x
    * - Scan chain order
      - ``icecap_me_scan_chains.txt``
 
-The figures below are those of release run ``signoff_217ed2c`` (commit
-217ed2c, release 1.5), whose views are listed with their checksums in
+The figures below are those of release run ``signoff_8feaa6a`` (commit
+8feaa6a, release 1.6), whose views are listed with their checksums in
 ``manifest.txt``, unless a paragraph names another run. The run ended
 SIGNOFF PASS; the project's own clock tree check fails on the insertion
 delay of ``core_clk`` (below). The SRAMs have a typical-only
@@ -54,8 +54,8 @@ Paths between ``core_clk`` and ``reg_clk`` are timed as synchronous paths, with
 both clocks ideal at the pins and the uncertainty of the constraints (0.4 ns
 setup, 50 ps hold). Any offset between the two rising edges at the pins beyond
 that comes out of the worst slacks of these paths in the table below. With the
-sign-off's extraction, ``reg_clk`` may reach its pin at most 0.210 ns before or
-0.241 ns after ``core_clk`` reaches its own.
+sign-off's extraction, ``reg_clk`` may reach its pin at most 0.212 ns before or
+0.219 ns after ``core_clk`` reaches its own.
 
 No clock buffer of the block is stronger than ``clkbuf_8``. The insertion
 delay of ``core_clk`` is above the specification's 3.5 ns by about 1.7 ns at
@@ -74,53 +74,53 @@ models include the trees.
      - tt 25 C 1.80 V
      - ff -40 C 1.95 V
    * - ``core_clk`` insertion delay, layout extraction
-     - 4.771 (4.443 to 5.128)
-     - 2.547 (2.380 to 2.737)
-     - 1.646 (1.545 to 1.753)
+     - 4.930 (4.714 to 5.210)
+     - 2.625 (2.492 to 2.776)
+     - 1.693 (1.603 to 1.774)
    * - ``core_clk`` insertion delay, sign-off extraction
-     - 4.865 (4.569 to 5.234)
-     - 2.626 (2.470 to 2.820)
-     - 1.694 (1.601 to 1.804)
+     - 5.028 (4.799 to 5.345)
+     - 2.707 (2.568 to 2.890)
+     - 1.744 (1.651 to 1.862)
    * - ``core_clk`` skew, layout / sign-off extraction
-     - 0.685 / 0.665
-     - 0.356 / 0.350
-     - 0.209 / 0.203
+     - 0.496 / 0.546
+     - 0.284 / 0.322
+     - 0.171 / 0.212
    * - ``reg_clk`` insertion delay, layout extraction
-     - 4.841 (4.677 to 4.880)
-     - 2.606 (2.526 to 2.626)
-     - 1.715 (1.659 to 1.729)
+     - 5.002 (4.837 to 5.042)
+     - 2.693 (2.612 to 2.713)
+     - 1.772 (1.715 to 1.786)
    * - ``reg_clk`` insertion delay, sign-off extraction
-     - 4.809 (4.727 to 4.832)
-     - 2.600 (2.571 to 2.612)
-     - 1.714 (1.690 to 1.722)
+     - 4.968 (4.884 to 4.991)
+     - 2.685 (2.656 to 2.697)
+     - 1.770 (1.746 to 1.778)
    * - ``reg_clk`` skew, layout / sign-off extraction
-     - 0.203 / 0.105
-     - 0.101 / 0.040
-     - 0.071 / 0.032
+     - 0.205 / 0.107
+     - 0.102 / 0.041
+     - 0.071 / 0.033
    * - ``pix_clk`` insertion delay, layout extraction
-     - 4.947 (4.922 to 5.106)
-     - 2.665 (2.647 to 2.754)
-     - 1.746 (1.734 to 1.794)
+     - 4.947 (4.921 to 5.104)
+     - 2.664 (2.647 to 2.753)
+     - 1.746 (1.734 to 1.793)
    * - ``pix_clk`` insertion delay, sign-off extraction
-     - 5.060 (5.026 to 5.231)
-     - 2.749 (2.726 to 2.843)
+     - 5.059 (5.026 to 5.228)
+     - 2.748 (2.726 to 2.842)
      - 1.801 (1.786 to 1.850)
    * - ``pix_clk`` skew, layout / sign-off extraction
-     - 0.184 / 0.205
-     - 0.107 / 0.117
-     - 0.059 / 0.064
+     - 0.183 / 0.203
+     - 0.106 / 0.115
+     - 0.059 / 0.063
    * - ``reg_clk`` to ``core_clk``, worst setup / hold slack, sign-off
        extraction
-     - 9.128 / 0.784
-     - 11.035 / 0.356
-     - 11.710 / 0.210
+     - 9.065 / 0.523
+     - 10.996 / 0.305
+     - 11.676 / 0.212
    * - ``core_clk`` to ``reg_clk``, worst setup / hold slack, sign-off
        extraction
-     - 2.760 / 1.067
-     - 4.365 / 0.485
-     - 5.144 / 0.241
+     - 2.710 / 1.021
+     - 4.324 / 0.455
+     - 5.080 / 0.219
 
-All figures are from the final layout of run ``signoff_217ed2c`` in the
+All figures are from the final layout of run ``signoff_8feaa6a`` in the
 functional mode, written by ``make clock-figures`` (``scripts/clock_figures.tcl``,
 one corner and one extraction a session). An insertion delay is the mean
 over the clock's sinks, with the earliest and latest in parentheses. Each
@@ -137,7 +137,7 @@ arrivals of the sign-off report, which also count the lockup latches but not
 the SRAM clock pins. The trees are the same in scan shift, and the sign-off
 report gives the same arrivals there.
 
-The sign-off report gives a ``core_clk`` skew of 0.935 ns at ss. It counts the
+The sign-off report gives a ``core_clk`` skew of 0.906 ns at ss. It counts the
 two lockup latches on ``core_clk`` (``scan_lockup_1_0`` and
 ``scan_lockup_5_1``), which open on the falling edge, and leaves out the SRAM
 clock pins.
@@ -237,7 +237,7 @@ Power and IR drop
 Power was computed by the sign-off command on the final netlist with its
 parasitics at tt 25 C 1.80 V in the functional mode, from the activity of the
 testbench's workload (``test=workload``, 6.48 ms at the signed-off periods,
-100% of the 217,560 pins annotated), in run ``signoff_217ed2c``. The SRAM
+100% of the 218,431 pins annotated), in run ``signoff_8feaa6a``. The SRAM
 share rests on the macro's typical-only view, and the sign-off configuration
 adds the specification's 6 mW to each SRAM on top of it, so the total is an
 estimate.
@@ -248,7 +248,7 @@ estimate.
    * - Part
      - Power (mW)
    * - Clock network
-     - 11.0
+     - 10.8
    * - Sequential cells
      - 8.9
    * - Combinational cells
@@ -256,10 +256,10 @@ estimate.
    * - Ten SRAMs, from their typical view with 6 mW each added
      - 101.6
    * - Total
-     - 122.7
+     - 122.5
 
 The static IR drop of that total, with each SRAM at 10.16 mW, is 1.79 mV
-(0.10%) on ``vccd1`` and 1.69 mV (0.09%) on ``vssd1`` at 1.80 V. Within the
+(0.10%) on ``vccd1`` and 1.64 mV (0.09%) on ``vssd1`` at 1.80 V. Within the
 block the central channel's rails are fed from the met4 straps of the vertical
 channels, up to about 260 um away. The sign-off command feeds each net along
 the whole length of every one of its met5 straps, which stands for a chip grid
@@ -401,17 +401,17 @@ Each lockup latch (``dlxtn_1``) is transparent while the clock of the domain
 that ends is low. The chains are stitched by location, so their contents
 change with every layout. The test program must take them from the chain file
 of the views (``icecap_me_scan_chains.txt``), which lists every element in
-shift order with its clock. In run ``signoff_217ed2c`` shift-mode timing met
-setup by 18.5 ns at ss and hold by 0.139 ns at ff, and the scan shift
+shift order with its clock. In run ``signoff_8feaa6a`` shift-mode timing met
+setup by 18.4 ns at ss and hold by 0.126 ns at ff, and the scan shift
 simulation of the final netlist passed every chain in 4,458 cycles with the
 resets held high.
 
 Open items
 ----------
 
-The following items of run ``signoff_217ed2c`` concern the chip:
+The following items of run ``signoff_8feaa6a`` concern the chip:
 
-* The ``core_clk`` insertion delay of 5.128 ns at most at ss (mean 4.771 by the
+* The ``core_clk`` insertion delay of 5.210 ns at most at ss (mean 4.930 by the
   clock tree check) is above the specification's 3.5 ns.
 * Power, IR drop and the SRAM paths of the timing models rest on the SRAM's
   typical-only view and are estimates.

@@ -1,6 +1,36 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 is commit 8feaa6a. Its release run is ``signoff_8feaa6a``:
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 8feaa6a with an
+empty ``build/``, then ``make views VIEWS_RUN=signoff_8feaa6a`` and ``make
+clock-figures`` on the same build (``runs/signoff_8feaa6a.rst``). The
+commits after 8feaa6a record that run. Against release 1.5 everything up to
+detailed routing is the same; changed is the routed clock repair, which
+judges its rounds by skew. In 1.5 it took back both rounds, judged by the
+worst slack, and the ``core_clk`` spread stayed at 0.685 ns against the
+0.7 ns target. New since 1.5 are also ``make clock-figures``, which writes
+the clock figures of the integration notes, and a window option of the
+layout picture.
+
+Sign-off passed all 29 of its checks that had something to judge. Measured
+against 1.5 (run ``signoff_217ed2c``):
+
+* ``core_clk`` spread 0.496 ns (0.685), insertion delay 5.210 ns at most,
+  mean 4.930 (5.128, 4.771), own check at ss;
+* setup +1.011 ns at ss (+0.984), hold +0.126 ns at ff (+0.139), hold
+  buffers 3.73% (3.50%);
+* global-route overflow ahead of detailed routing 0 tracks (0), after the
+  tree 46 (46);
+* IR drop 0.099% (0.100%), power 122.5 mW (122.7).
+
+Open in 1.6 (``signoff/pending``): the ``core_clk`` insertion delay,
+5.210 ns against 3.5 ns, which the closure issue lets stand. Known
+weaknesses are those of 1.5, but for the thin spread margin.
+
 Release 1.5
 -----------
 

@@ -328,3 +328,16 @@ whole run, which the sign-off's ``record`` check compares.
      - 0
      - 0.814 mm2 of cells, 85%
      - ``signoff_217ed2c.rst``
+   * - ``signoff_8feaa6a``
+     - 8feaa6a
+     - ``make signoff``, ``make views`` and ``make clock-figures`` from a
+       clean checkout, recorded: the release run of 1.6, SIGNOFF PASS with
+       the lock compared; the routed clock repair judged by skew (first
+       tried as trial J1 on the routed layout of ``signoff_217ed2c``)
+     - +1.011
+     - 0
+     - +0.126
+     - 46 after the tree, 0 before detailed routing (4 before the relief)
+     - 0
+     - 0.814 mm2 of cells, 85%
+     - ``signoff_8feaa6a.rst``
