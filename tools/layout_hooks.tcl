@@ -58,6 +58,15 @@ proc repair_routed_clocks {rules max_skew route_limit} {
         -route_args [list -droute_time_limit $route_limit]
 }
 
+# Setup on the global routes, on the cells of failing paths alone. By default
+# the repair sizes all cells together, most of them on paths that met
+# (RSZ-9969), and moves cells along late paths and off sagging rails; in the
+# crowded datapath stubs those moves changed the overflow of the route after
+# the repair by a hundred tracks and more.
+proc repair_global_route_setup {setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -few_cells -skip_cell_moves
+}
+
 # Nets kept to a range of routing layers, which the global and detailed
 # routers and the repairs keep to as far as they can; the global router's
 # incremental route that follows routes them again.
