@@ -175,7 +175,8 @@ flow-gates-selftest: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/2_place.odb scripts/f
 	@echo "the flow's gates reject every bad case"
 
 # core_clk insertion delay and skew at the slow corner on the extracted
-# layout, and the area of the hold buffers
+# layout, the area of the hold buffers, and the inversions from each clock
+# port to its sinks
 CHECK_CLOCK_ENV = CHECK_SPEF=$(PNR_DIR)/6_final_slow.spef $(PNR_ENV)
 CHECK_CLOCK = $(PNR) -exit scripts/check_clock_tree.tcl
 
@@ -184,8 +185,8 @@ check-clock-tree: $(PNR_DIR)/final.def scripts/check_clock_tree.tcl check-clock-
 		status=$$?; grep -E '^(pass|FAIL) ' $(PNR_DIR)/check_clock_tree.log; tail -n 1 $(PNR_DIR)/check_clock_tree.log; exit $$status
 
 # With limits just above what the layout measures, the check must pass on
-# the layout and reject a copy with a register behind a chain of buffers and
-# a surplus of hold buffers.
+# the layout and reject a copy with a register behind a chain of buffers, a
+# surplus of hold buffers and one clock inverter taken out.
 check-clock-tree-selftest: $(PNR_DIR)/final.def scripts/check_clock_tree.tcl scripts/clock_bad_case.tcl
 	CHECK_DB=$(PNR_DIR)/6_final.odb $(CHECK_CLOCK_ENV) $(CHECK_CLOCK) > $(PNR_DIR)/check_clock_measure.log 2>&1; \
 		grep -q '^measured ' $(PNR_DIR)/check_clock_measure.log || { tail -n 20 $(PNR_DIR)/check_clock_measure.log; exit 1; }
@@ -201,4 +202,5 @@ check-clock-tree-selftest: $(PNR_DIR)/final.def scripts/check_clock_tree.tcl scr
 	grep -q '^FAIL  insertion_delay' $(PNR_DIR)/check_clock_bad_case.log
 	grep -q '^FAIL  skew' $(PNR_DIR)/check_clock_bad_case.log
 	grep -q '^FAIL  hold_buffers' $(PNR_DIR)/check_clock_bad_case.log
+	grep -q '^FAIL  clock_polarity' $(PNR_DIR)/check_clock_bad_case.log
 	@echo "clock tree check passes the layout within its own figures and rejects the bad case"
