@@ -12,13 +12,24 @@ set_placement_padding -masters $padded_cells -left 1 -right 1
 # channel, so they go before the tree.
 release_regions
 
-# clock gates copied among their registers, then trees for core_clk with its
-# gated branches, reg_clk and pix_clk
-set clock_gate_span 400.0
-puts "clock gate copies: [copy_clock_gates $clock_gate_pattern $clock_gate_sinks $clock_gate_span]"
+# distributions of core_clk, reg_clk and pix_clk
+set marks [landmarks $macro_columns]
+foreach clock {core_clk reg_clk pix_clk} {
+    puts "$clock distribution: [build_clock_distribution $clock $marks $clock_stages $clock_spine_levels \
+        $clock_gate_pattern $clock_wire_cap]"
+}
 detailed_placement
+
+# early branches slowed by smaller cell sizes
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts "leaf slew aim: [build_clock_trees core_clk slow $clock_buffers $clock_root_buffer $clock_max_skew $clock_slew_aims]"
+report_clock_trees {core_clk reg_clk pix_clk} slow
+foreach clock {core_clk reg_clk pix_clk} {
+    puts "$clock cells resized: [balance_clock_sizes $clock slow $clock_gate_pattern $clock_cell_sizes $clock_size_margin \
+        $clock_sink_slew]"
+}
 detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again with the
@@ -36,6 +47,9 @@ balance_clock_root pix_clk core_clk slow $clock_delay_buffer
 detailed_placement
 estimate_parasitics -placement
 report_clock_trees {core_clk reg_clk pix_clk} $corners
+foreach clock {core_clk reg_clk pix_clk} {
+    report_clock_stages $clock slow $clock_gate_pattern
+}
 
 # setup at the slow corner, hold at both, with buffers only
 repair_timing -setup -setup_margin $setup_margin

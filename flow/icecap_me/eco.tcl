@@ -12,16 +12,18 @@ puts "antenna nets before the repair: [check_antennas]"
 # Fillers leave no room for new cells, so they come out for the repair.
 remove_fillers
 
-# Routing delays the tree most in the crowded centre, so the routed trees
-# are evened out first.
-repair_routed_clocks $extraction_rules.max.calibre $routed_clock_skew $route_time_limit
-
-# The routed wires delay core_clk's large tree more than the small trees of
-# reg_clk and pix_clk, which were balanced to it at the tree. Their roots are
-# delayed again to core_clk's mean latency on the extracted layout, and the
-# new cells routed.
+# Routing delays the distributions most in the crowded centre, so on the
+# extracted layout their early branches are slowed again by cell size. The
+# routed wires delay core_clk's large distribution more than the small ones
+# of reg_clk and pix_clk, which were balanced to it at the tree, so their
+# roots are delayed again to core_clk's mean latency, and the changed cells
+# routed.
 read_extracted 5_eco
 global_route -start_incremental
+foreach clock {core_clk reg_clk pix_clk} {
+    puts "$clock cells resized: [balance_clock_sizes $clock slow $clock_gate_pattern $clock_cell_sizes $clock_size_margin \
+        $clock_sink_slew]"
+}
 foreach clock {reg_clk pix_clk} {
     align_clock_root $clock core_clk slow $clock_delay_buffer $clock_align_offset
 }

@@ -25,6 +25,9 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -dig
 report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_trees {core_clk reg_clk pix_clk} $corners
+foreach clock {core_clk reg_clk pix_clk} {
+    report_clock_stages $clock slow $clock_gate_pattern
+}
 report_hold_buffers hold*
 report_design_area
 check_antennas

@@ -53,7 +53,7 @@ unset_dont_touch [get_nets scan_enable_*]
 repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_dont_touch [get_cells pin_buffer_*]
-repair_timing -setup -setup_margin $setup_margin
+repair_global_route_setup $setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
@@ -72,16 +72,21 @@ global_route -end_incremental -congestion_iterations 150 -congestion_report_file
 # tracks, and the router's layer assignment left the wire below. The net that
 # crosses the edge on the lower layer in the longest run is moved to met3 and
 # met4, which also have a third of its resistance, and the nets so moved are
-# routed again. A round moves one net for each edge; the relief ends when no
-# overflow is left, when a round gains nothing, after its last round, or
-# when a round would take the nets moved past their bound. Moving thousands
-# of nets so crowded the vias to met3 and met4 that detailed routing did not
-# close on one placement draw (Global-route overflow, Layer relief), so the
-# relief takes on the last few edges of a placement and no more.
+# routed again. A round moves one net for each edge. A round that gains
+# nothing, or loses a little, still leaves the next round other nets to
+# move, and on the clock distribution's layout the last tracks went only in
+# the thirteenth round. The relief ends when no overflow is left, when a
+# round leaves more than the route after the repair had, after its last
+# round, or when a round would take the nets moved past their bound. Moving
+# thousands of nets so crowded the vias to met3 and met4 that detailed
+# routing did not close on one placement draw (Global-route overflow, Layer
+# relief), so the relief takes on the last few edges of a placement and no
+# more.
 set relief_report $build_dir/4_groute_repaired_congestion.rpt
 set relief_guide $build_dir/4_groute_relief.guide
 set lifted {}
 set entries [congestion_entries $relief_report]
+set start [tcl::mathop::+ 0 {*}[lmap entry $entries {dict get $entry overflow}]]
 for {set round 1} {$round <= $relief_rounds && [llength $entries]} {incr round} {
     set before [tcl::mathop::+ 0 {*}[lmap entry $entries {dict get $entry overflow}]]
     write_guides $relief_guide
@@ -110,7 +115,7 @@ for {set round 1} {$round <= $relief_rounds && [llength $entries]} {incr round} 
     set entries [congestion_entries $relief_report]
     set after [tcl::mathop::+ 0 {*}[lmap entry $entries {dict get $entry overflow}]]
     puts "relief round $round: [llength $chosen] nets moved, overflow $before -> $after tracks"
-    if {$after >= $before} {
+    if {$after > $start} {
         break
     }
 }

@@ -174,7 +174,7 @@ set vertical_layers {met2 met4}
 # each direction, the upper pair, the rounds, and the most nets it may move
 set relief_layers {Horizontal met1 Vertical met2}
 set relief_upper met3-met4
-set relief_rounds 4
+set relief_rounds 30
 set relief_max_nets 50
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
@@ -208,15 +208,30 @@ set scan_out_gate sky130_fd_sc_hd__and2_1
 set scan_enable_buffer sky130_fd_sc_hd__buf_4
 set port_buffer sky130_fd_sc_hd__buf_4
 
-# clock trees, limits at the slow corner
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
-set clock_root_buffer sky130_fd_sc_hd__clkbuf_8
-set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
+# clock distribution: the cell of each stage, and the load (pF, slow corner
+# estimate), span (um, half perimeter) and fanout that it drives
+set clock_stages {
+    leaf {sky130_fd_sc_hd__clkbuf_8 0.065 300 32}
+    gate {sky130_fd_sc_hd__sdlclkp_4 0.055 400 16}
+    mid {sky130_fd_sc_hd__clkbuf_4 0.055 400 16}
+    tap {sky130_fd_sc_hd__clkinv_8 0.14 1000 32}
+    segment {sky130_fd_sc_hd__clkinv_8 0.20 3000 16}
+    spine {sky130_fd_sc_hd__clkinv_8 5}
+    root sky130_fd_sc_hd__clkinv_8
+}
+set clock_spine_levels 3
+set clock_cell_sizes {
+    {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8}
+    {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+}
+set clock_size_margin 0.1
+
+# Sign-off holds clock pins to 150 ps at the typical corner, about 0.23 ns
+# at the slow one, so the balance keeps leaf buffers under this.
+set clock_sink_slew 0.20
+set clock_wire_cap 0.00021
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
-set clock_gate_sinks 64
-set clock_max_skew 0.5
-set clock_slew_aims {0.13 0.15 0.163}
-set routed_clock_skew 0.4
+set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
 
 # reg_clk is edge-aligned with core_clk: its mean latency is to be within
 # 0.2 ns of core_clk's. The flow's extraction reads core_clk's large tree
