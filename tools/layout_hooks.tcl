@@ -25,39 +25,6 @@ proc repair_routed_limits {rules setup_margin slew_margin route_limit} {
         -route_args [list -droute_time_limit $route_limit]
 }
 
-# The tree builder's result swings by up to 2 ns with small changes of its
-# input, so the tree is built within a trial at each leaf slew aim, and then
-# again at the aim whose latest sink came earliest at the corner. Returns
-# that aim.
-proc build_clock_trees {clock corner buffers root_buffer max_skew slew_aims} {
-    set best_aim ""
-    set best_latency 0.0
-    foreach aim $slew_aims {
-        begin_trial
-        clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew -max_slew $aim
-        estimate_parasitics -placement
-        set latency [lindex [latency_summary [clock_sink_latencies $clock $corner]] 3]
-        end_trial -undo
-        puts [format "clock tree at a leaf slew of %.3f ns: latest sink of %s at %.3f ns" $aim $clock $latency]
-        if {$best_aim eq "" || $latency < $best_latency} {
-            set best_aim $aim
-            set best_latency $latency
-        }
-    }
-    clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew -max_slew $best_aim
-    return $best_aim
-}
-
-# the routed trees evened out, routed and extracted again. Rounds are judged
-# by skew: judged by the worst slack, both rounds on the layout of run
-# signoff_217ed2c were taken back and the core clock's spread stayed at
-# 0.685 ns against 0.7 ns; the later repairs regain the slack a round costs.
-proc repair_routed_clocks {rules max_skew route_limit} {
-    repair_clock_tree -max_skew $max_skew -judge_by skew \
-        -extract_args [list -ext_model_file $rules] \
-        -route_args [list -droute_time_limit $route_limit]
-}
-
 # Setup on the global routes, on the cells of failing paths alone. By default
 # the repair sizes all cells together, most of them on paths that met
 # (RSZ-9969), and moves cells along late paths and off sagging rails; in the
