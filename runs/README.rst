@@ -341,3 +341,17 @@ whole run, which the sign-off's ``record`` check compares.
      - 0
      - 0.814 mm2 of cells, 85%
      - ``signoff_8feaa6a.rst``
+   * - ``clock_inverters``
+     - cf582fd and the trials A to K before it, on the placement of
+       ``signoff_8feaa6a``; trial K's flow on placement draws 2 and 3
+     - tree and global route for trials A to G, the final layout for H to K
+       by the flow's extraction, sign-off's slack, electrical, clocks and ir
+       checks for K
+     - +0.149 (trial K, sign-off's slack check)
+     - 0
+     - +0.141 (trial K, sign-off's slack check)
+     - 0 ahead of detailed routing for K (9 after the repair, 7 after the
+       tree); 2 to 264 for the other trials; 449 and 280 on draws 2 and 3
+     - 0 for H to K
+     - 0.780 mm2 of cells (trial K)
+     - ``clock_inverters.rst``
