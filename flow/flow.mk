@@ -33,7 +33,7 @@ global-route: $(PNR_DIR)/4_groute.odb
 route: $(PNR_DIR)/5_route.odb
 eco: $(PNR_DIR)/5_eco_limits.odb
 final: $(PNR_DIR)/final.gds
-picture: $(PNR_DIR)/layout.png $(PNR_DIR)/congestion.png
+picture: $(PNR_DIR)/layout.png $(PNR_DIR)/congestion.png $(PNR_DIR)/final.png
 
 # Run-time copies of the SRAM views. Each input pin gets the gate area and
 # each output pin the drain area that the kit's LEF leaves out, the latter
@@ -123,7 +123,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/def_to_gds.py
 		-rd map=$(GDS_MAP) -rd out=$@ > $(PNR_DIR)/6_gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/6_gds.log; exit 1; }
 	cat $(PNR_DIR)/6_gds.log
 
-# pictures of the placed and globally routed layout
+# pictures of the placed, globally routed and final layout
 PICTURE_LEFS = $(abspath $(TECH_LEF)),$(abspath $(CELL_LEF)),$(abspath $(PNR_MACRO_LEF))
 PICTURE = QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd lefs=$(PICTURE_LEFS)
 
@@ -132,6 +132,9 @@ $(PNR_DIR)/layout.png: $(PNR_DIR)/4_groute.odb scripts/layout_picture.py
 
 $(PNR_DIR)/congestion.png: $(PNR_DIR)/4_groute.odb scripts/layout_picture.py
 	$(PICTURE) -rd def=$(abspath $(PNR_DIR)/4_groute.def) -rd congestion=$(PNR_DIR)/4_groute_congestion.rpt -rd out=$@
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.def scripts/layout_picture.py
+	$(PICTURE) -rd def=$(abspath $(PNR_DIR)/final.def) -rd out=$@
 
 # the placed layout against the floorplan targets
 CHECK_FLOORPLAN_DB ?= $(PNR_DIR)/2_place.odb
