@@ -234,10 +234,11 @@ set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
 
 # reg_clk is edge-aligned with core_clk: its mean latency is to be within
-# 0.2 ns of core_clk's. The flow's extraction reads core_clk's large tree
-# about 0.2 ns faster at ss than sign-off's does, and reg_clk's the same, so
-# the routed roots aim half of that past core_clk's mean by the flow's.
-set clock_align_offset 0.1
+# 0.2 ns of core_clk's. Sign-off's extraction reads reg_clk's distribution
+# 0.07 ns later against core_clk's than the flow's does (0.13 and 0.06 ns
+# slower, run signoff_971ad3f), so the routed roots aim half of that before
+# core_clk's mean by the flow's.
+set clock_align_offset -0.035
 set clock_latency_limit 3.5
 set clock_skew_limit 0.7
 set clock_sinks_min 17000

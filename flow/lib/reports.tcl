@@ -160,12 +160,13 @@ proc pin_arrival {pin corner} {
     error "no rising arrival at $pin"
 }
 
-# On the routed and extracted layout, delays a clock at its root by more
-# buffers of the chain that balance_clock_root built, until its mean latency
-# is within half a buffer's delay of the reference clock's plus offset. The delay of one
-# buffer is the chain's own, measured on the extracted wires. The new cells
-# are placed and their nets left for the incremental router. Returns the
-# count of buffers added.
+# On the routed and extracted layout, moves a clock's mean latency to within
+# half a buffer's delay of the reference clock's plus offset, by more buffers
+# of the chain that balance_clock_root built at its root or by fewer. The
+# delay of one buffer is the chain's own, measured on the extracted wires. A
+# buffer taken out hands its loads to its input net. The new cells are placed
+# and the changed nets left for the incremental router. Returns the change
+# in the count of buffers.
 proc align_clock_root {clock reference corner buffer_cell offset} {
     set target [expr {[lindex [latency_summary [clock_sink_latencies $reference $corner]] 2] + $offset}]
     set mean [lindex [latency_summary [clock_sink_latencies $clock $corner]] 2]
@@ -179,12 +180,30 @@ proc align_clock_root {clock reference corner buffer_cell offset} {
         error "$clock has no delay chain at its root"
     }
     set step [expr {$total / [llength $chain]}]
-    set count [expr {max(0, int(round(($target - $mean) / $step)))}]
+    set count [expr {max(-[llength $chain], int(round(($target - $mean) / $step)))}]
     set port [get_ports [get_property [lindex [get_clocks $clock] 0] sources]]
     for {set index 0} {$index < $count} {incr index} {
         set net [[sta::sta_to_db_net [get_nets -of_objects $port]] getName]
         insert_buffer -buffer_cell $buffer_cell -net $net -location [net_load_centre $net] \
             -buffer_name ${clock}_delay -net_name ${clock}_delay
+    }
+    for {set index 0} {$index < -$count} {incr index} {
+        set port_net [sta::sta_to_db_net [get_nets -of_objects $port]]
+        foreach iterm [$port_net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match ${clock}_delay* [$inst getName]]} {
+                set output [[$inst findITerm X] getNet]
+                foreach load [$output getITerms] {
+                    if {[$load getInst] ne $inst} {
+                        $load disconnect
+                        $load connect $port_net
+                    }
+                }
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                break
+            }
+        }
     }
     puts [format "clock %s: mean latency %.3f against %.3f (%s and %.3f), %d buffers of %.3f ns added at the port" \
         $clock $mean $target $reference $offset $count $step]
