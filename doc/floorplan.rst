@@ -363,6 +363,14 @@ group and the register file are over channel 4. Pins on the north and south
 edges are on met2 and met4, those on the west and east edges on met3, two
 tracks apart.
 
+The clock pins stand at the west end of channel 3 (``core_clk`` at
+x 1505 um). The distributions reach their junction in the middle of the
+central channel (x 1292 um) through a channel, since the SRAMs cover met1
+to met4. From x 1505 um the trunk is 1.10 mm long. From a place over ring
+bank 1 (x 1126 to 1230 um), which is nearer the farthest sinks by Manhattan
+distance, it would first run along the north margin to channel 2 or 3,
+1.34 mm at the best, so the pins stay.
+
 Power grid
 ----------
 
@@ -425,48 +433,111 @@ shift order with its kind (flop or lockup), instance name and clock.
 Clock trees
 -----------
 
-``core_clk``, ``reg_clk`` and ``pix_clk`` each get a tree of ``clkbuf_4`` and
-``clkbuf_8`` with a skew target of 0.5 ns. The registers behind a clock gate
-are spread over their unit (the 160 flip-flops of a patch line stand by bit
-position across the patch line ring), so before the trees are built each
-clock gate is copied, one copy for each group of at most 64 registers within
-400 um (half the perimeter of their box). The copies share the gate's inputs,
-every gate stands at the middle of its registers, and the main tree reaches
-them. Groups limited by count alone spanned a third of the ring and needed a
-tree of their own of up to 2.4 ns below the gate.
+``core_clk``, ``reg_clk`` and ``pix_clk`` are each built as a distribution
+of inverters by the flow's own script (``build_clock_distribution`` in
+``flow/lib/clock.tcl``), which finds the clock's sinks by query. Every
+register, latch, clock gate and SRAM clock pin is reached through the same
+eight stages:
 
-The tree builder's result swings by up to 2 ns with small changes of its
-input, so the ``core_clk`` tree is built at three leaf slew aims (0.13, 0.15
-and 0.163 ns) and the one whose latest register comes earliest is kept. After
-routing, the trees are evened out to a skew of 0.4 ns on the extracted
-layout, since routing delays them most in the crowded central channel. The
-repair's rounds are judged by skew: judged by the worst slack, it took back
-both rounds on the layout of run ``signoff_217ed2c`` and left a ``core_clk``
-spread of 0.685 ns; the later repairs regain the slack that a round costs.
+.. list-table::
+   :header-rows: 1
 
-``reg_clk`` is timed against ``core_clk`` as one clock, and in shift mode all
-three clocks are. The trees of ``reg_clk`` and ``pix_clk`` are therefore
-delayed at their roots by ``clkbuf_2`` cells until their mean latency matches
-that of ``core_clk`` at the slow corner. The constraints are then read again
-with the trees in place, so that the port budgets count from the mean clock
-arrival, and setup and hold are repaired at both corners. Shift mode keeps
-hold and removal checks that functional mode leaves out (resets and the
-pixel FIFO crossings), so hold is repaired once more with the shift
+   * - Stage
+     - Cell
+     - Load at most (pF, estimate at ss)
+     - Place
+   * - root
+     - ``clkinv_8``
+     - trunk and two spine inputs
+     - at the clock pin
+   * - spine, three levels
+     - ``clkinv_8``
+     - branch wire and its loads
+     - on the middle line of the central channel, y 884 um
+   * - segment
+     - ``clkinv_8``
+     - 0.20
+     - at a spine end
+   * - tap
+     - ``clkinv_8``
+     - 0.14
+     - centre of its loads
+   * - gate copy, or mid buffer for free registers and SRAM pins
+     - ``sdlclkp_4``, ``clkbuf_4``
+     - 0.055
+     - centre of its loads
+   * - leaf
+     - ``clkbuf_8``
+     - 0.065
+     - centre of its registers
+
+The root, the spine, the segment and the tap invert, the clock gates and
+buffers do not, so every sink sees six inversions and the polarity and duty
+cycle of the clock pin. The clock tree check fails on any clock pin after
+an odd count.
+
+The spine is a balanced tree of three levels. Its eight ends stand 320 um
+apart over the core's width, and each is 1,121 um of wire from the junction
+in the middle of the central channel (x 1292 um), so every branch above the
+segments has the same wire and load. The trunk runs from the clock pin down
+channel 3 to the junction, 1.06 mm. A tap in the central channel goes to the
+end nearest its own x, and a tap in a channel or edge strip to the end
+nearest that channel, so that its segment runs down the channel as a rib.
+The segment inverters of an end share its taps by load, and each inverter
+of the last spine level drives at most five of them.
+
+Groups are formed from the sinks up. The loads of a stage are taken within
+one zone (the central channel, or the north or south part of a vertical
+channel or edge strip), and a zone that would not fill half a group joins
+the central channel, which every channel opens into. A zone is cut across
+the longer side of its box into as many groups as its estimated load asks
+for, with the wire taken as the half perimeter of the group's box at
+0.21 fF/um, grown with the pin count as a Steiner tree grows. A group of
+less than half the load joins the nearest group that stays within it. Each
+gate keeps its own copies, and the copies share the gate's enable and scan
+enable.
+
+Balance is by structure and by cell size, not by added delay. A cell with a
+single load moves halfway towards its driver, so that a lone sink's branch
+(the clock pin of an SRAM in a corner of the die) shares its wire among its
+stages. Then every cell from the segments down whose latest sink comes more
+than 0.1 ns before the aim, the clock's latest sink less 0.1 ns, takes the
+smaller size of its family that brings that sink latest within the aim.
+Clock gates keep ``sdlclkp_4``, since a smaller gate gains most from the
+routed wire, and a leaf buffer's output slew stays under 0.20 ns at ss
+(about 130 ps at typical, where sign-off allows 150 ps at the clock pins).
+The sizing runs at the tree on the placement's wire estimate and again at
+the repair stage on the extracted routed layout.
+
+The gate copies over the leaf buffers, not over the registers, are set by
+congestion. A gate copy that drives its registers directly must stay within
+about 0.04 pF for the clock-pin slew, which took 2,000 to 3,000 copies,
+each with an enable and a scan enable to wire; their nets and the buffers
+that the repair put on them overflowed the global route by up to
+264 tracks (run ``clock_inverters``). The leaf level brings the copies to
+about 540 for 0.35 ns of delay.
+
+``reg_clk`` is timed against ``core_clk`` as one clock, and in shift mode
+all three clocks are. The same script builds ``reg_clk`` and ``pix_clk``
+with the same stages and spine, from their own pins on the north edge. Their
+few sinks hang from one or two spine ends, so their branches carry less
+load and arrive earlier, and ``clkbuf_2`` cells at their roots delay them to
+``core_clk``'s mean latency at the tree. Routing delays them more than
+``core_clk``, so on the extracted routed layout the chains lose or gain
+cells until their mean is within half a cell of ``core_clk``'s less
+0.035 ns. Sign-off's extraction reads ``reg_clk``'s distribution 0.13 ns
+slower than the flow's and ``core_clk``'s 0.06 ns slower (run
+``signoff_971ad3f``), and the aim halves that difference: in run
+``signoff_cff55a0`` ``reg_clk`` arrives 0.12 ns before ``core_clk`` on
+average by the flow's extraction and 0.05 ns before by sign-off's (2.993
+against 3.042 ns at ss), within the 0.2 ns target for the edge-aligned
+clocks. The constraints are then read again with
+the distributions in place, so that the port budgets count from the mean
+clock arrival, and setup and hold are repaired at both corners. Shift mode
+keeps hold and removal checks that functional mode leaves out (resets and
+the pixel FIFO crossings), so hold is repaired once more with the shift
 constraints. Hold is repaired with buffers only, and the delay cells are not
 on the approved list.
-
-Routing delays ``core_clk``'s large tree more than the two small ones, so
-after the routed tree repair the roots of ``reg_clk`` and ``pix_clk`` get
-more ``clkbuf_2`` cells, each taken at the chain's own delay on the
-extracted layout (about 0.17 ns), until their mean latency is within half a
-cell of ``core_clk``'s plus 0.1 ns. The flow's extraction reads
-``core_clk``'s tree 0.15 to 0.2 ns faster at ss than sign-off's, and
-``reg_clk``'s about the same (5.31 against 5.51 ns, and 5.25 against
-5.22 ns, on one layout of run ``route_capacity``; 5.18 against 5.32 ns, and
-5.23 against 5.19 ns, in run ``signoff_f8451a7``; 5.03 against 5.16 ns, and
-5.22 against 5.18 ns, in run ``signoff_8058a27``; 4.92 against 5.03 ns, and
-5.00 against 4.97 ns, in run ``signoff_5913fb1``), so an offset of 0.1 ns
-keeps ``reg_clk`` within 0.2 ns of ``core_clk`` by either extraction.
 
 .. list-table::
    :header-rows: 1
@@ -478,156 +549,167 @@ keeps ``reg_clk`` within 0.2 ns of ``core_clk`` by either extraction.
      - Latency, fast (ns)
    * - ``core_clk``
      - 17,085
-     - 4.92 (4.69 to 5.18)
-     - 0.50
-     - 1.69
+     - 2.98 (2.69 to 3.30)
+     - 0.61
+     - 1.05
    * - ``reg_clk``
      - 189
-     - 5.00 (4.84 to 5.04)
-     - 0.20
-     - 1.77
+     - 2.86 (2.74 to 2.97)
+     - 0.23
+     - 1.01
    * - ``pix_clk``
      - 175
-     - 4.94 (4.92 to 5.09)
-     - 0.17
-     - 1.75
+     - 2.87 (2.79 to 2.91)
+     - 0.12
+     - 1.03
 
-Latencies are the middle of the early and late arrival at the registers and at
-the twenty SRAM clock pins, from the extracted layout of run
-``signoff_5913fb1``. The insertion delay of ``core_clk`` is above the planned
-3.5 ns. The tree builder makes trees of fanout about 2 at their upper levels
-(9 to 14 cells deep), and the farthest registers and SRAM clock
-pins lie about 3 mm of wire from the clock pin, which at about 1 ns a
-millimetre of repeated wire takes most of the budget on its own; routing in
-the crowded central channel adds up to 0.5 ns (run ``clock_study``).
-With the roots aligned on the routed layout, ``reg_clk`` arrives 0.08 ns
-after ``core_clk`` on average by the flow's extraction and 0.06 ns before it
-by sign-off's (4.967 against 5.026 ns), within the 0.2 ns target for the
-edge-aligned clocks; ``pix_clk`` arrives 0.03 ns after ``core_clk`` by
-sign-off's extraction. In run ``signoff_8058a27`` the same step gave
-0.19 ns after and 0.02 ns after, in run ``signoff_f8451a7``
-0.06 ns after and 0.14 ns before, and in run ``signoff_9c345a7``, on the
-former floorplan, 0.11 ns after and 0.14 ns before.
+Latencies are the middle of the early and late arrival at the registers and
+at the twenty SRAM clock pins, by the flow's extraction of the final layout
+of run ``signoff_cff55a0``.
 
 Insertion delay budget
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The tree builder's trees above do not meet the specification's 3.5 ns. A
-designed distribution was tried in their place (run ``clock_distribution``):
-gate copies of at most 0.030 pF beside leaf buffers of at most 0.06 pF over
-the free registers and SRAM clock pins, mid cells of at most 0.12 pF, taps of
-at most 0.16 pF, spine drivers at a junction in the middle of the central
-channel, each driving a run of taps, and root buffers at the clock pin, each
-with a trunk of its own, all of them ``clkbuf_8``, the strongest clock buffer
-of the approved list. It reached 3.80 ns at most on the routed layout, but
-no trial of it routed without violations through every stage while holding
-the spread to 0.7 ns, so the release keeps the tree builder.
-
 The budget follows the longest path of ``core_clk``: from the clock pin on
-the north edge (x 1505 um) a trunk of 1.06 mm down channel 3 to the junction
-(x 1270 um), a spine run of up to 1.9 mm to the farthest taps (the south ends
-of channel 4 and of the west strip, and the SRAM clock pins of the south
-row), then tap, mid and gate copy. Delays are read from the slow corner's
-Liberty tables at each stage's input slew and load, with the wire at
-0.20 fF/um:
+the north edge (x 1505 um) the trunk of 1.06 mm to the junction, the three
+spine levels of 641, 320 and 160 um to a spine end, a segment down a channel
+to the farthest tap (900 um, the south end of channel 3 and the south row's
+SRAM write-port clock pins), the tap, the gate copy and the leaf, each
+stage at its load limit. Delays are read from the Liberty tables at each
+stage's input slew and load, with rise and fall followed separately, and
+the wire at 0.116 ohm/um and 0.21 fF/um at ss (``scripts/clock_budget.py
+path``, with the stage lists in ``doc/clock_budget``):
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
+     - Wire (um)
      - Load (pF)
      - Input slew (ns)
      - Delay (ns)
      - Sum (ns)
-   * - root: trunk 1.06 mm and 20 spine pins
-     - 0.29
-     - 0.06
+   * - root ``clkinv_8``
+     - 1,060
+     - 0.263
+     - 0.100
+     - 0.431
+     - 0.431
+   * - spine 1 ``clkinv_8``
+     - 641
+     - 0.175
+     - 0.479
+     - 0.468
+     - 0.899
+   * - spine 2 ``clkinv_8``
+     - 320
+     - 0.108
+     - 0.329
+     - 0.313
+     - 1.211
+   * - spine 3 ``clkinv_8``
+     - 160
+     - 0.135
+     - 0.226
+     - 0.291
+     - 1.502
+   * - segment ``clkinv_8``
+     - 900
+     - 0.209
+     - 0.239
+     - 0.419
+     - 1.921
+   * - tap ``clkinv_8``
+     - 400
+     - 0.124
+     - 0.386
+     - 0.351
+     - 2.272
+   * - gate copy ``sdlclkp_4``
+     - 200
+     - 0.062
+     - 0.245
+     - 0.557
+     - 2.829
+   * - leaf ``clkbuf_8``
+     - 150
+     - 0.058
+     - 0.309
+     - 0.419
+     - 3.248
+
+The path sums to 3.25 ns at ss, 1.88 ns at tt and 1.17 ns at ff, and its
+slowest slew is 0.48 ns, at the junction, against the 1.0 ns limit. To an
+SRAM write-port clock pin by a mid buffer and a leaf it sums to 3.11 ns.
+Without the leaf level, with gate copies of 0.038 pF over the registers, it
+sums to 2.80 ns, but the copies then number in the thousands (Clock trees).
+
+The budget of release 1.6 took ``clkbuf_8`` as the strongest driver of the
+approved list and concluded that the wire from the clock pin to the taps
+had to shrink from about 3 mm to 2 mm. That was wrong. ``clkinv_8`` has five
+times the input capacitance of ``clkbuf_8`` but a single stage, and a line
+of it repeated every millimetre takes 0.52 ns/mm at ss against 0.83 ns/mm
+for ``clkbuf_8`` (both edges followed), and as a tap over 0.11 pF at
+0.4 ns of input slew it takes 0.26 ns against 0.47 ns. The lengths can stay, and the drivers change. The
+farthest sinks lie at least 2.85 mm of Manhattan distance from the clock
+pin's best place on any edge (the smallest, over the places on each edge, of
+the greatest distance to a sink), about 1.5 ns of repeated ``clkinv_8``
+line.
+
+Repeated ``clkinv_8`` lines, from the slow corner's tables with each stage
+at the slew that the stage before it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage length (um)
+     - 250
+     - 500
+     - 750
+     - 1,000
+     - 1,500
+   * - ``clkinv_8`` (ns/mm)
      - 0.73
-     - 0.73
-   * - spine: run of 1.9 mm to one tap
-     - 0.38
-     - 0.75
-     - 1.18
-     - 1.91
-   * - tap
-     - 0.16
-     - 0.99
-     - 0.85
-     - 2.75
-   * - mid
-     - 0.12
+     - 0.58
+     - 0.54
+     - 0.52
+     - 0.50
+   * - ``clkinv_8`` slew (ns)
+     - 0.15
+     - 0.24
+     - 0.34
+     - 0.44
+     - 0.63
+   * - ``clkbuf_8`` (ns/mm)
+     - 1.43
+     - 1.03
+     - 0.89
+     - 0.83
+     - 0.74
+   * - ``clkbuf_8`` slew (ns)
+     - 0.17
+     - 0.30
      - 0.43
-     - 0.59
-     - 3.34
-   * - gate copy (``sdlclkp_4``)
-     - 0.030
-     - 0.33
-     - 0.48
-     - 3.82
+     - 0.57
+     - 0.83
 
-The sum, 3.82 ns, is over the 3.5 ns that the specification sets for the
-insertion delay before any routing reserve. Routed with the default rule,
-these nets have 0.23 fF/um on the extracted layout, which takes the same path
-to 4.04 ns. About half of the sum is the 3 mm of wire from the clock pin to
-the farthest taps, driven by two stages, with the slow input slew that this
-gives the tap. To keep 0.2 ns of routing reserve within 3.5 ns at 0.23 fF/um,
-the longest wire from the clock pin to a tap must shrink from about 3.0 mm
-to about 2.0 mm (trunk 0.8 mm, spine run 1.2 mm) and the taps must keep to
-0.12 pF: that path sums to 3.24 ns. ``clkbuf_8`` is the strongest clock
-buffer allowed, so the lengths are what has to shrink: a clock pin nearer
-the middle of the die, the far taps (south row of SRAMs, south ends of the
-stubs, north port regions) fed from trunks of their own, or shorter datapath
-stubs. Repeating the spine does not help, since each ``clkbuf_8`` stage adds
-about 0.2 ns of its own: a level of segment drivers between spine and taps
-made the estimated tree 0.3 ns slower (run ``clock_distribution``).
-
-How far the wire can shrink is bounded by where the clock sinks stand. On the
-routed layout of run ``signoff_f8451a7``, the registers and SRAM clock pins
-of ``core_clk`` reach from x 15 to 2569 um and from y 36 um up: the
-write-port clock pins (``clk0``) of the south row of SRAMs face the south
-edge of the die, and the west edge strip holds registers down to its south
-end. From the clock pin's place (x 1505 um on the north edge) the farthest
-sink is 3.14 mm away by Manhattan distance; from the best place on the
-north edge (x 1230 um) still 2.87 mm, on the south edge 2.85 mm, on the
-west and east edges 3.20 and 3.35 mm, and from the middle of the die
-1.99 mm (the layout of run ``signoff_efa3ae9`` gave 2.88 mm on the north
-edge). A line of
-``clkbuf_8`` repeated at the best spacing that keeps its slew under the 1 ns
-limit (stages of about 1.5 mm, 0.35 pF, 0.90 ns of slew) takes 0.72 ns a
-millimetre at ss by the Liberty tables (0.80 ns at 1 mm stages, 1.02 ns at
-0.5 mm), so 2.85 mm takes about 2.1 ns, and with the fan-out stages of the
-table above (tap, mid and gate copy, 1.9 ns at the slews such a line gives)
-the path sums to about 4.0 ns. Within this floorplan no clock pin place
-reaches 3.5 ns at ss, and turning the macros does not change that. The two
-clock pins of a macro stand at opposite corners (``clk0`` at one end of the
-write port's short side, ``clk1`` at the far end of the read side), so a
-south-row macro turned over brings ``clk0`` to the central channel and
-``clk1`` to within 30 um of the die's south edge. With the macro rows flush
-with the north and south core edges, one clock pin of every macro lies by
-the far edge: from its best place on the north edge (x 1126 um) the clock
-pin is 2.77 mm from the farthest SRAM clock pin, and 2.60 mm if the
-decimator's macro were mirrored so that its ``clk0`` stood at its east end,
-which would turn its read side to the west edge strip. An SRAM clock pin
-needs no gate copy, so the line and a leaf buffer take it to about 2.4 ns.
-The registers bind. Were every register in the central channel, its west
-end would still lie 2.33 mm from the middle of the north edge, and 1.7 ns of
-line with the 1.9 ns of tap, mid and gate copy make 3.6 ns. The central
-channel (0.85 mm2) cannot hold the block's 0.82 mm2 of cells within the
-regions' 60% density limit, so registers stay in the stubs, 2.9 mm away,
-and the fan-out below the taps has to shrink too. Without the mid level
-(about 0.6 ns) such a path sums to about 3.4 ns before any routing reserve,
-with each tap loaded by 15 or more gate copies and leaf buffers. A designed
-distribution without the mid level was not tried; with the tree builder,
-smaller clock-gate groups meant to drop the level below each gate made the
-tree later (run ``gate_groups``).
+Every branch has the same stages, so the spread comes from the loads within
+a stage. A ``clkbuf_8`` leaf takes 0.24 ns at 0.005 pF and 0.42 ns at its
+limit, and no smaller size is slower at a few femtofarads, which is why
+light groups are joined to their neighbours and single-load cells moved
+towards their drivers (Clock trees).
 
 ``make check-clock-tree`` reads the final database with its slow-corner
 parasitics and fails if the insertion delay of ``core_clk`` at any register or
 SRAM clock pin exceeds 3.5 ns, if the spread of these latencies exceeds
-0.7 ns, or if the hold buffers take more than 8% of the standard-cell area.
-Its self test first runs the check with limits just above the layout's own
-figures, where it must pass, and then on a copy with one register behind
-twelve ``clkbuf_1`` cells and extra hold buffers, where all three items must
+0.7 ns, if the hold buffers take more than 8% of the standard-cell area, or
+if any register, latch, clock gate or SRAM clock pin of the three clocks
+sees an odd number of inversions from its clock pin. It reads each cell's
+sense from its Liberty function. Its self test first runs the check with
+limits just above the layout's own figures, where it must pass, and then on
+a copy with one register behind twelve ``clkbuf_1`` cells, extra hold
+buffers and one inverter of ``core_clk`` taken out (the one with the fewest
+clock pins below it, 87 on the release layout), where all four items must
 fail.
 
 Routing and fill
@@ -695,12 +777,18 @@ layout, so design repair keeps 40% of each slew limit and 20% of each load
 limit in hand, at placement and again on the global routes. The test and
 scan enable nets, which the constraints hold constant but which switch on the
 tester, are repaired too, with the enables set free on the global routes.
+On the global routes, setup is repaired on the cells of failing paths alone
+and no cell is moved. Sizing every cell together, most of them on paths
+that met, changed the overflow of the route after the repair by a hundred
+tracks and more in the datapath stub of channel 3 (run
+``clock_inverters``).
 Every port has a ``buf_4`` beside it (``test_mode``, which the functional
 constraints hold constant, gets its own).
 
 The routed layout is repaired on its extracted parasitics (``make eco``). The
-clock trees are evened out first and the roots of ``reg_clk`` and ``pix_clk``
-aligned again (Clock trees), then timing, slew and load are repaired in
+early branches of the clock distributions are slowed again by cell size and
+the roots of ``reg_clk`` and ``pix_clk`` aligned again (Clock trees), then
+timing, slew and load are repaired in
 functional mode and routed again after each round. Hold under the shift
 constraints and antennas follow in a session of their own, because the
 functional constraints' exceptions would stay in force after the shift
@@ -737,8 +825,9 @@ Flow
        timing repair on ideal clocks
      - ``2_place.odb``, ``.def``, ``2_place_units.txt``, ``scan_chains.txt``
    * - ``make cts``
-     - clock gate copies, clock trees, root delays of ``reg_clk`` and
-       ``pix_clk``, setup and hold repair at both corners
+     - clock distributions with their gate copies and cell sizes, root
+       delays of ``reg_clk`` and ``pix_clk``, setup and hold repair at both
+       corners
      - ``3_cts.odb``, ``.def``
    * - (next step of ``make global-route``)
      - hold repair under the shift constraints
@@ -754,8 +843,8 @@ Flow
      - detailed route on the repaired global routes, filler cells
      - ``5_route.odb``, ``.def``, ``5_route_drc.rpt``
    * - ``make eco``
-     - repair of the routed layout: clock trees, root delays of ``reg_clk``
-       and ``pix_clk``, timing and limits in functional mode; then, in a
+     - repair of the routed layout: clock cell sizes, root delays of
+       ``reg_clk`` and ``pix_clk``, timing and limits in functional mode; then, in a
        session with the shift constraints alone, hold, antennas and filler
        cells; then slew and load once more in functional mode
      - ``5_eco.odb``, ``5_eco_shift.odb``, ``5_eco_limits.odb``, ``.def``,

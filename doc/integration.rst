@@ -24,16 +24,15 @@ icecap-me is delivered as one hard block, ``icecap_me``, of 2585.20 x
    * - Scan chain order
      - ``icecap_me_scan_chains.txt``
 
-The figures below are those of release run ``signoff_8feaa6a`` (commit
-8feaa6a, release 1.6), whose views are listed with their checksums in
-``manifest.txt``, unless a paragraph names another run. The run ended
-SIGNOFF PASS; the project's own clock tree check fails on the insertion
-delay of ``core_clk`` (below). The SRAMs have a typical-only
-view, which the timing models and every figure below that involves the SRAMs
-rest on, so those figures are estimates.
+The figures below are those of release run ``signoff_cff55a0`` (commit
+cff55a0, release 1.7), whose views are listed with their checksums in
+``manifest.txt``, unless a paragraph names another run. The run ended SIGNOFF
+PASS, and every own check of the final layout passes. The SRAMs have a
+typical-only view, which the timing models and every figure below that
+involves the SRAMs rest on, so those figures are estimates.
 
 The constraint files of the views are written from a timing session of the
-final layout with the clock trees in place, so each port budget names the
+final layout with the clock distributions in place, so each port budget names the
 register it counts from, and they source no other file. With the three
 corners loaded they give the worst slacks of the project's own constraints
 to 0.1 ps. Timed one corner at a time, as the sign-off command times the
@@ -54,17 +53,17 @@ Paths between ``core_clk`` and ``reg_clk`` are timed as synchronous paths, with
 both clocks ideal at the pins and the uncertainty of the constraints (0.4 ns
 setup, 50 ps hold). Any offset between the two rising edges at the pins beyond
 that comes out of the worst slacks of these paths in the table below. With the
-sign-off's extraction, ``reg_clk`` may reach its pin at most 0.212 ns before or
-0.219 ns after ``core_clk`` reaches its own.
+sign-off's extraction, ``reg_clk`` may reach its pin at most 0.208 ns before or
+0.218 ns after ``core_clk`` reaches its own.
 
-No clock buffer of the block is stronger than ``clkbuf_8``. The insertion
-delay of ``core_clk`` is above the specification's 3.5 ns by about 1.7 ns at
-the slow corner, so the chip must either feed
-``core_clk`` to this block that much earlier than to neighbours balanced to
-3.5 ns or take the difference out of the interface budgets. The port budgets
-of the constraints count from the block's own mean clock arrival (the
-sign-off rows of the table), and the clock-to-output arcs of the timing
-models include the trees.
+The clocks are distributed by inverter lines of ``clkinv_8`` with the same
+eight stages to every sink (Floorplan, Clock trees). The insertion delay of
+``core_clk`` is at most 3.30 ns at the slow corner by the layout's
+extraction and 3.37 ns by sign-off's, within the specification's 3.5 ns,
+so the chip can balance this block's clock against neighbours at 3.5 ns.
+The port budgets of the constraints count from the block's own mean clock
+arrival (the sign-off rows of the table), and the clock-to-output arcs of
+the timing models include the distributions.
 
 .. list-table::
    :header-rows: 1
@@ -74,53 +73,53 @@ models include the trees.
      - tt 25 C 1.80 V
      - ff -40 C 1.95 V
    * - ``core_clk`` insertion delay, layout extraction
-     - 4.930 (4.714 to 5.210)
-     - 2.625 (2.492 to 2.776)
-     - 1.693 (1.603 to 1.774)
+     - 2.982 (2.685 to 3.298)
+     - 1.625 (1.458 to 1.796)
+     - 1.053 (0.946 to 1.160)
    * - ``core_clk`` insertion delay, sign-off extraction
-     - 5.028 (4.799 to 5.345)
-     - 2.707 (2.568 to 2.890)
-     - 1.744 (1.651 to 1.862)
+     - 3.042 (2.734 to 3.367)
+     - 1.667 (1.492 to 1.843)
+     - 1.079 (0.966 to 1.189)
    * - ``core_clk`` skew, layout / sign-off extraction
-     - 0.496 / 0.546
-     - 0.284 / 0.322
-     - 0.171 / 0.212
+     - 0.613 / 0.633
+     - 0.338 / 0.351
+     - 0.214 / 0.223
    * - ``reg_clk`` insertion delay, layout extraction
-     - 5.002 (4.837 to 5.042)
-     - 2.693 (2.612 to 2.713)
-     - 1.772 (1.715 to 1.786)
+     - 2.863 (2.740 to 2.970)
+     - 1.574 (1.497 to 1.636)
+     - 1.010 (0.951 to 1.050)
    * - ``reg_clk`` insertion delay, sign-off extraction
-     - 4.968 (4.884 to 4.991)
-     - 2.685 (2.656 to 2.697)
-     - 1.770 (1.746 to 1.778)
+     - 2.993 (2.851 to 3.120)
+     - 1.659 (1.576 to 1.734)
+     - 1.062 (1.007 to 1.112)
    * - ``reg_clk`` skew, layout / sign-off extraction
-     - 0.205 / 0.107
-     - 0.102 / 0.041
-     - 0.071 / 0.033
+     - 0.230 / 0.269
+     - 0.139 / 0.158
+     - 0.099 / 0.105
    * - ``pix_clk`` insertion delay, layout extraction
-     - 4.947 (4.921 to 5.104)
-     - 2.664 (2.647 to 2.753)
-     - 1.746 (1.734 to 1.793)
+     - 2.870 (2.786 to 2.905)
+     - 1.573 (1.529 to 1.592)
+     - 1.029 (0.990 to 1.039)
    * - ``pix_clk`` insertion delay, sign-off extraction
-     - 5.059 (5.026 to 5.228)
-     - 2.748 (2.726 to 2.842)
-     - 1.801 (1.786 to 1.850)
+     - 2.944 (2.854 to 2.981)
+     - 1.628 (1.579 to 1.647)
+     - 1.064 (1.021 to 1.074)
    * - ``pix_clk`` skew, layout / sign-off extraction
-     - 0.183 / 0.203
-     - 0.106 / 0.115
-     - 0.059 / 0.063
+     - 0.119 / 0.127
+     - 0.063 / 0.069
+     - 0.049 / 0.053
    * - ``reg_clk`` to ``core_clk``, worst setup / hold slack, sign-off
        extraction
-     - 9.065 / 0.523
-     - 10.996 / 0.305
-     - 11.676 / 0.212
+     - 9.237 / 0.734
+     - 11.124 / 0.398
+     - 11.848 / 0.208
    * - ``core_clk`` to ``reg_clk``, worst setup / hold slack, sign-off
        extraction
-     - 2.710 / 1.021
-     - 4.324 / 0.455
-     - 5.080 / 0.219
+     - 3.261 / 0.845
+     - 4.703 / 0.367
+     - 5.210 / 0.218
 
-All figures are from the final layout of run ``signoff_8feaa6a`` in the
+All figures are from the final layout of run ``signoff_cff55a0`` in the
 functional mode, written by ``make clock-figures`` (``scripts/clock_figures.tcl``,
 one corner and one extraction a session). An insertion delay is the mean
 over the clock's sinks, with the earliest and latest in parentheses. Each
@@ -134,10 +133,10 @@ is that of the sign-off command, which times the block. The layout
 extraction's ss figures equal those of the layout's final report and of the
 clock tree check, and the sign-off means agree within 1 ps with the clock
 arrivals of the sign-off report, which also count the lockup latches but not
-the SRAM clock pins. The trees are the same in scan shift, and the sign-off
+the SRAM clock pins. The distributions are the same in scan shift, and the sign-off
 report gives the same arrivals there.
 
-The sign-off report gives a ``core_clk`` skew of 0.906 ns at ss. It counts the
+The sign-off report gives a ``core_clk`` skew of 0.687 ns at ss. It counts the
 two lockup latches on ``core_clk`` (``scan_lockup_1_0`` and
 ``scan_lockup_5_1``), which open on the falling edge, and leaves out the SRAM
 clock pins.
@@ -237,7 +236,7 @@ Power and IR drop
 Power was computed by the sign-off command on the final netlist with its
 parasitics at tt 25 C 1.80 V in the functional mode, from the activity of the
 testbench's workload (``test=workload``, 6.48 ms at the signed-off periods,
-100% of the 218,431 pins annotated), in run ``signoff_8feaa6a``. The SRAM
+100% of the 207,692 pins annotated), in run ``signoff_cff55a0``. The SRAM
 share rests on the macro's typical-only view, and the sign-off configuration
 adds the specification's 6 mW to each SRAM on top of it, so the total is an
 estimate.
@@ -248,18 +247,20 @@ estimate.
    * - Part
      - Power (mW)
    * - Clock network
-     - 10.8
+     - 8.9
    * - Sequential cells
      - 8.9
    * - Combinational cells
-     - 1.2
+     - 1.1
    * - Ten SRAMs, from their typical view with 6 mW each added
      - 101.6
    * - Total
-     - 122.5
+     - 120.5
 
-The static IR drop of that total, with each SRAM at 10.16 mW, is 1.79 mV
-(0.10%) on ``vccd1`` and 1.64 mV (0.09%) on ``vssd1`` at 1.80 V. Within the
+The static IR drop of that total, with each SRAM at 10.16 mW, is 3.31 mV
+(0.18%) on ``vccd1`` and 2.96 mV (0.16%) on ``vssd1`` at 1.80 V, both at the
+first spine inverters of the clock distributions in the middle of the
+central channel. Within the
 block the central channel's rails are fed from the met4 straps of the vertical
 channels, up to about 260 um away. The sign-off command feeds each net along
 the whole length of every one of its met5 straps, which stands for a chip grid
@@ -401,18 +402,16 @@ Each lockup latch (``dlxtn_1``) is transparent while the clock of the domain
 that ends is low. The chains are stitched by location, so their contents
 change with every layout. The test program must take them from the chain file
 of the views (``icecap_me_scan_chains.txt``), which lists every element in
-shift order with its clock. In run ``signoff_8feaa6a`` shift-mode timing met
-setup by 18.4 ns at ss and hold by 0.126 ns at ff, and the scan shift
+shift order with its clock. In run ``signoff_cff55a0`` shift-mode timing met
+setup by 16.7 ns at ss and hold by 0.141 ns at ff, and the scan shift
 simulation of the final netlist passed every chain in 4,458 cycles with the
 resets held high.
 
 Open items
 ----------
 
-The following items of run ``signoff_8feaa6a`` concern the chip:
+The following items of run ``signoff_cff55a0`` concern the chip:
 
-* The ``core_clk`` insertion delay of 5.210 ns at most at ss (mean 4.930 by the
-  clock tree check) is above the specification's 3.5 ns.
 * Power, IR drop and the SRAM paths of the timing models rest on the SRAM's
   typical-only view and are estimates.
 * The IR drop assumes a supply that meets every strap along its whole

@@ -1,6 +1,53 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 is commit cff55a0. Its release run is ``signoff_cff55a0``:
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of cff55a0 with an
+empty ``build/``, then ``make views VIEWS_RUN=signoff_cff55a0``, ``make
+clock-figures`` and ``make picture`` on the same build
+(``runs/signoff_cff55a0.rst``). The commits after cff55a0 record that run.
+Against release 1.6 the RTL, constraints, synthesis, floorplan and placement
+are the same. Changed are:
+
+* the clock trees: ``core_clk``, ``reg_clk`` and ``pix_clk`` are designed
+  distributions of ``clkinv_8`` lines with the same eight stages to every
+  sink, balanced by structure and by cell size (Floorplan, Clock trees),
+  in place of the tree builder and its routed repair;
+* the insertion delay budget, redone from the Liberty tables stage by stage
+  with inverters (Floorplan, Insertion delay budget);
+* the setup repair on the global routes, which changes only the cells of
+  failing paths and moves no cell, and the layer relief, which goes on
+  through rounds without gain;
+* the routed alignment of ``reg_clk``, which takes root buffers out as well
+  as in, and aims 0.035 ns before ``core_clk``'s mean;
+* the clock tree check, which also fails on any clock pin after an odd
+  number of inversions, and its self test, which takes one inverter out.
+
+Sign-off passed all 29 of its checks that had something to judge, and every
+own check passes, the clock tree check included. Measured against 1.6 (run
+``signoff_8feaa6a``):
+
+* ``core_clk`` insertion delay 3.298 ns at most (5.210), mean 2.982
+  (4.930), spread 0.613 ns (0.496), own check at ss; 3.367 ns at most by
+  sign-off's extraction;
+* ``reg_clk`` 0.05 ns before ``core_clk`` by sign-off's extraction and
+  0.12 ns before by the flow's (0.06 ns before and 0.07 ns after);
+* setup +0.140 ns at ss (+1.011), hold +0.141 ns at ff (+0.126), hold
+  buffers 1.64% (3.73%);
+* global-route overflow 7 tracks after the tree (46), 9 after the repair
+  (4), 0 ahead of detailed routing (0);
+* cell area 0.783 mm2 (0.814), power 120.5 mW (122.5), IR drop 0.18%
+  (0.10%).
+
+Nothing stays open in ``signoff/pending``. A first whole run of the
+distribution, ``signoff_971ad3f`` at commit 971ad3f, also ended SIGNOFF PASS
+with every own check passing, but put ``reg_clk`` 0.23 ns after
+``core_clk`` by sign-off's extraction, which commit cff55a0 mends (run
+``clock_inverters``). The known weaknesses are listed in Known weaknesses.
+
 Release 1.6
 -----------
 
@@ -16,8 +63,14 @@ worst slack, and the ``core_clk`` spread stayed at 0.685 ns against the
 the clock figures of the integration notes, and a window option of the
 layout picture.
 
-Sign-off passed all 29 of its checks that had something to judge. Measured
-against 1.5 (run ``signoff_217ed2c``):
+Sign-off passed all 29 of its checks that had something to judge, among
+them lock, bench, gate-level simulation, coverage, mutants, equivalence, RTL
+match, crossings, setup and hold in both modes at every corner, electrical
+limits, clocks, power, IR drop, routing, DRC, antennas and LVS. The scan
+shift simulation through all eight chains, the four-state simulation of the
+final netlist, the current density check, the global route's overflow check
+and the cell check of every netlist pass. Measured against 1.5 (run
+``signoff_217ed2c``):
 
 * ``core_clk`` spread 0.496 ns (0.685), insertion delay 5.210 ns at most,
   mean 4.930 (5.128, 4.771), own check at ss;
@@ -27,9 +80,56 @@ against 1.5 (run ``signoff_217ed2c``):
   tree 46 (46);
 * IR drop 0.099% (0.100%), power 122.5 mW (122.7).
 
-Open in 1.6 (``signoff/pending``): the ``core_clk`` insertion delay,
-5.210 ns against 3.5 ns, which the closure issue lets stand. Known
-weaknesses are those of 1.5, but for the thin spread margin.
+Open in 1.6: the ``core_clk`` insertion delay, 5.210 ns against 3.5 ns,
+which stayed open in ``signoff/pending``. Its known weaknesses were those of
+1.5 but for the thin spread margin: the tree builder's swings of up to 3 ns
+with small changes of its input, the favourable placement draw, and a
+routed clock repair whose result depended on the routes.
+
+Known weaknesses
+----------------
+
+These weaknesses apply to release 1.7 (run ``signoff_cff55a0``).
+
+* The overflow of the global route after its repair moves by hundreds of
+  tracks with small changes of the clock distribution, always in the
+  datapath stub of channel 3 (2 to 264 tracks over trials B to K of run
+  ``clock_inverters``). On the release draw the layer relief took 13 rounds
+  and 35 nets to clear the last 9 tracks.
+* The release's placement draw is the most favourable known. With the same
+  flow, draws 2 and 3 keep 449 and 280 tracks of overflow ahead of detailed
+  routing (run ``clock_inverters``), and with the flow of 1.4 the other
+  five draws kept 638 to 2,216 (run ``layer_relief``). The insertion delay
+  and spread of the distribution were within 0.07 ns on all three draws at
+  the tree.
+* The ``core_clk`` spread is 0.613 ns against 0.7 ns by the own check. The
+  earliest registers sit behind light cells that are already at the small
+  sizes, and the sizing on the routed layout aims at the latest sink less
+  0.1 ns, so a later layout may land nearer the limit.
+* Setup at ss has 0.140 ns in hand (1.011 ns in 1.6), on a path from the
+  line counter to the register file and back whose launch comes 0.29 ns
+  after its capture. The repair on the global routes now changes only the
+  cells of failing paths.
+* The insertion delay budget takes every stage at its load limit and the
+  wire at 0.21 fF/um, and reads the delays from the tables without
+  crosstalk. The latest register's stages came within 0.07 ns of it (run
+  ``clock_inverters``, Budget and measured stages).
+* ``reg_clk``'s root chain moves its mean arrival in steps of 0.29 ns at ss,
+  so the alignment lands anywhere within half a step of its aim.
+* Five mutants survive, each listed with its reason (Surviving mutants of
+  run signoff_588750d).
+* The testbench runs only the 80-lane build, since it may not override
+  parameters.
+* SRAM timing, power and IR figures rest on the macro's typical-only view
+  and are estimates (run ``signoff_cff55a0``).
+* The antenna areas of the SRAM LEF are assumed (Floorplan, Macro
+  placement).
+* The IR drop is computed with the supply fed over all of the block's met5
+  pins. The current density check therefore sees the most current in the
+  via4 arrays at the SRAM rings, where the sign-off model feeds each macro
+  at the middle of its ring sides (run ``signoff_cff55a0``).
+* The four-state simulation covers an idle block after reset with register
+  reads, not traffic (run ``signoff_cff55a0``).
 
 Release 1.5
 -----------
@@ -47,19 +147,22 @@ the global route stage:
   (met1 across, met2 upright) in the longest run is moved to met3 and met4
   and routed again, in up to four rounds and for at most 50 nets in all.
   The routes after the repair overflowed by 4 tracks on four edges, each
-  with the usage of both layers within their capacity; one round moved four
-  nets and left no overflow, and detailed routing ended clean;
+  with the usage of met2 and met4 together within their capacity; one round
+  moved four nets and left no overflow, and detailed routing ended clean;
 * the global router's congestion markers are cleared before each route
   after the first, since the router writes an earlier route's markers into
   the report of a route that ends without overflow;
 * the overflow check of the global route stage holds the table of the routes
   kept for detailed routing to the last relief route.
 
+The routes differ from those of 1.4 from the relief on (Global-route
+overflow, Layer relief).
+
 Sign-off passed all 29 of its checks that had something to judge. Measured
 against 1.4 (run ``signoff_6a3f96f``):
 
 * global-route overflow ahead of detailed routing 0 tracks (4), after the
-  tree 46 (46);
+  tree 46 (46), all over the reserve;
 * setup +0.984 ns at ss (+1.102), hold +0.139 ns at ff (+0.136), hold
   buffers 3.50% (3.78%);
 * ``core_clk`` insertion delay 5.128 ns at most, mean 4.771 (5.184, 4.922),
@@ -67,8 +170,8 @@ against 1.4 (run ``signoff_6a3f96f``):
 * IR drop 0.100% (0.099%), power 122.7 mW (122.5), worst current density
   ratio 0.512 (0.512).
 
-Open in 1.5 (``signoff/pending``): the ``core_clk`` insertion delay, 5.128 ns
-against 3.5 ns, which the closure issue lets stand.
+Open in 1.5: the ``core_clk`` insertion delay, 5.128 ns against 3.5 ns,
+which stays open in ``signoff/pending``.
 
 Known weaknesses of 1.5 are those of 1.4, and: the relief is bounded and
 takes on the last few edges only; without the bound it lowered the other
@@ -353,8 +456,8 @@ Each item stands in ``signoff/pending``:
   and met4 is low by whole tracks. Detailed routing clears it (run
   ``route_overflow``).
 
-Known weaknesses
-~~~~~~~~~~~~~~~~
+Known weaknesses of 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 * The tree builder's result swings by up to 3 ns with small changes of its
   input; a changed netlist or placement may land elsewhere.
@@ -390,3 +493,68 @@ Next release
   overflow.
 * A limits pass after the shift-mode hold repair that counts only pins that
   the repair can mend.
+
+Release run
+-----------
+
+A release run is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone
+of the release commit with an empty ``build/``, then ``make views
+VIEWS_RUN=signoff_<commit>`` on the same build and, from release 1.6 on,
+``make clock-figures``, and from release 1.7 on ``make picture``, whose
+``final.png`` is the README's picture.
+
+``make signoff`` builds the layout from the netlist to the GDS and the
+hand-off views, and runs ``signoff run signoff/icecap_me.toml`` (every check,
+both modes) into ``build/signoff/full``. It then runs the own checks of the
+final layout, each with its self test: the cell check of every netlist, the
+clock tree check, the scan shift simulation, the four-state simulation and
+the current density check of every supply segment of sign-off's IR run
+against the technology LEF's DC limits. Every step runs, and the target
+fails if any of them fails.
+
+``make views`` writes to ``build/views`` the hand-off views of the final
+layout (GDS, abstract LEF, netlist, SPEF and Liberty models at ss, tt and
+ff, the constraints of both modes as timed, the scan chain order) with
+``manifest.txt``, which names the run and commit. Each model is written in a
+session of its own. Every view is read back by a second tool before the
+manifest is written:
+
+* the GDS by KLayout (the file that DRC and LVS read, every cell with its
+  layout),
+* the abstract by OpenROAD's reader (pins, antenna areas, obstructions, met5
+  straps),
+* the models and constraints by the open timer (clock insertion and port
+  arcs against the layout, worst slacks against the project's constraints).
+
+Each of these checks is seen failing on a bad copy.
+
+``make clock-figures`` runs after ``make views`` and ``make signoff``. It
+writes each clock's insertion delay and skew and the worst slacks between
+``core_clk`` and ``reg_clk`` at ss, tt and ff, on the flow's and on
+sign-off's extraction, to ``build/views/work/clock_figures.txt``. These are
+the clock figures of the integration notes.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e26797d. Its netlist has 36,899 cells by the
+unit report (36,889 by sign-off's count), 17,429 of them flip-flops. The
+outline derived from it at a planned starting utilization of 45% is frozen
+with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 2585.20 x 1768.00 um
+   * - Core
+     - 2564.96 x 1697.28 um (624 rows)
+   * - Starting utilization
+     - 43.9% (0.662 mm2 of cells beside 2.845 mm2 of macros)
+
+The row count follows the global-route grid and the macros' grid phase,
+which puts the starting utilization 1.1 points under the planned 45%
+(Floorplan, Outline). From the freeze on, an RTL change needs a reason from
+a report, a review finding or a failing test, named in its commit.

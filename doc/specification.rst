@@ -27,9 +27,9 @@ Clocks and modes
 
 ``reg_clk`` is ``core_clk`` divided by two, with rising edges aligned, so
 paths between the two are timed as synchronous paths. The ``reg_clk`` and
-``pix_clk`` trees are delayed at their roots to the mean latency of the
-``core_clk`` tree at the slow corner (floorplan document, Clock trees). The
-latencies of the final layout are given in the integration notes.
+``pix_clk`` distributions are delayed at their roots to the mean latency of
+the ``core_clk`` distribution at the slow corner (Floorplan, Clock trees).
+The latencies of the final layout are given in the integration notes.
 ``pix_clk`` meets the core only in the pixel FIFO.
 
 In mode ``func`` the clocks run as above with ``test_mode`` and ``scan_en``

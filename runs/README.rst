@@ -355,3 +355,28 @@ whole run, which the sign-off's ``record`` check compares.
      - 0 for H to K
      - 0.780 mm2 of cells (trial K)
      - ``clock_inverters.rst``
+   * - ``signoff_971ad3f``
+     - 971ad3f
+     - ``make signoff`` and ``make clock-figures`` from a clean checkout,
+       recorded: SIGNOFF PASS and every own check passing, not released,
+       since ``reg_clk`` arrived 0.23 ns after ``core_clk`` by sign-off's
+       extraction
+     - +0.149
+     - 0
+     - +0.141
+     - 7 after the tree, 0 before detailed routing (9 before the relief)
+     - 0
+     - 0.783 mm2 of cells
+     - ``clock_inverters.rst`` (Trials)
+   * - ``signoff_cff55a0``
+     - cff55a0
+     - ``make signoff``, ``make views``, ``make clock-figures`` and ``make
+       picture`` from a clean checkout, recorded: the release run of 1.7,
+       SIGNOFF PASS with the lock compared and every own check passing
+     - +0.140
+     - 0
+     - +0.141
+     - 7 after the tree, 0 before detailed routing (9 before the relief)
+     - 0
+     - 0.783 mm2 of cells
+     - ``signoff_cff55a0.rst``

@@ -159,6 +159,35 @@ cut to ``clkbuf_1`` and ``clkbuf_2``. Trial K holds leaf buffers to
 (``--only slack,electrical,clocks,ir``) passed all four, with setup
 +0.149 ns and hold +0.141 ns.
 
+The flow of trial K, committed as 971ad3f, then ran whole from a fresh
+clone (run ``signoff_971ad3f``, ``make signoff SIGNOFF_FLAGS=--record``):
+SIGNOFF PASS with 29 checks, every own check passing, and the figures of
+trial K. ``make clock-figures`` then showed ``reg_clk`` 0.23 ns after
+``core_clk`` by sign-off's extraction (3.274 against 3.042 ns at ss) and
+0.16 ns after by the flow's, past the 0.2 ns target. Sign-off's extraction
+reads the distribution of ``reg_clk`` 0.13 ns slower than the flow's and
+that of ``core_clk`` 0.06 ns slower, where the tree builder's trees had read
+the other way, and the routed alignment could only add buffers. In trial L1
+the alignment also takes buffers out of the root chain and aims 0.035 ns
+before ``core_clk``'s mean (commit cff55a0); run from that run's routed
+layout, it took one buffer out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``reg_clk`` mean against ``core_clk``'s at ss (ns)
+     - flow's extraction
+     - sign-off's extraction
+   * - ``signoff_971ad3f``
+     - +0.162 (3.145, 2.983)
+     - +0.232 (3.274, 3.042)
+   * - trial L1
+     - -0.119 (2.863, 2.982)
+     - -0.049 (2.993, 3.042)
+
+In trial L1 sign-off's slack and clocks checks passed, with setup
++0.140 ns and hold +0.141 ns.
+
 Tried and not kept:
 
 * The nets that run 400 um or more along a channel on met3 and met4 ahead

@@ -1,16 +1,16 @@
 name,figure,value
 icecap_me,bench_mb_interval_cycles,81
 icecap_me,bench_row_latency_cycles,1523
-icecap_me,cell_area_um2,813599
+icecap_me,cell_area_um2,783276
 icecap_me,core_area_um2,4.35346e+06
 icecap_me,die_area_um2,4.57063e+06
 icecap_me,excepted_endpoints,56
 icecap_me,exceptions,8
-icecap_me,hold_slack_ns,0.126103
+icecap_me,hold_slack_ns,0.140711
 icecap_me,max_delays_ns,13.33
 icecap_me,period_ns,13.33
-icecap_me,power_mw,122.488
-icecap_me,setup_slack_ns,1.01135
+icecap_me,power_mw,120.522
+icecap_me,setup_slack_ns,0.139638
 icecap_me,synth_cells,36889
-icecap_me,timed_endpoints,83585
-icecap_me,wire_length_um,3.96628e+06
+icecap_me,timed_endpoints,83603
+icecap_me,wire_length_um,3.80362e+06
