@@ -1,7 +1,7 @@
 PNR_DIR ?= build/pnr
 PNR_THREADS ?= 8
 PNR_FLOW := flow/icecap_me
-PNR_COMMON := $(PNR_FLOW)/setup.tcl tools/layout_hooks.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/gates.tcl flow/lib/reports.tcl flow/lib/clock.tcl
+PNR_COMMON := $(PNR_FLOW)/setup.tcl tools/layout_hooks.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/gates.tcl flow/lib/reports.tcl flow/lib/clock.tcl flow/lib/reset.tcl
 PNR_MACRO_LEF := $(PNR_DIR)/macros/$(SRAM).lef
 PNR_CELL_LEF := $(PNR_DIR)/cells/$(notdir $(CELL_LEF))
 PNR_MACRO_LIB := $(PNR_DIR)/macros/$(notdir $(SRAM_LIB))

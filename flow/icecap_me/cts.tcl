@@ -68,6 +68,7 @@ report_clock_trees {core_clk reg_clk pix_clk} $corners
 report_clock_skew -digits 3
 report_hold_buffers hold*
 report_design_area
+report_reset_trees $reset_synchronizers slow
 
 write_db $build_dir/3_cts.odb
 write_def $build_dir/3_cts.def

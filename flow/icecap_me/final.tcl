@@ -31,3 +31,4 @@ foreach clock {core_clk reg_clk pix_clk} {
 report_hold_buffers hold*
 report_design_area
 check_antennas
+report_reset_trees $reset_synchronizers slow

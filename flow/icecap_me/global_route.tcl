@@ -131,6 +131,7 @@ report_corner_slacks $corners
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3
 report_design_area
 report_unit_slack $build_dir/4_groute_units.txt
+report_reset_trees $reset_synchronizers slow
 
 write_db $build_dir/4_groute.odb
 write_def $build_dir/4_groute.def

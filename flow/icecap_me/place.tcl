@@ -49,10 +49,20 @@ set pin_buffers [buffer_sram_pins $sram_master {addr0* wmask0* addr1*} $pin_buff
 puts "SRAM pin buffers: $pin_buffers"
 set_dont_touch [get_cells pin_buffer_*]
 
-# High-fanout nets such as the synchronized resets get buffer trees, not
-# chains: the bound holds in the layout only, the constraints set none. The
-# test_mode net is held constant by the constraints but switches on the
-# tester, so it is repaired too.
+# Each synchronized reset gets a tree of buffers from its sinks up, which
+# repair leaves as built: repair by fanout and slew led its net from sink to
+# sink in a chain. The tree's levels keep within the limits by their settings.
+set marks [landmarks $macro_columns]
+foreach synchronizer $reset_synchronizers {
+    puts "$synchronizer distribution: [build_reset_distribution $synchronizer $marks $reset_levels $reset_root \
+        $reset_wire_cap]"
+    set_dont_touch [get_cells [reset_prefix $synchronizer]_*]
+    set_dont_touch [get_nets [reset_prefix $synchronizer]_*]
+}
+
+# Other high-fanout nets get buffer trees, not chains: the bound holds in the
+# layout only, the constraints set none. The test_mode net is held constant
+# by the constraints but switches on the tester, so it is repaired too.
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
 repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
@@ -78,6 +88,7 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -dig
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 report_unit_slack $build_dir/2_place_units.txt
+report_reset_trees $reset_synchronizers
 
 write_db $build_dir/2_place.odb
 write_def $build_dir/2_place.def

@@ -6,6 +6,7 @@ source $root/flow/lib/gates.tcl
 source $root/flow/lib/scan.tcl
 source $root/flow/lib/reports.tcl
 source $root/flow/lib/clock.tcl
+source $root/flow/lib/reset.tcl
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -232,6 +233,19 @@ set clock_sink_slew 0.20
 set clock_wire_cap 0.00021
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
+
+# reset distribution: the buffer of each level from the sinks up, and the load
+# (pF, slow corner estimate), span (um, half perimeter) and fanout that it
+# drives; the last level repeats until the root at the bypass mux, with its
+# load and fanout, can drive what is left
+set reset_synchronizers {u_core_reset_sync u_reg_reset_sync u_pix_reset_sync}
+set reset_levels {
+    leaf {sky130_fd_sc_hd__buf_8 0.10 250 16}
+    branch {sky130_fd_sc_hd__buf_8 0.12 600 12}
+    trunk {sky130_fd_sc_hd__buf_8 0.15 5000 4}
+}
+set reset_root {sky130_fd_sc_hd__buf_8 0.15 4}
+set reset_wire_cap 0.00021
 
 # reg_clk is edge-aligned with core_clk: its mean latency is to be within
 # 0.2 ns of core_clk's. Sign-off's extraction reads reg_clk's distribution
