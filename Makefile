@@ -115,6 +115,7 @@ FORCE:
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/views.mk
+-include flow/draws.mk
 -include scripts/netlist_checks.mk
 
 # sign-off of the function: lock, design, testbench, coverage and mutants

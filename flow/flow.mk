@@ -1,5 +1,6 @@
 PNR_DIR ?= build/pnr
-PNR_THREADS ?= 8
+PNR_THREADS ?= 4
+PNR_PLACE_SEED ?= 1
 PNR_FLOW := flow/icecap_me
 PNR_COMMON := $(PNR_FLOW)/setup.tcl tools/layout_hooks.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/gates.tcl flow/lib/reports.tcl flow/lib/clock.tcl flow/lib/reset.tcl
 PNR_MACRO_LEF := $(PNR_DIR)/macros/$(SRAM).lef
@@ -14,7 +15,8 @@ PNR_ENV = PNR_DIR=$(PNR_DIR) \
 	PNR_SRAM_LEF=$(PNR_MACRO_LEF) \
 	PNR_CELL_LEF=$(PNR_CELL_LEF) \
 	PNR_SRAM_LIB=$(PNR_MACRO_LIB) \
-	PNR_THREADS=$(PNR_THREADS)
+	PNR_THREADS=$(PNR_THREADS) \
+	PNR_PLACE_SEED=$(PNR_PLACE_SEED)
 
 # run a layout script; the log stays beside the database
 define PNR_STEP
@@ -86,7 +88,7 @@ $(PNR_DIR)/4_groute.odb: $(PNR_DIR)/3_shift.odb $(PNR_FLOW)/global_route.tcl $(P
 		--tree $(PNR_DIR)/4_groute_overflow.txt --repaired $(PNR_DIR)/4_groute_bad_overflow.txt \
 		> $(PNR_DIR)/4_groute_bad_overflow.log
 	grep '^FAIL  overflow kept for detailed routing' $(PNR_DIR)/4_groute_bad_overflow.log
-	grep '^slack ' $(PNR_DIR)/4_groute.log
+	grep -E '^(slack|clock|hold) ' $(PNR_DIR)/4_groute.log
 
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_groute.odb $(PNR_FLOW)/route.tcl $(PNR_COMMON)
 	$(call PNR_STEP,$(PNR_FLOW)/route.tcl,5_route)

@@ -128,6 +128,8 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 report_corner_slacks $corners
+report_clock_trees {core_clk reg_clk pix_clk} slow
+report_hold_buffers hold*
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3
 report_design_area
 report_unit_slack $build_dir/4_groute_units.txt

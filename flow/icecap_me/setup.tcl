@@ -24,7 +24,7 @@ set netlist [setting PNR_NETLIST $root/build/synth/icecap_me.v]
 set sdc_file [setting PNR_SDC $root/constraints/icecap_me.sdc]
 set shift_sdc_file [setting PNR_SHIFT_SDC $root/constraints/icecap_me_shift.sdc]
 set dont_use_file [setting PNR_DONT_USE $root/build/cells/dont_use.txt]
-set threads [setting PNR_THREADS 8]
+set threads [setting PNR_THREADS 4]
 
 # kit views; the SRAM and cell LEFs are the run-time copies made by the flow
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
@@ -272,7 +272,7 @@ set routed_slew_margin 10
 
 # placement
 set place_density 0.62
-set place_seed 1
+set place_seed [setting PNR_PLACE_SEED 1]
 set max_fanout 16
 
 # The estimates before routing read slews and loads low against extraction,
