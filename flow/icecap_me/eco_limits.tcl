@@ -21,7 +21,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 remove_fillers
 repair_routed_limits $extraction_rules.max.calibre $setup_margin $routed_slew_margin $route_time_limit
 
-filler_placement $filler_cells
+place_fillers
 global_connect
 check_supplies $power_net $ground_net
 check_placement -verbose

@@ -28,7 +28,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
     -droute_time_limit $route_time_limit -verbose 1
 
 # fillers and supplies again
-filler_placement $filler_cells
+place_fillers
 global_connect
 check_supplies $power_net $ground_net
 check_placement -verbose

@@ -25,7 +25,7 @@ detailed_route -output_drc $build_dir/5_route_drc.rpt -bottom_routing_layer $bot
     -top_routing_layer $top_layer -droute_time_limit $route_time_limit -verbose 1
 
 # filler cells after the route, then the supplies of every cell
-filler_placement $filler_cells
+place_fillers
 global_connect
 check_supplies $power_net $ground_net
 check_antennas

@@ -179,7 +179,14 @@ set relief_rounds 30
 set relief_max_nets 50
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
-set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+# Free row space takes decap cells after routing, since they have no shapes
+# above li1 but their rails. fill_2 and fill_1 take the gaps that are left.
+set filler_cells {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+    sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+set padding_filler sky130_fd_sc_hd__fill_1
 set route_time_limit 3600
 
 # wire parasitics for estimates, from the kit's max extraction rules at
@@ -332,4 +339,50 @@ proc open_routed_layout {stage {sdc ""}} {
     set_propagated_clock [all_clocks]
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_placement_padding -masters $::padded_cells -left 1 -right 1
+}
+
+# Decap cells break the npc.2 spacing beside and2_0 too, so the free site on
+# either side of each padded cell takes a fill_1 before the rows are filled.
+proc place_fillers {} {
+    set block [ord::get_db_block]
+    set spacer [[ord::get_db] findMaster $::padding_filler]
+    set site_width [$spacer getWidth]
+
+    # sites beside the padded cells
+    set sites {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $::padded_cells} {
+            set box [$inst getBBox]
+            foreach x [list [expr {[$box xMin] - $site_width}] [$box xMax]] {
+                dict set sites "$x [$box yMin]" {}
+            }
+        }
+    }
+
+    # those that lie in a row and under no cell
+    set free {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        foreach site [dict keys $sites] {
+            lassign $site x y
+            if {$y == [$box yMin] && $x >= [$box xMin] && $x + $site_width <= [$box xMax]} {
+                dict set free $site [$row getOrient]
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+            dict unset free "$x [$box yMin]"
+        }
+    }
+
+    dict for {site orient} $free {
+        set inst [odb::dbInst_create $block $spacer FILLER_padding_[lindex $site 0]_[lindex $site 1]]
+        $inst setOrient $orient
+        $inst setLocation {*}$site
+        $inst setPlacementStatus PLACED
+    }
+    puts "fill beside padded cells: [dict size $free] of [dict size $sites] sites"
+    filler_placement $::filler_cells
 }
