@@ -123,6 +123,37 @@ foreach inst [$block getInsts] {
     dict lappend region_insts [unit_of [$inst getName]] $inst
 }
 
+# The register file's cells on the core clock stand with the units that read
+# them, so that a path through them does not cross the die and back.
+# A load in a region that is not followed counts for the register file's own.
+lassign $reader_placed unit clock followed
+foreach {name region} $regions {
+    if {$unit in [dict get $region units]} {
+        set home $name
+    }
+}
+set cell_region [dict create]
+foreach {name region} $regions {
+    foreach other [dict get $region units] {
+        if {$other ne $unit && [dict exists $region_insts $other]} {
+            foreach inst [dict get $region_insts $other] {
+                dict set cell_region $inst [expr {$name in $followed ? $name : $home}]
+            }
+        }
+    }
+}
+set reader_cells [reader_regions [dict get $region_insts $unit] $clock $home $cell_region]
+set taken [dict create]
+dict for {name cells} $reader_cells {
+    foreach inst $cells {
+        dict set taken $inst 1
+    }
+    puts "$unit cells with their readers in region $name: [llength $cells]"
+}
+dict set region_insts $unit [lmap inst [dict get $region_insts $unit] {
+    expr {[dict exists $taken $inst] ? [continue] : $inst}
+}]
+
 foreach {name region} $regions {
     set db_region [odb::dbRegion_create $block $name]
     foreach box [dict get $region boxes] {
@@ -137,6 +168,12 @@ foreach {name region} $regions {
             continue
         }
         foreach inst [dict get $region_insts $unit] {
+            $group addInst $inst
+            incr count
+        }
+    }
+    if {[dict exists $reader_cells $name]} {
+        foreach inst [dict get $reader_cells $name] {
             $group addInst $inst
             incr count
         }

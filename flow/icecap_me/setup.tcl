@@ -130,6 +130,10 @@ set regions {
     }
 }
 
+# the register file's cells on the core clock that stand with their readers,
+# and the regions of the readers they follow
+set reader_placed {u_registers core_clk {front coarse}}
+
 # region edges in the central channel, placed so that the front, coarse and
 # search regions keep the areas planned for them (Floorplan, Regions)
 set region_edges {

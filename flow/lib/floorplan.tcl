@@ -20,6 +20,90 @@ proc unit_of {name} {
     return ""
 }
 
+# Cells of a unit that go with the readers of their outputs. Flip-flops on
+# the other clocks stay home. Every other cell takes the region that most of
+# its loads are in: a load in another unit counts for that unit's region, and
+# a load in this unit for the region its cell has taken so far. Returns a dict
+# of region and cells, home cells left out.
+proc reader_regions {insts clock home cell_region} {
+    set clock_net [port_net $clock]
+    set region [dict create]
+    set movable {}
+    foreach inst $insts {
+        dict set region $inst $home
+        if {![[$inst getMaster] isSequential] || [clock_root_net $inst] eq $clock_net} {
+            lappend movable $inst
+        }
+    }
+    for {set pass 0} {$pass < 50} {incr pass} {
+        set changed 0
+        foreach inst $movable {
+            set votes [dict create]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                if {[llength [[$iterm getNet] getBTerms]]} {
+                    dict incr votes $home
+                }
+                foreach load [[$iterm getNet] getITerms] {
+                    set cell [$load getInst]
+                    if {$cell eq $inst || ![$load isInputSignal]} {
+                        continue
+                    }
+                    if {[dict exists $region $cell]} {
+                        dict incr votes [dict get $region $cell]
+                    } elseif {[dict exists $cell_region $cell]} {
+                        dict incr votes [dict get $cell_region $cell]
+                    }
+                }
+            }
+            if {![dict size $votes]} {
+                continue
+            }
+            set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+            set home_votes [expr {[dict exists $votes $home] ? [dict get $votes $home] : 0}]
+            if {[dict get $votes $best] <= $home_votes} {
+                set best $home
+            }
+            if {[dict get $region $inst] ne $best} {
+                dict set region $inst $best
+                set changed 1
+            }
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    set moved [dict create]
+    dict for {inst name} $region {
+        if {$name ne $home} {
+            dict lappend moved $name $inst
+        }
+    }
+    return $moved
+}
+
+# the net that clocks a flip-flop, traced back through a clock gate
+proc clock_root_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[lsearch -exact {CLK CLK_N GATE GATE_N} [[$iterm getMTerm] getName]] < 0 || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            foreach input [[$driver getInst] getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getBTerms] ne ""} {
+                    return [$input getNet]
+                }
+            }
+        }
+        return $net
+    }
+    return NULL
+}
+
 # dec_ref, dec_cur or bankN from the instance path of an SRAM macro
 proc sram_role {name} {
     switch -glob -- $name {
