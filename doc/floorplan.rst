@@ -179,12 +179,13 @@ built, so that clock, repair and hold buffers stand next to their loads.
      - Area (um2)
      - Starting density
    * - front
-     - ``u_pixel_fifo``, ``u_line_counter``, ``u_decimator``
+     - ``u_pixel_fifo``, ``u_line_counter``, ``u_decimator``, the register
+       file's cells that they read
      - central channel from the west core edge to 192 um short of column 1's
        east edge, west strip stub, channel 1 south stub
-     - 74,156
+     - 77,842
      - 141,131
-     - 53%
+     - 55%
    * - coarse
      - ``u_coarse``, ``u_reference_reader``
      - central channel on to 207 um short of column 2's east edge, channel 2
@@ -212,17 +213,33 @@ built, so that clock, repair and hold buffers stand next to their loads.
      - 59,250
      - 54%
    * - registers
-     - ``u_registers``
+     - ``u_registers`` but for the cells that stand with their readers
      - north 400 um of channel 4
-     - 20,820
+     - 17,083
      - 40,200
-     - 52%
+     - 42%
    * - read_<macro> (ten)
      - read data register of one macro
      - strip beside its ``dout1`` pins
      - 1,161
      - 9,775
      - 12%
+
+The register file's cells on ``core_clk`` that the front units read stand
+with them rather than with the rest of ``u_registers``. These are the staged
+and committed configuration registers and the gates between them and their
+readers, among them the selection of the next frame's configuration that the
+line counter reads in the same cycle as it commits. At the floorplan every
+core_clk cell of the register file takes the region where most of its loads
+stand, among the front and coarse regions. A load in another region counts
+for the register file's own, so the registers that the patch fetch and the
+row writer read stay in channel 4 with the AXI4-Lite pins and the
+``reg_clk`` side. In the release netlist 146 cells so join the front region.
+Before, the line counter's commit reached the register file 1.8 mm away and
+came back within the cycle, the worst setup path of run
+``signoff_cff55a0`` at +0.140 ns. Letting the registers that the patch fetch
+reads join the search region as well took that region's starting density
+past its 60% limit.
 
 Wires crowd where the vertical channels meet the central channel. During
 global placement, cells within 100 um either side of each meeting are held to
@@ -399,6 +416,53 @@ from them.
 
 Taps (``tapvpwrvgnd_1``) stand every 14 um in each row. The macros sit on the
 core edges, so no row shorter than 14 um is left beside them.
+
+Free row space is filled with decap cells (``decap_12``, ``decap_8``,
+``decap_6``, ``decap_4`` and ``decap_3``) after detailed routing and again
+after each repair of the routed layout, with ``fill_2`` and ``fill_1`` in the
+gaps that no decap cell fits. A decap cell has no shapes above li1 but its
+rails, so it can stand under the finished routes. A ``fill_1`` first takes
+the free site on either side of each padded cell (``conb_1``, ``and2_0``),
+because a decap cell that abuts ``and2_0`` breaks the npc.2 spacing (55
+markers in sign-off's DRC of release 1.7's layout filled without it, run
+``decap_fill``).
+
+In run ``signoff_37104c8`` the decap cells take 0.614 mm2 of the rows and
+add 1.99 nF between ``vccd1`` and ``vssd1``, 3.19 pF a row on average, from
+each cell's capacitance at 1.8 V in the typical corner (run ``decap_fill``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Placed
+     - Capacitance each (fF)
+     - Total (pF)
+   * - ``decap_12``
+     - 28,494
+     - 51.70
+     - 1,473.1
+   * - ``decap_8``
+     - 8,324
+     - 31.73
+     - 264.1
+   * - ``decap_6``
+     - 5,578
+     - 21.74
+     - 121.3
+   * - ``decap_4``
+     - 7,030
+     - 11.77
+     - 82.7
+   * - ``decap_3``
+     - 6,953
+     - 6.77
+     - 47.1
+
+The capacitance is that of the gates of each cell's two transistors. Well
+junctions, the grid's own capacitance and the decoupling that idle cells and
+the SRAMs give are not counted. The static drop is the same as with bare
+fill, since the decap cells draw only their leakage.
 
 Scan
 ----
@@ -712,6 +776,106 @@ buffers and one inverter of ``core_clk`` taken out (the one with the fewest
 clock pins below it, 87 on the release layout), where all four items must
 fail.
 
+Reset distribution
+------------------
+
+Each reset synchronizer (``u_core_reset_sync``, ``u_reg_reset_sync`` and
+``u_pix_reset_sync``) drives the asynchronous reset and set pins of its
+domain through its test-mode bypass mux, which stays beside the
+synchronizer. The net after the mux is distributed by a tree of buffers that
+the flow builds at placement, ahead of design repair (``flow/lib/reset.tcl``).
+The sinks are found by query as every load pin of that net: the flip-flops'
+``RESET_B`` and ``SET_B`` pins, and the ``D`` pin of each first stage of a
+synchronizer that takes the same reset into another domain. Buffers that the
+timing-driven global placement left on the net are taken out first.
+
+The tree is built from the sinks up. Each level splits the pins below it by
+zone of the floorplan, as the clock distributions do, within the load, span
+and fanout of its level, and gives each group a buffer. A leaf buffer stands
+at the centre of its sinks. A buffer of a higher level is moved towards the
+mux, along one axis and then the other, as far as its load allows and to a
+point clear of the macros and their halos, so the levels share the way from
+the mux. The trunk level repeats until the pins left fit the root buffer at
+the mux. Every sink of a reset is reached through the same number of
+buffers, all ``buf_8``, so the polarity is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Load at most (pF, estimate at ss)
+     - Span at most (um, half perimeter)
+     - Fanout at most
+     - Place
+   * - leaf
+     - 0.10
+     - 250
+     - 16
+     - centre of its sinks
+   * - branch
+     - 0.12
+     - 600
+     - 12
+     - towards the mux
+   * - trunk, repeated
+     - 0.15
+     - 5000
+     - 4
+     - towards the mux
+   * - root
+     - 0.15
+     - none
+     - 4
+     - at the mux
+
+The cells and nets of the trees are kept from repair from placement on, so
+they stay within the slew and load limits by their settings alone. Left to
+repair, each net had become a chain of repeaters, most of them with one
+load: in run ``signoff_cff55a0`` the core reset reached its latest sink
+through 34 buffers in series, 12.1 ns after the synchronizer's clock pin,
+with 0.95 ns of recovery slack at ss.
+
+The placement, clock tree, global route and final steps print a
+``reset_tree`` line for each synchronizer with its sinks, the buffers
+between the mux and a sink, the latest arrival at a reset pin after the
+synchronizer's clock pin (worse of rise and fall) and the worst recovery
+slack of those pins, both at ``ss_100C_1v60``. The latest arrival must be
+5 ns or less at ss, and the recovery slack at least 5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Sinks
+     - Buffers in series
+     - Buffers
+     - Latest arrival at ss (ns)
+     - Recovery slack at ss (ns)
+   * - ``u_core_reset_sync``
+     - 867
+     - 6
+     - 115
+     - 4.606
+     - 8.165
+   * - ``u_reg_reset_sync``
+     - 144
+     - 3
+     - 14
+     - 2.579
+     - 24.211
+   * - ``u_pix_reset_sync``
+     - 14
+     - 4
+     - 7
+     - 3.076
+     - 36.538
+
+The figures are the final step's, on the flow's extraction of the layout of
+run ``signoff_37104c8``. The long nets of ``u_pix_reset_sync``'s tree, 500
+to 680 um each, are those into reset pins that the repair's coupling
+estimate finds moved most by switching neighbours (up to 0.73 of the
+supply). No sign-off check judges coupling.
+
 Routing and fill
 ----------------
 
@@ -734,23 +898,20 @@ A fresh global route of the same layout would end elsewhere. Where an edge
 still overflows after the repair, its lower layer (met1 across, met2
 upright) is full to the reserve; the relief moves the net that crosses the
 edge on that layer in the longest run to met3 and met4 and routes the moved
-nets again, in up to four rounds and for at most 50 nets in all. Thousands
+nets again, in up to 30 rounds and for at most 50 nets in all. Thousands
 of moved nets crowd the vias to met3 and met4 at their pins: on two other
 placement draws a relief without the bound left 814 and 39,473 detailed
 routing violations, where the same draw without it routed clean (run
 ``layer_relief``). The relief is for the last few edges of a placement.
 
-In the release run the global route after the clock tree overflows by 46
-tracks, 42 of them in the stub of channel 3 and 4 over the macros' edges. The
-routes after the repair overflow by 4 tracks on four gcell edges in the
-stubs of channels 3 and 4, three of them in the columns of the channel
-straps, each with the usage of met2 and met4 together within their capacity;
-the relief moves four nets and leaves no overflow ahead of detailed
-routing, which ends with no violation. The figures depend on the placement
-draw: at five other seeds the same flow leaves 638 to 2,216 tracks ahead of
-detailed routing, which the bounded relief leaves alone, and two of them
-get a clock tree of 7.5 ns or more (runs ``placement_draws`` and
-``layer_relief``).
+In run ``signoff_37104c8`` the global route after the clock tree overflows
+by 141 tracks and the routes after the repair by 135, 80 of them across the
+central channel and 38 in the stub of channel 3, each edge with free tracks
+on another layer. The relief would move 105 nets, past its bound, so the 135
+tracks are kept for detailed routing, which ends with no violation. The
+figures depend on the placement draw: at four other seeds the same flow keeps
+73 to 588 tracks (run ``draw_routability``, which also measures where the
+demand comes from).
 
 Antenna diodes (``diode_2``) are added on the global routes with a margin of
 30% below the ratios, the detailed router cures what remains, and the repair
@@ -764,9 +925,9 @@ The run-time copy of the SRAM LEF gives each input pin a gate area of
 kit's smallest diode, since the kit's view has neither. A diode also stands
 beside each SRAM input that is not held constant and beside each gate that an
 SRAM output drives. A tie output has no diffusion in its view either, so each
-tie load gets its own ``conb_1`` beside it. Filler cells (``fill_1`` to
-``fill_8``) fill the rows after routing, and every cell's supply pins are
-checked again.
+tie load gets its own ``conb_1`` beside it. Decap and filler cells fill the
+rows after routing (Power grid), and every cell's supply pins are checked
+again.
 
 ``conb_1`` and ``and2_0`` break the ``npc.2`` spacing beside some neighbours
 (``o21ai``, ``o32ai``, ``xor2``), so they keep a free site on either side at
@@ -821,8 +982,8 @@ Flow
      - ``1_floorplan.odb``, ``.def``
    * - ``make place``
      - global placement, scan chains and enable tree, port buffers, SRAM pin
-       buffers, read registers at their pins, design repair, legalization,
-       timing repair on ideal clocks
+       buffers, read registers at their pins, reset distributions, design
+       repair, legalization, timing repair on ideal clocks
      - ``2_place.odb``, ``.def``, ``2_place_units.txt``, ``scan_chains.txt``
    * - ``make cts``
      - clock distributions with their gate copies and cell sizes, root
@@ -855,6 +1016,13 @@ Flow
    * - ``make picture``
      - cells by unit, regions, straps, congestion markers
      - ``layout.png``, ``congestion.png``
+   * - ``make draw DRAW_SEED=N``
+     - the flow through the global route on placement seed N in
+       ``build/draws/seed_N``, at the flow's thread count, and a row of its
+       figures; with ``DRAW_DEPTH=signoff`` on to the GDS and sign-off's
+       ``slack``, ``electrical``, ``clocks`` and ``routing`` checks;
+       ``make draw-table DRAW_TABLE=F`` writes the rows found as tables
+     - ``build/draws/seed_N/row.csv``
    * - ``make check-floorplan``
      - the placed layout against this document
      - ``check_floorplan.log``

@@ -24,8 +24,8 @@ icecap-me is delivered as one hard block, ``icecap_me``, of 2585.20 x
    * - Scan chain order
      - ``icecap_me_scan_chains.txt``
 
-The figures below are those of release run ``signoff_cff55a0`` (commit
-cff55a0, release 1.7), whose views are listed with their checksums in
+The figures below are those of release run ``signoff_37104c8`` (commit
+37104c8, release 1.8), whose views are listed with their checksums in
 ``manifest.txt``, unless a paragraph names another run. The run ended SIGNOFF
 PASS, and every own check of the final layout passes. The SRAMs have a
 typical-only view, which the timing models and every figure below that
@@ -53,14 +53,15 @@ Paths between ``core_clk`` and ``reg_clk`` are timed as synchronous paths, with
 both clocks ideal at the pins and the uncertainty of the constraints (0.4 ns
 setup, 50 ps hold). Any offset between the two rising edges at the pins beyond
 that comes out of the worst slacks of these paths in the table below. With the
-sign-off's extraction, ``reg_clk`` may reach its pin at most 0.208 ns before or
-0.218 ns after ``core_clk`` reaches its own.
+sign-off's extraction, ``reg_clk`` may reach its pin at most 0.218 ns before or
+0.201 ns after ``core_clk`` reaches its own.
 
 The clocks are distributed by inverter lines of ``clkinv_8`` with the same
 eight stages to every sink (Floorplan, Clock trees). The insertion delay of
-``core_clk`` is at most 3.30 ns at the slow corner by the layout's
-extraction and 3.37 ns by sign-off's, within the specification's 3.5 ns,
-so the chip can balance this block's clock against neighbours at 3.5 ns.
+``core_clk`` is at most 3.46 ns at the slow corner by the layout's
+extraction, within the specification's 3.5 ns, and 3.504 ns by sign-off's,
+4 ps over it, so the chip should balance this block's clock against
+neighbours at 3.51 ns.
 The port budgets of the constraints count from the block's own mean clock
 arrival (the sign-off rows of the table), and the clock-to-output arcs of
 the timing models include the distributions.
@@ -73,53 +74,53 @@ the timing models include the distributions.
      - tt 25 C 1.80 V
      - ff -40 C 1.95 V
    * - ``core_clk`` insertion delay, layout extraction
-     - 2.982 (2.685 to 3.298)
-     - 1.625 (1.458 to 1.796)
-     - 1.053 (0.946 to 1.160)
+     - 3.120 (2.776 to 3.461)
+     - 1.700 (1.518 to 1.882)
+     - 1.098 (0.980 to 1.208)
    * - ``core_clk`` insertion delay, sign-off extraction
-     - 3.042 (2.734 to 3.367)
-     - 1.667 (1.492 to 1.843)
-     - 1.079 (0.966 to 1.189)
+     - 3.170 (2.810 to 3.504)
+     - 1.736 (1.546 to 1.913)
+     - 1.121 (0.998 to 1.228)
    * - ``core_clk`` skew, layout / sign-off extraction
-     - 0.613 / 0.633
-     - 0.338 / 0.351
-     - 0.214 / 0.223
+     - 0.684 / 0.694
+     - 0.364 / 0.367
+     - 0.228 / 0.230
    * - ``reg_clk`` insertion delay, layout extraction
-     - 2.863 (2.740 to 2.970)
-     - 1.574 (1.497 to 1.636)
-     - 1.010 (0.951 to 1.050)
+     - 3.052 (2.978 to 3.103)
+     - 1.681 (1.639 to 1.710)
+     - 1.083 (1.052 to 1.103)
    * - ``reg_clk`` insertion delay, sign-off extraction
-     - 2.993 (2.851 to 3.120)
-     - 1.659 (1.576 to 1.734)
-     - 1.062 (1.007 to 1.112)
+     - 3.136 (3.090 to 3.188)
+     - 1.737 (1.714 to 1.767)
+     - 1.118 (1.102 to 1.138)
    * - ``reg_clk`` skew, layout / sign-off extraction
-     - 0.230 / 0.269
-     - 0.139 / 0.158
-     - 0.099 / 0.105
+     - 0.124 / 0.097
+     - 0.071 / 0.053
+     - 0.051 / 0.036
    * - ``pix_clk`` insertion delay, layout extraction
-     - 2.870 (2.786 to 2.905)
-     - 1.573 (1.529 to 1.592)
-     - 1.029 (0.990 to 1.039)
+     - 3.133 (2.981 to 3.160)
+     - 1.722 (1.634 to 1.738)
+     - 1.122 (1.060 to 1.133)
    * - ``pix_clk`` insertion delay, sign-off extraction
-     - 2.944 (2.854 to 2.981)
-     - 1.628 (1.579 to 1.647)
-     - 1.064 (1.021 to 1.074)
+     - 3.180 (3.028 to 3.204)
+     - 1.759 (1.670 to 1.773)
+     - 1.145 (1.082 to 1.156)
    * - ``pix_clk`` skew, layout / sign-off extraction
-     - 0.119 / 0.127
-     - 0.063 / 0.069
-     - 0.049 / 0.053
+     - 0.178 / 0.177
+     - 0.103 / 0.103
+     - 0.073 / 0.073
    * - ``reg_clk`` to ``core_clk``, worst setup / hold slack, sign-off
        extraction
-     - 9.237 / 0.734
-     - 11.124 / 0.398
-     - 11.848 / 0.208
+     - 6.210 / 0.820
+     - 9.479 / 0.406
+     - 10.836 / 0.218
    * - ``core_clk`` to ``reg_clk``, worst setup / hold slack, sign-off
        extraction
-     - 3.261 / 0.845
-     - 4.703 / 0.367
-     - 5.210 / 0.218
+     - 2.188 / 0.831
+     - 4.170 / 0.359
+     - 4.885 / 0.201
 
-All figures are from the final layout of run ``signoff_cff55a0`` in the
+All figures are from the final layout of run ``signoff_37104c8`` in the
 functional mode, written by ``make clock-figures`` (``scripts/clock_figures.tcl``,
 one corner and one extraction a session). An insertion delay is the mean
 over the clock's sinks, with the earliest and latest in parentheses. Each
@@ -136,7 +137,7 @@ arrivals of the sign-off report, which also count the lockup latches but not
 the SRAM clock pins. The distributions are the same in scan shift, and the sign-off
 report gives the same arrivals there.
 
-The sign-off report gives a ``core_clk`` skew of 0.687 ns at ss. It counts the
+The sign-off report gives a ``core_clk`` skew of 0.761 ns at ss. It counts the
 two lockup latches on ``core_clk`` (``scan_lockup_1_0`` and
 ``scan_lockup_5_1``), which open on the falling edge, and leaves out the SRAM
 clock pins.
@@ -236,7 +237,7 @@ Power and IR drop
 Power was computed by the sign-off command on the final netlist with its
 parasitics at tt 25 C 1.80 V in the functional mode, from the activity of the
 testbench's workload (``test=workload``, 6.48 ms at the signed-off periods,
-100% of the 207,692 pins annotated), in run ``signoff_cff55a0``. The SRAM
+100% of the 209,673 pins annotated), in run ``signoff_37104c8``. The SRAM
 share rests on the macro's typical-only view, and the sign-off configuration
 adds the specification's 6 mW to each SRAM on top of it, so the total is an
 estimate.
@@ -247,20 +248,22 @@ estimate.
    * - Part
      - Power (mW)
    * - Clock network
-     - 8.9
+     - 9.9
    * - Sequential cells
      - 8.9
    * - Combinational cells
-     - 1.1
+     - 1.2
    * - Ten SRAMs, from their typical view with 6 mW each added
      - 101.6
    * - Total
-     - 120.5
+     - 121.5
 
-The static IR drop of that total, with each SRAM at 10.16 mW, is 3.31 mV
-(0.18%) on ``vccd1`` and 2.96 mV (0.16%) on ``vssd1`` at 1.80 V, both at the
-first spine inverters of the clock distributions in the middle of the
-central channel. Within the
+The static IR drop of that total, with each SRAM at 10.16 mW, is 4.26 mV
+(0.24%) on ``vccd1`` and 3.07 mV (0.17%) on ``vssd1`` at 1.80 V, both in
+the middle of the central channel, at a repair buffer and at the first
+spine inverter of ``core_clk``. The decap cells add 1.99 nF between the
+supplies (Floorplan, Power grid), which the static figure does not use.
+Within the
 block the central channel's rails are fed from the met4 straps of the vertical
 channels, up to about 260 um away. The sign-off command feeds each net along
 the whole length of every one of its met5 straps, which stands for a chip grid
@@ -402,17 +405,19 @@ Each lockup latch (``dlxtn_1``) is transparent while the clock of the domain
 that ends is low. The chains are stitched by location, so their contents
 change with every layout. The test program must take them from the chain file
 of the views (``icecap_me_scan_chains.txt``), which lists every element in
-shift order with its clock. In run ``signoff_cff55a0`` shift-mode timing met
-setup by 16.7 ns at ss and hold by 0.141 ns at ff, and the scan shift
+shift order with its clock. In run ``signoff_37104c8`` shift-mode timing met
+setup by 21.4 ns at ss and hold by 0.101 ns at ff, and the scan shift
 simulation of the final netlist passed every chain in 4,458 cycles with the
 resets held high.
 
 Open items
 ----------
 
-The following items of run ``signoff_cff55a0`` concern the chip:
+The following items of run ``signoff_37104c8`` concern the chip:
 
 * Power, IR drop and the SRAM paths of the timing models rest on the SRAM's
   typical-only view and are estimates.
 * The IR drop assumes a supply that meets every strap along its whole
   length.
+* ``core_clk``'s insertion delay is 3.504 ns at ss by sign-off's extraction,
+  4 ps over the specification's 3.5 ns (3.461 ns by the layout's).

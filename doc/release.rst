@@ -1,6 +1,54 @@
 Release notes
 =============
 
+Release 1.8
+-----------
+
+Release 1.8 is commit 37104c8. Its release run is ``signoff_37104c8``:
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 37104c8 with an
+empty ``build/`` and the whole lock folder beside it, then ``make views
+VIEWS_RUN=signoff_37104c8``, ``make clock-figures`` and ``make picture`` on
+the same build (``runs/signoff_37104c8.rst``). The commits after 37104c8
+record that run. Against release 1.7 the RTL, constraints, synthesis,
+outline, macros and clock distributions are the same. Changed are:
+
+* the synchronized resets, each a tree of ``buf_8`` from its sinks up,
+  built at placement and kept from repair, in place of the chains that the
+  load-slew repair built (Floorplan, Reset distribution);
+* the register file's ``core_clk`` cells that the front units read, which
+  now stand in the front region (Floorplan, Regions);
+* the fill, which puts decap cells into the free row space ahead of bare
+  fill cells (Floorplan, Power grid);
+* the layout's thread count, pinned at four, and ``make draw``, which runs
+  the flow on another placement seed (Floorplan, Flow).
+
+Sign-off passed all 29 of its checks that had something to judge, the lock
+compared with all three of its items, and every own check passes. Measured
+against 1.7 (run ``signoff_cff55a0``):
+
+* setup +0.681 ns at ss (+0.140), tt +3.319, ff +4.490; the line counter's
+  path through the register file has +1.830 ns (+0.140);
+* hold +0.101 ns at ff (+0.141), the same in both modes;
+* recovery +8.240 ns at ss (+0.948), the core reset's latest pin 4.61 ns
+  after the synchronizer's clock pin by the flow's extraction (12.1);
+* ``core_clk`` insertion delay 3.461 ns at most (3.298), mean 3.120
+  (2.982), spread 0.684 ns (0.613), own check at ss, and 3.504 ns at most
+  by sign-off's extraction (3.367); hold buffers 1.79% (1.64%);
+* ``reg_clk`` 0.03 ns before ``core_clk`` by sign-off's extraction and
+  0.07 ns before by the flow's (0.05 and 0.12 ns before);
+* clock pins at tt 149.3 ps at most (140) against 150;
+* global-route overflow 141 tracks after the tree (7), 135 after the repair
+  (9) and 135 ahead of detailed routing (0), where the layer relief stops at
+  its bound of 50 nets; detailed routing ends with no violation;
+* 1.99 nF of decap between the supplies; cell area 0.795 mm2 (0.783),
+  power 121.5 mW (120.5), IR drop 0.24% (0.18%).
+
+The global-route overflow ahead of detailed routing misses this release's
+target of zero, on the release draw and on each of the four other draws
+(run ``draw_routability``), and two of the three routed draws miss the clock
+pin slew limit, one the insertion delay and spread. The known weaknesses
+are listed in Known weaknesses.
+
 Release 1.7
 -----------
 
@@ -48,6 +96,12 @@ with every own check passing, but put ``reg_clk`` 0.23 ns after
 ``core_clk`` by sign-off's extraction, which commit cff55a0 mends (run
 ``clock_inverters``). The known weaknesses are listed in Known weaknesses.
 
+Release 1.7's known weaknesses differed from those of 1.8 in three points.
+Its release draw cleared the overflow with 13 rounds of the layer relief,
+while draws 2 and 3 kept 449 and 280 tracks. Setup at ss had +0.140 ns on
+the line counter's round trip through the register file. The core reset ran
+through a chain of 34 buffers with +0.948 ns of recovery slack.
+
 Release 1.6
 -----------
 
@@ -89,47 +143,58 @@ routed clock repair whose result depended on the routes.
 Known weaknesses
 ----------------
 
-These weaknesses apply to release 1.7 (run ``signoff_cff55a0``).
+These weaknesses apply to release 1.8 (run ``signoff_37104c8``); the
+placement draws are those of run ``draw_routability``.
 
-* The overflow of the global route after its repair moves by hundreds of
-  tracks with small changes of the clock distribution, always in the
-  datapath stub of channel 3 (2 to 264 tracks over trials B to K of run
-  ``clock_inverters``). On the release draw the layer relief took 13 rounds
-  and 35 nets to clear the last 9 tracks.
-* The release's placement draw is the most favourable known. With the same
-  flow, draws 2 and 3 keep 449 and 280 tracks of overflow ahead of detailed
-  routing (run ``clock_inverters``), and with the flow of 1.4 the other
-  five draws kept 638 to 2,216 (run ``layer_relief``). The insertion delay
-  and spread of the distribution were within 0.07 ns on all three draws at
-  the tree.
-* The ``core_clk`` spread is 0.613 ns against 0.7 ns by the own check. The
-  earliest registers sit behind light cells that are already at the small
-  sizes, and the sizing on the routed layout aims at the latest sink less
-  0.1 ns, so a later layout may land nearer the limit.
-* Setup at ss has 0.140 ns in hand (1.011 ns in 1.6), on a path from the
-  line counter to the register file and back whose launch comes 0.29 ns
-  after its capture. The repair on the global routes now changes only the
-  cells of failing paths.
-* The insertion delay budget takes every stage at its load limit and the
-  wire at 0.21 fF/um, and reads the delays from the tables without
-  crosstalk. The latest register's stages came within 0.07 ns of it (run
-  ``clock_inverters``, Budget and measured stages).
+* The global route keeps overflow for detailed routing on every draw: 135
+  tracks on the release draw and 73 to 588 on seeds 2 to 5, where 1.7's
+  release draw had none after 13 rounds of the layer relief. It sits in the
+  central channel, whose 48 gcell rows of met1 and met3 carry every
+  east-west wire of the datapath, and in the stub of channel 3, whose
+  columns are full from side to side at its top. None of the floorplan
+  changes tried cleared it on every draw. Detailed routing ended with no
+  violation on the three draws routed.
+* The clock distribution closes only on some draws. On the routed draws the
+  latest register came 3.439 to 3.566 ns after the edge and the spread was
+  0.678 to 0.779 ns, so seed 3 misses both targets. At the tree every draw
+  reads 2.93 to 3.04 ns. The routed figures grow with the spread of the
+  patch fetch's gated ring-line registers, which the placement decides.
+* Clock pins at tt reach 149.3 ps on the release layout against 150 ps, and
+  156 and 159 ps on draws 3 and 2, where sign-off's ``clocks`` check fails.
+  The leaves are ``clkbuf_8`` at their largest approved size; smaller leaf
+  groups (0.055 pF, 250 um) made the distribution later, 3.516 to 3.524 ns
+  with a spread of 0.76 to 0.78 ns on draws 1 and 2.
+* The ``core_clk`` spread is 0.684 ns against 0.7 ns on the release layout,
+  and its insertion delay 3.461 ns against 3.5 ns by the flow's extraction,
+  which the clock tree check reads. By sign-off's extraction the latest
+  register comes at 3.504 ns, 4 ps over the specification's 3.5 ns
+  (``make clock-figures``).
+* The worst setup paths at ss (+0.681 ns) are writes into the patch fetch's
+  ring lines from its read head and from the AXI4 master's read buffer
+  pointer, one way across the search region.
+* The register file's registers that the patch fetch and the row writer read
+  stay in channel 4; letting them follow their readers took the search
+  region past its 60% starting density.
 * ``reg_clk``'s root chain moves its mean arrival in steps of 0.29 ns at ss,
   so the alignment lands anywhere within half a step of its aim.
+* The reset trees' long nets of ``pix_rst_n`` are moved by up to 0.73 of
+  the supply by switching neighbours in the repair's coupling estimate,
+  which no sign-off check judges.
+* The decap capacitance is that of the cells' schematics at the typical
+  corner, without the layout's parasitics.
 * Five mutants survive, each listed with its reason (Surviving mutants of
   run signoff_588750d).
 * The testbench runs only the 80-lane build, since it may not override
   parameters.
 * SRAM timing, power and IR figures rest on the macro's typical-only view
-  and are estimates (run ``signoff_cff55a0``).
+  and are estimates (run ``signoff_37104c8``).
 * The antenna areas of the SRAM LEF are assumed (Floorplan, Macro
   placement).
 * The IR drop is computed with the supply fed over all of the block's met5
-  pins. The current density check therefore sees the most current in the
-  via4 arrays at the SRAM rings, where the sign-off model feeds each macro
-  at the middle of its ring sides (run ``signoff_cff55a0``).
+  pins, so the current density check sees the most current in the via4
+  arrays at the SRAM rings.
 * The four-state simulation covers an idle block after reset with register
-  reads, not traffic (run ``signoff_cff55a0``).
+  reads, not traffic.
 
 Release 1.5
 -----------
@@ -498,7 +563,9 @@ Release run
 -----------
 
 A release run is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone
-of the release commit with an empty ``build/``, then ``make views
+of the release commit with an empty ``build/`` and the whole lock folder
+beside the clone, so that sign-off's lock check compares all three of its
+items (the locked files, the pending list and the limits), then ``make views
 VIEWS_RUN=signoff_<commit>`` on the same build and, from release 1.6 on,
 ``make clock-figures``, and from release 1.7 on ``make picture``, whose
 ``final.png`` is the README's picture.

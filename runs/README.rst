@@ -380,3 +380,43 @@ whole run, which the sign-off's ``record`` check compares.
      - 0
      - 0.783 mm2 of cells
      - ``signoff_cff55a0.rst``
+   * - ``decap_fill``
+     - 0b7a7ee's flow with the decap fill of 3e1e057, on the repaired layout
+       of ``signoff_cff55a0``
+     - final layout and GDS; sign-off's drc, lvs, antenna, ir, electrical,
+       routing, placement, grid, slack, equiv, gatesim, structure, size and
+       power checks
+     - +0.140
+     - 0
+     - +0.141
+     - as ``signoff_cff55a0``
+     - 55 (``npc.2``) with decap beside ``and2_0``, 0 with ``fill_1`` there
+     - 1.99 nF of decap cells in 0.625 mm2 of rows
+     - ``decap_fill.rst``
+   * - ``draw_routability``
+     - 0b7a7ee to 37104c8: trials B to W on placement seeds 1 to 5, and
+       ``make draw`` on seeds 2 to 5 at 37104c8
+     - global route for every trial; final layout for trials X, P, Q, W and
+       K on some seeds; sign-off's slack, electrical, clocks and routing
+       checks for seeds 1 to 3 of the release flow
+     - +0.681 to +0.872 (seeds 1 to 3)
+     - 0
+     - +0.101 to +0.137
+     - 73 to 588 ahead of detailed routing on seeds 2 to 5 of the release
+       flow; 0 to 3,519 over all trials
+     - 0 for the routed draws
+     - 0.79 to 0.80 mm2 of cells
+     - ``draw_routability.rst``, ``draw_table.rst``
+   * - ``signoff_37104c8``
+     - 37104c8
+     - ``make signoff``, ``make views``, ``make clock-figures`` and ``make
+       picture`` from a clean checkout with the whole lock beside it,
+       recorded: the release run of 1.8, SIGNOFF PASS with the lock's three
+       items compared and every own check passing
+     - +0.681
+     - 0
+     - +0.101
+     - 141 after the tree, 135 before detailed routing
+     - 0
+     - 0.795 mm2 of cells
+     - ``signoff_37104c8.rst``
