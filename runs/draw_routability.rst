@@ -284,6 +284,57 @@ written by ``make draw-table`` (``scripts/draw_table.py``).
 
 .. include:: draw_table.rst
 
+Before, with the flow of release 1.7 (trial C), the same seeds gave these
+figures at the global route, read from the trials' databases with the
+flow's own reports (the tree, the hold buffers and the reset lines that the
+release flow prints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Overflow after the tree, after the repair, ahead of detailed routing
+     - Relief rounds, nets moved
+     - ``core_clk`` latest, spread at ss (ns)
+     - Setup at ss (ns)
+     - Hold buffers (% of cell area)
+     - Core reset: buffers in series, latest (ns), recovery at ss (ns)
+   * - 1
+     - 7, 9, 0
+     - 13, 35
+     - 3.181, 0.531
+     - -0.182 (the core reset's recovery)
+     - 0.66
+     - 20, 9.721, 3.199
+   * - 2
+     - 504, 449, 449
+     - 0, 0
+     - 3.221, 0.546
+     - +0.004
+     - 0.78
+     - 21, 11.068, 1.804
+   * - 3
+     - 192, 280, 280
+     - 0, 0
+     - 3.165, 0.507
+     - +0.471
+     - 0.86
+     - 27, 11.452, 1.387
+   * - 4
+     - 37, 60, 37
+     - 1, 47
+     - 3.198, 0.488
+     - +0.344
+     - 0.87
+     - 15, 9.180, 3.881
+   * - 5
+     - 64, 427, 427
+     - 0, 0
+     - 3.213, 0.573
+     - +0.079
+     - 0.84
+     - 21, 10.319, 2.591
+
 Against the targets of this release:
 
 .. list-table::
