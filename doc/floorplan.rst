@@ -1021,7 +1021,9 @@ Flow
        ``build/draws/seed_N``, at the flow's thread count, and a row of its
        figures; with ``DRAW_DEPTH=signoff`` on to the GDS and sign-off's
        ``slack``, ``electrical``, ``clocks`` and ``routing`` checks;
-       ``make draw-table DRAW_TABLE=F`` writes the rows found as tables
+       ``make draw-table DRAW_TABLE=F`` writes the rows found as tables, and
+       ``make draw-selftest DRAW_SEED=N`` sees the row refuse copies of the
+       draw's log without the relief's total or the core reset's line
      - ``build/draws/seed_N/row.csv``
    * - ``make check-floorplan``
      - the placed layout against this document

@@ -280,7 +280,11 @@ layout and sign-off's ``slack``, ``electrical``, ``clocks`` and ``routing``
 checks (``DRAW_DEPTH=signoff``), each into its own folder. Seed 1 is the
 release draw: its row is read by the same generator from the build of run
 ``signoff_37104c8``, whose layout the same flow and seed give. The tables are
-written by ``make draw-table`` (``scripts/draw_table.py``).
+written by ``make draw-table`` (``scripts/draw_table.py``). ``make
+draw-selftest DRAW_SEED=4`` took the relief's total and the core reset's
+line out of copies of draw 4's log, and the row generator refused both
+(``error: relief_rounds: 0 lines of the relief's total``, ``error:
+reset_core_latest_ns``).
 
 .. include:: draw_table.rst
 
