@@ -12,6 +12,28 @@ puts "antenna nets before the repair: [check_antennas]"
 # Fillers leave no room for new cells, so they come out for the repair.
 remove_fillers
 
+# Where registers are spread, the routed wires of the gated branches run
+# longer than the placement's estimate. A late gate copy of core_clk hands
+# its farthest leaf buffer to another copy of its gate, a leaf buffer whose
+# far clock pins have a slow edge is split in two, and the changed nets are
+# routed again before the sizes are balanced (Floorplan, Clock trees).
+global_route -start_incremental
+set moves [rehome_late_leaves core_clk slow $clock_gate_pattern $clock_rehome_aim $clock_routed_size_margin]
+puts "core_clk leaf buffers moved to other gate copies: [dict get $moves leaves]"
+set splits [split_slow_leaves core_clk slow $clock_gate_pattern $clock_split_slew $clock_rehome_aim]
+puts "core_clk leaf buffers split: [dict get $splits leaves]"
+foreach net [concat [dict get $moves nets] [dict get $splits nets]] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+detailed_placement
+global_route -end_incremental
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_time_limit $route_time_limit -verbose 1
+
 # Routing delays the distributions most in the crowded centre, so on the
 # extracted layout their early branches are slowed again by cell size. The
 # routed wires delay core_clk's large distribution more than the small ones
@@ -21,9 +43,11 @@ remove_fillers
 read_extracted 5_eco
 global_route -start_incremental
 foreach clock {core_clk reg_clk pix_clk} {
-    puts "$clock cells resized: [balance_clock_sizes $clock slow $clock_gate_pattern $clock_cell_sizes $clock_size_margin \
-        $clock_sink_slew]"
+    puts "$clock cells resized: [balance_clock_sizes $clock slow $clock_gate_pattern $clock_cell_sizes \
+        $clock_routed_size_margin $clock_sink_slew 1]"
 }
+puts "core_clk delay buffers on early branches: [delay_early_clock_branches core_clk slow $clock_gate_pattern \
+    $clock_spread_aim $clock_routed_size_margin $clock_lag_buffer]"
 foreach clock {reg_clk pix_clk} {
     align_clock_root $clock core_clk slow $clock_delay_buffer $clock_align_offset
 }

@@ -126,7 +126,7 @@ foreach inst [$block getInsts] {
 # The register file's cells on the core clock stand with the units that read
 # them, so that a path through them does not cross the die and back.
 # A load in a region that is not followed counts for the register file's own.
-lassign $reader_placed unit clock followed
+lassign $reader_placed unit clock followed pinned
 foreach {name region} $regions {
     if {$unit in [dict get $region units]} {
         set home $name
@@ -142,7 +142,7 @@ foreach {name region} $regions {
         }
     }
 }
-set reader_cells [reader_regions [dict get $region_insts $unit] $clock $home $cell_region]
+set reader_cells [reader_regions [dict get $region_insts $unit] $clock $home $cell_region $pinned]
 set taken [dict create]
 dict for {name cells} $reader_cells {
     foreach inst $cells {

@@ -11,6 +11,20 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The trunk, spine and segment wires of each clock keep a free track either
+# side (Floorplan, Clock trees).
+create_ndr -name $clock_rule_name -spacing $clock_rule_spacing
+set rule_nets {}
+foreach clock {core_clk reg_clk pix_clk} {
+    foreach stage $clock_rule_stages {
+        lappend rule_nets {*}[get_nets -quiet ${clock}_${stage}*_out]
+    }
+}
+foreach net $rule_nets {
+    assign_ndr -ndr $clock_rule_name -net [get_full_name $net]
+}
+puts "clock nets with $clock_rule_name: [llength $rule_nets]"
+
 # diodes at the SRAM pins
 puts "antenna diodes at the SRAMs: [protect_macro_nets $sram_master $diode_cell $macro_halo]"
 set_placement_padding -masters $padded_cells -left 1 -right 1

@@ -131,8 +131,9 @@ set regions {
 }
 
 # the register file's cells on the core clock that stand with their readers,
-# and the regions of the readers they follow
-set reader_placed {u_registers core_clk {front coarse}}
+# the regions of the readers they follow, and the cells that stand with the
+# line counter, which loads them: the staged and the committed configuration
+set reader_placed {u_registers core_clk {front coarse} {front {u_registers.stage_* u_registers.force_* u_registers.window_ok*}}}
 
 # region edges in the central channel, placed so that the front, coarse and
 # search regions keep the areas planned for them (Floorplan, Regions)
@@ -224,7 +225,7 @@ set port_buffer sky130_fd_sc_hd__buf_4
 # estimate), span (um, half perimeter) and fanout that it drives
 set clock_stages {
     leaf {sky130_fd_sc_hd__clkbuf_8 0.065 300 32}
-    gate {sky130_fd_sc_hd__sdlclkp_4 0.055 400 16}
+    gate {sky130_fd_sc_hd__sdlclkp_4 0.025 200 16}
     mid {sky130_fd_sc_hd__clkbuf_4 0.055 400 16}
     tap {sky130_fd_sc_hd__clkinv_8 0.14 1000 32}
     segment {sky130_fd_sc_hd__clkinv_8 0.20 3000 16}
@@ -237,13 +238,32 @@ set clock_cell_sizes {
     {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 }
 set clock_size_margin 0.1
+# On the routed layout the branches are slowed less, since the cells changed
+# after the balance (split leaves, delay buffers, timing repair) move the
+# arrivals again, and the delay buffers close the spread from below.
+set clock_routed_size_margin 0.15
 
 # Sign-off holds clock pins to 150 ps at the typical corner, about 0.23 ns
 # at the slow one, so the balance keeps leaf buffers under this.
 set clock_sink_slew 0.20
+# On the routed layout, a leaf buffer with a clock pin slower than this at
+# ss is split in two. Sign-off's 150 ps at the typical corner is about
+# 0.25 ns at ss on these leaves (run draw_routability, draw 2).
+set clock_split_slew 0.23
+# On the routed layout, a clock gate copy of core_clk whose latest sink comes
+# after this aim hands its farthest leaf buffer to another copy of its gate.
+set clock_rehome_aim 3.40
 set clock_wire_cap 0.00021
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
+set clock_rule_name clock_spacing
+set clock_rule_spacing *2
+set clock_rule_stages {root spine segment}
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
+# On the routed layout, branches whose earliest sink comes more than this
+# before core_clk's latest are delayed by a buffer, 0.1 ns inside the
+# spread target.
+set clock_spread_aim 0.6
+set clock_lag_buffer sky130_fd_sc_hd__clkbuf_1
 
 # reset distribution: the buffer of each level from the sinks up, and the load
 # (pF, slow corner estimate), span (um, half perimeter) and fanout that it

@@ -431,9 +431,12 @@ proc split_by_load {items load span fanout wire_cap {driver {}}} {
 # before the aim takes the smaller size that brings that sink latest within
 # the aim, with its own output slew within its stage's slowest, and a leaf
 # buffer's within sink_slew, which holds the clock pins to the typical
-# corner's limit. At light loads a smaller size can be the faster one.
+# corner's limit. At light loads a smaller size can be the faster one. With
+# restore set, a cell whose latest sink comes after the aim takes back the
+# larger size of its family that brings that sink earliest, since the sizes
+# chosen on the placement's estimate can leave a branch late once routed.
 # Returns the count of cells resized.
-proc balance_clock_sizes {clock corner gate_pattern families margin sink_slew} {
+proc balance_clock_sizes {clock corner gate_pattern families margin sink_slew {restore 0}} {
     set block [ord::get_db_block]
     set latencies [clock_sink_latencies $clock $corner]
     set target [expr {[lindex [latency_summary $latencies] 3] - $margin}]
@@ -470,23 +473,29 @@ proc balance_clock_sizes {clock corner gate_pattern families margin sink_slew} {
                 continue
             }
             set arrival [clock_edge_arrival $latest $corner]
-            if {$arrival >= $target - $margin} {
+            if {$restore && $arrival > $target} {
+                set earlier 1
+            } elseif {$arrival < $target - $margin} {
+                set earlier 0
+            } else {
                 continue
             }
             set sizes {}
             foreach family $families {
                 set at [lsearch -exact $family [[$inst getMaster] getName]]
-                if {$at > 0} {
-                    set sizes [lreverse [lrange $family 0 [expr {$at - 1}]]]
+                if {$at >= 0} {
+                    set sizes [expr {$earlier ? [lrange $family [expr {$at + 1}] end] \
+                        : [lreverse [lrange $family 0 [expr {$at - 1}]]]}]
                 }
             }
             set kept [$inst getMaster]
             foreach size $sizes {
                 $inst swapMaster [[ord::get_db] findMaster $size]
-                set later [clock_edge_arrival $latest $corner]
-                if {$later <= $target && $later > $arrival && [clock_cell_slew $name] <= $slew_limit} {
+                set value [clock_edge_arrival $latest $corner]
+                if {$earlier ? $value < $arrival
+                        : $value <= $target && $value > $arrival && [clock_cell_slew $name] <= $slew_limit} {
                     set kept [$inst getMaster]
-                    set arrival $later
+                    set arrival $value
                 }
             }
             if {[$inst getMaster] ne $kept} {
@@ -602,4 +611,257 @@ proc clock_edge_arrival {pin corner} {
         }
     }
     error "no arrival from the rising clock edge at $pin"
+}
+
+# Branches whose cells are at their smallest sizes can still come early by
+# more than the spread allows. From the segments down, a cell whose earliest
+# sink comes before the clock's latest sink less spread gets a delay buffer
+# on its input, placed beside it, if its latest sink then stays margin or
+# more before the clock's latest; a buffer that would take it past that is
+# taken out again. Each stage is timed afresh, so a cell below an early
+# branch that was delayed is judged on the delayed arrivals. Returns the
+# count of buffers.
+proc delay_early_clock_branches {clock corner gate_pattern spread margin buffer_cell} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach stage {segment tap gate leaf} {
+        set latencies [clock_sink_latencies $clock $corner]
+        set latest [lindex [latency_summary $latencies] 3]
+        set floor [expr {$latest - $spread}]
+        set aim [expr {$latest - $margin}]
+        set names [lmap cell [get_cells -quiet ${clock}_${stage}*] {get_full_name $cell}]
+        if {$stage eq "gate"} {
+            set names [lmap cell [get_cells -quiet ${clock}_mid*] {get_full_name $cell}]
+            foreach inst [$block getInsts] {
+                if {[string match $gate_pattern [[$inst getMaster] getName]]} {
+                    lappend names [$inst getName]
+                }
+            }
+        }
+        foreach name $names {
+            set inst [$block findInst $name]
+            lassign [clock_cell_iterms $inst] input output
+            if {$input eq "" || $output eq "" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            set early ""
+            set late ""
+            foreach sink [clock_branch_sinks [$output getNet]] {
+                if {![dict exists $latencies $sink]} {
+                    continue
+                }
+                set value [dict get $latencies $sink]
+                if {$early eq "" || $value < [dict get $latencies $early]} {
+                    set early $sink
+                }
+                if {$late eq "" || $value > [dict get $latencies $late]} {
+                    set late $sink
+                }
+            }
+            if {$early eq "" || [dict get $latencies $early] >= $floor} {
+                continue
+            }
+            set net [$input getNet]
+            set pin [get_full_name [sta::db_to_sta_pin $input]]
+            set before [$block getInsts]
+            insert_buffer -buffer_cell $buffer_cell -net [$net getName] -load_pins [list $pin] \
+                -location [lmap value [inst_centre $inst] {microns $value}] -buffer_name ${clock}_lag -net_name ${clock}_lag
+            if {[clock_edge_arrival $late $corner] <= $aim} {
+                incr added
+                continue
+            }
+            # too much: the cell goes back on its input net
+            set buffer [[$input getNet] getFirstOutput]
+            set buffer_inst [$buffer getInst]
+            set lag_net [$input getNet]
+            $input disconnect
+            $input connect $net
+            odb::dbInst_destroy $buffer_inst
+            odb::dbNet_destroy $lag_net
+        }
+    }
+    return $added
+}
+
+# On the extracted layout, a leaf buffer whose slowest clock pin passes
+# pin_slew is split in two. Where a leaf's registers are spread, its routed
+# wire runs longer than the placement's estimate, and the clock pins at its
+# far end pass sign-off's slew limit at the typical corner. A copy of the
+# leaf takes the half of its sinks beyond a cut across the longer side of
+# their box, and the leaf and its copy each stand at the centre of their
+# half. The copy hangs from the leaf's own driver, or, where that is a clock
+# gate whose latest sink comes after aim, from the copy of the same gate
+# nearest to it whose latest sink comes before aim, so that a late gate
+# takes no more load. The leaves are chosen on one timing of the layout.
+# Returns the count of leaves split and the nets whose pins changed.
+proc split_slow_leaves {clock corner gate_pattern pin_slew aim} {
+    set block [ord::get_db_block]
+    lassign [gate_copies $clock $corner $gate_pattern] copies latest
+    set slow {}
+    foreach cell [get_cells -quiet ${clock}_leaf_*] {
+        set inst [$block findInst [get_full_name $cell]]
+        set output [[lindex [clock_cell_iterms $inst] 1] getNet]
+        if {[llength [clock_pin_items $output]] < 2} {
+            continue
+        }
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal] && [get_property [sta::db_to_sta_pin $iterm] slew_max] > $pin_slew} {
+                lappend slow $inst
+                break
+            }
+        }
+    }
+    set index 0
+    foreach inst [$block getInsts] {
+        if {[regexp "^${clock}_leaf_(\\d+)\$" [$inst getName] -> number] && $number >= $index} {
+            set index [expr {$number + 1}]
+        }
+    }
+    set nets {}
+    foreach inst $slow {
+        set copy_nets [split_clock_cell $inst ${clock}_leaf_$index]
+        lappend nets {*}$copy_nets
+        set copy [$block findInst ${clock}_leaf_$index]
+        set driver [[[$copy findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [dict exists $latest [$driver getInst]] && [dict get $latest [$driver getInst]] > $aim} {
+            set gate [$driver getInst]
+            lassign [nearest_gate_copy [inst_centre $copy] $gate \
+                [dict get $copies [[[$gate findITerm GATE] getNet] getName]] $latest $aim] best
+            if {$best ne ""} {
+                set target [[$best findITerm GCLK] getNet]
+                [$copy findITerm A] disconnect
+                [$copy findITerm A] connect $target
+                lappend nets $target
+            }
+        }
+        incr index
+    }
+    return [list leaves [llength $slow] nets [lsort -unique $nets]]
+}
+
+# Splits a clock cell's loads in two across the longer side of their box. A
+# copy of the cell named name, on the same input nets, drives the second
+# half on a net of its own, and the cell and its copy stand at the centres
+# of their halves. Returns the nets whose pins changed.
+proc split_clock_cell {inst name} {
+    set block [ord::get_db_block]
+    set output [[lindex [clock_cell_iterms $inst] 1] getNet]
+    set items [clock_pin_items $output]
+    lassign [item_box $items] width height
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set cut [expr {[llength $sorted] / 2}]
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set nets [list $output]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            lappend nets [$iterm getNet]
+        }
+    }
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [lindex [clock_cell_iterms $copy] 1] connect $net
+    move_clock_pins [lrange $sorted $cut end] $net
+    place_at_centre $inst [lrange $sorted 0 [expr {$cut - 1}]]
+    place_at_centre $copy [lrange $sorted $cut end]
+    lappend nets $net
+    return $nets
+}
+
+# On the extracted layout, a clock gate or gate copy whose latest sink comes
+# after aim and that drives three or more leaf buffers hands the leaf
+# farthest from it to another copy of the same gate: the nearest one that
+# drives fewer leaves and whose latest sink comes before aim less margin.
+# Copies of one gate share their clock, enable and scan enable, so any of
+# them may drive any of the gate's leaves. The gate then drives less wire
+# and load, and comes earlier. The gates are chosen on one timing of the
+# layout. Returns the count of leaf buffers moved and the nets whose pins
+# changed.
+proc rehome_late_leaves {clock corner gate_pattern aim margin} {
+    lassign [gate_copies $clock $corner $gate_pattern] copies latest
+    set moved 0
+    set nets {}
+    dict for {enable insts} $copies {
+        foreach gate $insts {
+            set output [[$gate findITerm GCLK] getNet]
+            set items [clock_pin_items $output]
+            if {[dict get $latest $gate] <= $aim || [llength $items] < 3} {
+                continue
+            }
+            lassign [inst_centre $gate] gx gy
+            set far ""
+            set distance -1
+            foreach item $items {
+                set d [expr {abs([lindex $item 0] - $gx) + abs([lindex $item 1] - $gy)}]
+                if {$d > $distance} {
+                    set distance $d
+                    set far $item
+                }
+            }
+            lassign [nearest_gate_copy [lrange $far 0 1] $gate $insts $latest [expr {$aim - $margin}] \
+                [expr {[llength $items] - 1}]] best nearest
+            if {$best eq "" || $nearest >= $distance} {
+                continue
+            }
+            set target [[$best findITerm GCLK] getNet]
+            move_clock_pins [list $far] $target
+            lappend nets $output $target
+            incr moved
+        }
+    }
+    return [list leaves $moved nets [lsort -unique $nets]]
+}
+
+# The clock gates and gate copies of a clock by their enable net, and the
+# latest sink below each, at one corner. Returns the two dicts.
+proc gate_copies {clock corner gate_pattern} {
+    set latencies [clock_sink_latencies $clock $corner]
+    set copies [dict create]
+    set latest [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $gate_pattern [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm GCLK] getNet]
+        set enable [[$inst findITerm GATE] getNet]
+        if {$output eq "NULL" || $enable eq "NULL"} {
+            continue
+        }
+        set value ""
+        foreach sink [clock_branch_sinks $output] {
+            if {[dict exists $latencies $sink] && ($value eq "" || [dict get $latencies $sink] > $value)} {
+                set value [dict get $latencies $sink]
+            }
+        }
+        if {$value ne ""} {
+            dict lappend copies [$enable getName] $inst
+            dict set latest $inst $value
+        }
+    }
+    return [list $copies $latest]
+}
+
+# The copy among others, gate left out, nearest to a point {x y} (dbu) whose
+# latest sink comes at or before limit and that drives fewer than
+# max_loads loads, when that is given. Returns the copy, or an empty string,
+# and its distance.
+proc nearest_gate_copy {point gate others latest limit {max_loads ""}} {
+    lassign $point x y
+    set best ""
+    set nearest 1e30
+    foreach other $others {
+        if {$other eq $gate || [dict get $latest $other] > $limit} {
+            continue
+        }
+        if {$max_loads ne "" && [llength [clock_pin_items [[$other findITerm GCLK] getNet]]] >= $max_loads} {
+            continue
+        }
+        lassign [inst_centre $other] ox oy
+        set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set best $other
+        }
+    }
+    return [list $best $nearest]
 }

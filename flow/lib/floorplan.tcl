@@ -21,17 +21,28 @@ proc unit_of {name} {
 }
 
 # Cells of a unit that go with the readers of their outputs. Flip-flops on
-# the other clocks stay home. Every other cell takes the region that most of
-# its loads are in: a load in another unit counts for that unit's region, and
-# a load in this unit for the region its cell has taken so far. Returns a dict
-# of region and cells, home cells left out.
-proc reader_regions {insts clock home cell_region} {
+# the other clocks stay home. Cells named in pinned (a dict of region and
+# name patterns) take that region. Every other cell takes the region that
+# most of its loads are in: a load in another unit counts for that unit's
+# region, and a load in this unit for the region its cell has taken so far.
+# Returns a dict of region and cells, home cells left out.
+proc reader_regions {insts clock home cell_region {pinned {}}} {
     set clock_net [port_net $clock]
     set region [dict create]
     set movable {}
     foreach inst $insts {
         dict set region $inst $home
-        if {![[$inst getMaster] isSequential] || [clock_root_net $inst] eq $clock_net} {
+        set pin ""
+        dict for {name patterns} $pinned {
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    set pin $name
+                }
+            }
+        }
+        if {$pin ne ""} {
+            dict set region $inst $pin
+        } elseif {![[$inst getMaster] isSequential] || [clock_root_net $inst] eq $clock_net} {
             lappend movable $inst
         }
     }
