@@ -183,9 +183,9 @@ built, so that clock, repair and hold buffers stand next to their loads.
        file's cells that they read
      - central channel from the west core edge to 192 um short of column 1's
        east edge, west strip stub, channel 1 south stub
-     - 77,842
+     - 81,616
      - 141,131
-     - 55%
+     - 58%
    * - coarse
      - ``u_coarse``, ``u_reference_reader``
      - central channel on to 207 um short of column 2's east edge, channel 2
@@ -215,9 +215,9 @@ built, so that clock, repair and hold buffers stand next to their loads.
    * - registers
      - ``u_registers`` but for the cells that stand with their readers
      - north 400 um of channel 4
-     - 17,083
+     - 13,309
      - 40,200
-     - 42%
+     - 33%
    * - read_<macro> (ten)
      - read data register of one macro
      - strip beside its ``dout1`` pins
@@ -234,12 +234,23 @@ core_clk cell of the register file takes the region where most of its loads
 stand, among the front and coarse regions. A load in another region counts
 for the register file's own, so the registers that the patch fetch and the
 row writer read stay in channel 4 with the AXI4-Lite pins and the
-``reg_clk`` side. In the release netlist 146 cells so join the front region.
-Before, the line counter's commit reached the register file 1.8 mm away and
-came back within the cycle, the worst setup path of run
-``signoff_cff55a0`` at +0.140 ns. Letting the registers that the patch fetch
-reads join the search region as well took that region's starting density
-past its 60% limit.
+``reg_clk`` side. Before, the line counter's commit reached the register
+file 1.8 mm away and came back within the cycle, the worst setup path of
+run ``signoff_cff55a0`` at +0.140 ns. Letting the registers that the patch
+fetch reads join the search region as well took that region's starting
+density past its 60% limit.
+
+The staged and the committed configuration (``stage_*``, ``force_*`` and
+``window_ok``) stand with the line counter whatever their loads, since the
+line counter decides in the same cycle when they load: its stage and commit
+decisions drive their enables, and the committed row count that it reads
+feeds those decisions. Left to the load vote, the committed registers stayed
+in channel 4, since every unit reads them, and the path from them through
+the line counter to the staging registers' enables crossed the die twice: on
+draw 2 of trial Y of run ``clock_margin`` it kept +0.131 ns at ss by
+sign-off's timing, and on draw 5 of release 1.8's flow +0.006 ns at the
+global route. Their outputs reach the other units in the next cycle. In the
+release netlist 296 cells so join the front region.
 
 Wires crowd where the vertical channels meet the central channel. During
 global placement, cells within 100 um either side of each meeting are held to
@@ -528,7 +539,7 @@ eight stages:
      - centre of its loads
    * - gate copy, or mid buffer for free registers and SRAM pins
      - ``sdlclkp_4``, ``clkbuf_4``
-     - 0.055
+     - 0.025 (gate copy), 0.055 (mid buffer)
      - centre of its loads
    * - leaf
      - ``clkbuf_8``
@@ -561,7 +572,7 @@ less than half the load joins the nearest group that stays within it. Each
 gate keeps its own copies, and the copies share the gate's enable and scan
 enable.
 
-Balance is by structure and by cell size, not by added delay. A cell with a
+Balance at the tree is by structure and by cell size. A cell with a
 single load moves halfway towards its driver, so that a lone sink's branch
 (the clock pin of an SRAM in a corner of the die) shares its wire among its
 stages. Then every cell from the segments down whose latest sink comes more
@@ -570,16 +581,58 @@ smaller size of its family that brings that sink latest within the aim.
 Clock gates keep ``sdlclkp_4``, since a smaller gate gains most from the
 routed wire, and a leaf buffer's output slew stays under 0.20 ns at ss
 (about 130 ps at typical, where sign-off allows 150 ps at the clock pins).
-The sizing runs at the tree on the placement's wire estimate and again at
-the repair stage on the extracted routed layout.
+
+The root, spine and segment nets of each clock carry a routing rule of
+double spacing on every layer (``clock_spacing``), which keeps a free track
+either side of each wire. On the routed draws of run ``clock_margin`` the
+latest register came 0.05 to 0.13 ns earlier with it. A rule on met3 and met4
+alone sent parts of the spine down to met1, where the global router found
+room, and tripled their resistance. Where the global route is congested the
+router drops the rule for a net (``GRT-0273``), as it did for four segment
+nets on draw 5.
+
+The routed layout is repaired again in the repair stage, on its extracted
+wires, since the routed wires of the gated branches run longer than the
+placement's estimate where the registers of one gate are spread (282 um of
+wire for a leaf whose five registers span 176 um of half perimeter, on
+draw 3 of run ``clock_margin``):
+
+* A gate copy whose latest sink comes after 3.40 ns and that drives three or
+  more leaf buffers hands its farthest leaf to the nearest copy of the same
+  gate that drives fewer and comes 0.15 ns earlier. Copies of one gate share
+  their clock, enable and scan enable, so any copy may drive any of the
+  gate's leaves.
+* A leaf buffer with a clock pin slower than 0.23 ns at ss (sign-off's
+  150 ps at the typical corner is about 0.25 ns at ss on these leaves) is
+  split in two across the longer side of its registers' box. The new leaf
+  hangs from a copy of the gate whose latest sink comes before 3.40 ns, so
+  that a late gate takes no more load.
+* The sizes are balanced again with the aim 0.15 ns below the latest sink,
+  and a cell whose latest sink comes after the aim takes back the larger
+  size of its family that brings that sink earliest: sizes chosen at the
+  tree on the estimate left some late branches small.
+* A branch whose earliest sink still comes more than 0.6 ns before the
+  latest gets a ``clkbuf_1`` ahead of its highest cell whose sinks then all
+  stay 0.15 ns before the latest, from the segments down. This is the one
+  place where delay is added to balance: the small branches of the east
+  spine end and of the reference reader reach their smallest sizes and
+  still came 0.7 to 0.8 ns before the latest on some draws.
 
 The gate copies over the leaf buffers, not over the registers, are set by
 congestion. A gate copy that drives its registers directly must stay within
 about 0.04 pF for the clock-pin slew, which took 2,000 to 3,000 copies,
 each with an enable and a scan enable to wire; their nets and the buffers
 that the repair put on them overflowed the global route by up to
-264 tracks (run ``clock_inverters``). The leaf level brings the copies to
-about 540 for 0.35 ns of delay.
+264 tracks (run ``clock_inverters``). A copy drives leaf buffers within
+0.025 pF and 200 um, about two of them, which gives about 1,300 copies
+(1,300 on the release draw, 1,382 to 1,441 on the other four). With 0.055 pF and
+400 um (about 700 copies, three to five leaves each) the gate copies of the
+patch fetch's ring lines were the latest stage on every draw, 0.58 to
+0.64 ns each, and the latest register came at 3.57 and 3.67 ns on two of
+four draws (run ``clock_margin``, trial R). The smaller copies cost routing
+room: their enables and scan enables reach twice as many cells, and the
+overflow ahead of detailed routing rose on every draw (Release notes,
+Known weaknesses).
 
 ``reg_clk`` is timed against ``core_clk`` as one clock, and in shift mode
 all three clocks are. The same script builds ``reg_clk`` and ``pix_clk``
@@ -690,19 +743,19 @@ path``, with the stage lists in ``doc/clock_budget``):
      - 0.351
      - 2.272
    * - gate copy ``sdlclkp_4``
-     - 200
-     - 0.062
+     - 75
+     - 0.024
      - 0.245
-     - 0.557
-     - 2.829
+     - 0.431
+     - 2.703
    * - leaf ``clkbuf_8``
      - 150
      - 0.058
-     - 0.309
-     - 0.419
-     - 3.248
+     - 0.151
+     - 0.349
+     - 3.052
 
-The path sums to 3.25 ns at ss, 1.88 ns at tt and 1.17 ns at ff, and its
+The path sums to 3.05 ns at ss, 1.78 ns at tt and 1.13 ns at ff, and its
 slowest slew is 0.48 ns, at the junction, against the 1.0 ns limit. To an
 SRAM write-port clock pin by a mid buffer and a leaf it sums to 3.11 ns.
 Without the leaf level, with gate copies of 0.038 pF over the registers, it
@@ -853,25 +906,25 @@ slack of those pins, both at ``ss_100C_1v60``. The latest arrival must be
      - Recovery slack at ss (ns)
    * - ``u_core_reset_sync``
      - 867
-     - 6
-     - 115
-     - 4.606
-     - 8.165
+     - 7
+     - 125
+     - 4.415
+     - 8.505
    * - ``u_reg_reset_sync``
      - 144
      - 3
      - 14
-     - 2.579
-     - 24.211
+     - 2.565
+     - 24.278
    * - ``u_pix_reset_sync``
      - 14
      - 4
-     - 7
-     - 3.076
-     - 36.538
+     - 5
+     - 3.002
+     - 36.622
 
 The figures are the final step's, on the flow's extraction of the layout of
-run ``signoff_37104c8``. The long nets of ``u_pix_reset_sync``'s tree, 500
+run ``signoff_8050606``. The long nets of ``u_pix_reset_sync``'s tree, 500
 to 680 um each, are those into reset pins that the repair's coupling
 estimate finds moved most by switching neighbours (up to 0.73 of the
 supply). No sign-off check judges coupling.
@@ -904,14 +957,16 @@ placement draws a relief without the bound left 814 and 39,473 detailed
 routing violations, where the same draw without it routed clean (run
 ``layer_relief``). The relief is for the last few edges of a placement.
 
-In run ``signoff_37104c8`` the global route after the clock tree overflows
-by 141 tracks and the routes after the repair by 135, 80 of them across the
-central channel and 38 in the stub of channel 3, each edge with free tracks
-on another layer. The relief would move 105 nets, past its bound, so the 135
-tracks are kept for detailed routing, which ends with no violation. The
-figures depend on the placement draw: at four other seeds the same flow keeps
-73 to 588 tracks (run ``draw_routability``, which also measures where the
-demand comes from).
+In run ``signoff_8050606`` the global route after the clock tree overflows
+by 967 tracks and the routes after the repair by 704, 487 of them in the
+central channel, 111 in the stub of channel 4 and 81 in that of channel 3,
+each edge with free tracks on another layer. The relief would move 581
+nets, past its bound, so the 704 tracks are kept for detailed routing, which
+ends with no violation. Release 1.8's flow kept 135 tracks on the same seed
+(run ``signoff_37104c8``). The figures depend on the placement draw: at four
+other seeds the same flow keeps 697 to 2,572 tracks, and on one of them the
+global route stage stops (run ``clock_margin``; run ``draw_routability``
+measures where the demand comes from).
 
 Antenna diodes (``diode_2``) are added on the global routes with a margin of
 30% below the ratios, the detailed router cures what remains, and the repair
@@ -994,7 +1049,8 @@ Flow
      - hold repair under the shift constraints
      - ``3_shift.odb``, ``.def``
    * - ``make global-route``
-     - global route, overflow by area, channel budget, antenna diodes, repair
+     - spacing rule on the clock trunks, global route, overflow by area,
+       channel budget, antenna diodes, repair
        on the routes, the repaired routes, the layer relief and the overflow
        by area of the routes kept
      - ``4_groute.odb``, ``.def``, ``.guide``, ``4_groute_overflow.txt``,
@@ -1004,8 +1060,10 @@ Flow
      - detailed route on the repaired global routes, filler cells
      - ``5_route.odb``, ``.def``, ``5_route_drc.rpt``
    * - ``make eco``
-     - repair of the routed layout: clock cell sizes, root delays of
-       ``reg_clk`` and ``pix_clk``, timing and limits in functional mode; then, in a
+     - repair of the routed layout: late leaves to other gate copies, slow
+       leaves split, clock cell sizes, delay buffers on early branches, root
+       delays of ``reg_clk`` and ``pix_clk``, timing and limits in
+       functional mode; then, in a
        session with the shift constraints alone, hold, antennas and filler
        cells; then slew and load once more in functional mode
      - ``5_eco.odb``, ``5_eco_shift.odb``, ``5_eco_limits.odb``, ``.def``,

@@ -271,8 +271,8 @@ the final layout the draws that miss read it 0.50 to 0.69 ns later, against
 than the tree's estimate.
 
 
-Draws of the release flow
--------------------------
+Draws of release 1.8
+--------------------
 
 ``make draw DRAW_SEED=N`` on seeds 2 to 5 at commit 37104c8, four threads
 each, through the global route, and seeds 2 and 3 on through the final
@@ -286,7 +286,7 @@ line out of copies of draw 4's log, and the row generator refused both
 (``error: relief_rounds: 0 lines of the relief's total``, ``error:
 reset_core_latest_ns``).
 
-.. include:: draw_table.rst
+.. include:: draw_table_37104c8.rst
 
 Before, with the flow of release 1.7 (trial C), the same seeds gave these
 figures at the global route, read from the trials' databases with the
