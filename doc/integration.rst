@@ -24,8 +24,8 @@ icecap-me is delivered as one hard block, ``icecap_me``, of 2585.20 x
    * - Scan chain order
      - ``icecap_me_scan_chains.txt``
 
-The figures below are those of release run ``signoff_37104c8`` (commit
-37104c8, release 1.8), whose views are listed with their checksums in
+The figures below are those of release run ``signoff_8050606`` (commit
+8050606, release 1.9), whose views are listed with their checksums in
 ``manifest.txt``, unless a paragraph names another run. The run ended SIGNOFF
 PASS, and every own check of the final layout passes. The SRAMs have a
 typical-only view, which the timing models and every figure below that
@@ -53,15 +53,13 @@ Paths between ``core_clk`` and ``reg_clk`` are timed as synchronous paths, with
 both clocks ideal at the pins and the uncertainty of the constraints (0.4 ns
 setup, 50 ps hold). Any offset between the two rising edges at the pins beyond
 that comes out of the worst slacks of these paths in the table below. With the
-sign-off's extraction, ``reg_clk`` may reach its pin at most 0.218 ns before or
-0.201 ns after ``core_clk`` reaches its own.
+sign-off's extraction, ``reg_clk`` may reach its pin at most 0.202 ns before or
+0.204 ns after ``core_clk`` reaches its own.
 
 The clocks are distributed by inverter lines of ``clkinv_8`` with the same
 eight stages to every sink (Floorplan, Clock trees). The insertion delay of
-``core_clk`` is at most 3.46 ns at the slow corner by the layout's
-extraction, within the specification's 3.5 ns, and 3.504 ns by sign-off's,
-4 ps over it, so the chip should balance this block's clock against
-neighbours at 3.51 ns.
+``core_clk`` is at most 3.13 ns at the slow corner by the layout's
+extraction and 3.18 ns by sign-off's, within the specification's 3.5 ns.
 The port budgets of the constraints count from the block's own mean clock
 arrival (the sign-off rows of the table), and the clock-to-output arcs of
 the timing models include the distributions.
@@ -74,53 +72,53 @@ the timing models include the distributions.
      - tt 25 C 1.80 V
      - ff -40 C 1.95 V
    * - ``core_clk`` insertion delay, layout extraction
-     - 3.120 (2.776 to 3.461)
-     - 1.700 (1.518 to 1.882)
-     - 1.098 (0.980 to 1.208)
+     - 2.887 (2.630 to 3.132)
+     - 1.562 (1.420 to 1.700)
+     - 1.030 (0.933 to 1.119)
    * - ``core_clk`` insertion delay, sign-off extraction
-     - 3.170 (2.810 to 3.504)
-     - 1.736 (1.546 to 1.913)
-     - 1.121 (0.998 to 1.228)
+     - 2.940 (2.680 to 3.181)
+     - 1.609 (1.466 to 1.744)
+     - 1.061 (0.965 to 1.146)
    * - ``core_clk`` skew, layout / sign-off extraction
-     - 0.684 / 0.694
-     - 0.364 / 0.367
-     - 0.228 / 0.230
+     - 0.503 / 0.502
+     - 0.280 / 0.278
+     - 0.186 / 0.181
    * - ``reg_clk`` insertion delay, layout extraction
-     - 3.052 (2.978 to 3.103)
-     - 1.681 (1.639 to 1.710)
-     - 1.083 (1.052 to 1.103)
+     - 2.966 (2.881 to 2.994)
+     - 1.618 (1.560 to 1.635)
+     - 1.060 (1.017 to 1.072)
    * - ``reg_clk`` insertion delay, sign-off extraction
-     - 3.136 (3.090 to 3.188)
-     - 1.737 (1.714 to 1.767)
-     - 1.118 (1.102 to 1.138)
+     - 3.060 (2.996 to 3.087)
+     - 1.686 (1.644 to 1.703)
+     - 1.104 (1.073 to 1.116)
    * - ``reg_clk`` skew, layout / sign-off extraction
-     - 0.124 / 0.097
-     - 0.071 / 0.053
-     - 0.051 / 0.036
+     - 0.113 / 0.090
+     - 0.075 / 0.059
+     - 0.055 / 0.043
    * - ``pix_clk`` insertion delay, layout extraction
-     - 3.133 (2.981 to 3.160)
-     - 1.722 (1.634 to 1.738)
-     - 1.122 (1.060 to 1.133)
+     - 2.922 (2.856 to 2.948)
+     - 1.594 (1.554 to 1.608)
+     - 1.055 (1.022 to 1.065)
    * - ``pix_clk`` insertion delay, sign-off extraction
-     - 3.180 (3.028 to 3.204)
-     - 1.759 (1.670 to 1.773)
-     - 1.145 (1.082 to 1.156)
+     - 2.973 (2.910 to 3.007)
+     - 1.639 (1.597 to 1.656)
+     - 1.085 (1.051 to 1.095)
    * - ``pix_clk`` skew, layout / sign-off extraction
-     - 0.178 / 0.177
-     - 0.103 / 0.103
-     - 0.073 / 0.073
+     - 0.093 / 0.096
+     - 0.055 / 0.059
+     - 0.043 / 0.045
    * - ``reg_clk`` to ``core_clk``, worst setup / hold slack, sign-off
        extraction
-     - 6.210 / 0.820
-     - 9.479 / 0.406
-     - 10.836 / 0.218
+     - 5.556 / 0.833
+     - 9.196 / 0.378
+     - 10.666 / 0.202
    * - ``core_clk`` to ``reg_clk``, worst setup / hold slack, sign-off
        extraction
-     - 2.188 / 0.831
-     - 4.170 / 0.359
-     - 4.885 / 0.201
+     - 3.721 / 0.817
+     - 4.871 / 0.358
+     - 5.374 / 0.204
 
-All figures are from the final layout of run ``signoff_37104c8`` in the
+All figures are from the final layout of run ``signoff_8050606`` in the
 functional mode, written by ``make clock-figures`` (``scripts/clock_figures.tcl``,
 one corner and one extraction a session). An insertion delay is the mean
 over the clock's sinks, with the earliest and latest in parentheses. Each
@@ -137,10 +135,10 @@ arrivals of the sign-off report, which also count the lockup latches but not
 the SRAM clock pins. The distributions are the same in scan shift, and the sign-off
 report gives the same arrivals there.
 
-The sign-off report gives a ``core_clk`` skew of 0.761 ns at ss. It counts the
-two lockup latches on ``core_clk`` (``scan_lockup_1_0`` and
-``scan_lockup_5_1``), which open on the falling edge, and leaves out the SRAM
-clock pins.
+The sign-off report gives a ``core_clk`` skew of 0.502 ns at ss. It counts the
+three lockup latches on ``core_clk`` (``scan_lockup_0_0``, ``scan_lockup_1_0``
+and ``scan_lockup_3_0``), which open on the falling edge, and leaves out the
+SRAM clock pins.
 
 Resets
 ------
@@ -237,7 +235,7 @@ Power and IR drop
 Power was computed by the sign-off command on the final netlist with its
 parasitics at tt 25 C 1.80 V in the functional mode, from the activity of the
 testbench's workload (``test=workload``, 6.48 ms at the signed-off periods,
-100% of the 209,673 pins annotated), in run ``signoff_37104c8``. The SRAM
+100% of the 210,248 pins annotated), in run ``signoff_8050606``. The SRAM
 share rests on the macro's typical-only view, and the sign-off configuration
 adds the specification's 6 mW to each SRAM on top of it, so the total is an
 estimate.
@@ -248,7 +246,7 @@ estimate.
    * - Part
      - Power (mW)
    * - Clock network
-     - 9.9
+     - 12.6
    * - Sequential cells
      - 8.9
    * - Combinational cells
@@ -256,11 +254,11 @@ estimate.
    * - Ten SRAMs, from their typical view with 6 mW each added
      - 101.6
    * - Total
-     - 121.5
+     - 124.2
 
-The static IR drop of that total, with each SRAM at 10.16 mW, is 4.26 mV
-(0.24%) on ``vccd1`` and 3.07 mV (0.17%) on ``vssd1`` at 1.80 V, both in
-the middle of the central channel, at a repair buffer and at the first
+The static IR drop of that total, with each SRAM at 10.16 mW, is 3.96 mV
+(0.22%) on ``vccd1`` and 5.31 mV (0.30%) on ``vssd1`` at 1.80 V, both in
+the middle of the central channel, at a segment inverter and at the first
 spine inverter of ``core_clk``. The decap cells add 1.99 nF between the
 supplies (Floorplan, Power grid), which the static figure does not use.
 Within the
@@ -369,11 +367,11 @@ and ``scan_en`` is low. Capture is not a timed mode.
      - Lockup latch
    * - 0
      - 2,178
-     - ``core_clk``
-     -
+     - 2,007 ``core_clk``, 171 ``pix_clk``
+     - ``scan_lockup_0_0`` on ``core_clk``
    * - 1
      - 2,179
-     - 2,006 ``core_clk``, 173 ``pix_clk``
+     - 2,177 ``core_clk``, 2 ``pix_clk``
      - ``scan_lockup_1_0`` on ``core_clk``
    * - 2
      - 2,178
@@ -381,43 +379,40 @@ and ``scan_en`` is low. Capture is not a timed mode.
      -
    * - 3
      - 2,179
-     - ``core_clk``
-     -
+     - 2,177 ``core_clk``, 2 ``pix_clk``
+     - ``scan_lockup_3_0`` on ``core_clk``
    * - 4
      - 2,179
      - ``core_clk``
      -
    * - 5
      - 2,178
-     - 2 ``reg_clk``, 2,174 ``core_clk``, 2 ``pix_clk``
-     - ``scan_lockup_5_0`` on ``reg_clk``, ``scan_lockup_5_1`` on
-       ``core_clk``
+     - 2 ``reg_clk``, 2,176 ``core_clk``
+     - ``scan_lockup_5_0`` on ``reg_clk``
    * - 6
      - 2,179
-     - 158 ``reg_clk``, 2,021 ``core_clk``
+     - 187 ``reg_clk``, 1,992 ``core_clk``
      - ``scan_lockup_6_0`` on ``reg_clk``
    * - 7
      - 2,179
-     - 29 ``reg_clk``, 2,150 ``core_clk``
-     - ``scan_lockup_7_0`` on ``reg_clk``
+     - ``core_clk``
+     -
 
 Each lockup latch (``dlxtn_1``) is transparent while the clock of the domain
 that ends is low. The chains are stitched by location, so their contents
 change with every layout. The test program must take them from the chain file
 of the views (``icecap_me_scan_chains.txt``), which lists every element in
-shift order with its clock. In run ``signoff_37104c8`` shift-mode timing met
-setup by 21.4 ns at ss and hold by 0.101 ns at ff, and the scan shift
+shift order with its clock. In run ``signoff_8050606`` shift-mode timing met
+setup by 21.6 ns at ss and hold by 0.138 ns at ff, and the scan shift
 simulation of the final netlist passed every chain in 4,458 cycles with the
 resets held high.
 
 Open items
 ----------
 
-The following items of run ``signoff_37104c8`` concern the chip:
+The following items of run ``signoff_8050606`` concern the chip:
 
 * Power, IR drop and the SRAM paths of the timing models rest on the SRAM's
   typical-only view and are estimates.
 * The IR drop assumes a supply that meets every strap along its whole
   length.
-* ``core_clk``'s insertion delay is 3.504 ns at ss by sign-off's extraction,
-  4 ps over the specification's 3.5 ns (3.461 ns by the layout's).

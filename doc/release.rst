@@ -1,6 +1,59 @@
 Release notes
 =============
 
+Release 1.9
+-----------
+
+Release 1.9 is commit 8050606. Its release run is ``signoff_8050606``:
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 8050606 with an
+empty ``build/`` and the whole lock folder beside it, then ``make views
+VIEWS_RUN=signoff_8050606``, ``make clock-figures``, ``make picture`` and
+``make views VIEWS_RUN=signoff_8050606`` once more on the same build
+(``runs/signoff_8050606.rst``). The commits after 8050606 record that run.
+Against release 1.8 the RTL, constraints, synthesis, outline, macros and
+reset distributions are the same. Changed are (run ``clock_margin``):
+
+* the clock gate copies, formed within 0.025 pF and 200 um in place of
+  0.055 pF and 400 um, so that a copy drives about two leaf buffers
+  (Floorplan, Clock trees);
+* the staged and committed configuration of the register file and
+  ``window_ok``, which stand with the line counter that loads them
+  (Floorplan, Regions);
+* a routing rule of double spacing on each clock's root, spine and segment
+  nets;
+* the routed clock repairs: late gate copies hand a leaf to another copy of
+  their gate, leaves with a slow clock pin are split, late branches take
+  back larger sizes, and early branches whose sizes cannot close the spread
+  get a delay buffer.
+
+Sign-off passed all 29 of its checks that had something to judge, the lock
+compared with all three of its items, and every own check passes. Measured
+against 1.8 (run ``signoff_37104c8``):
+
+* setup +1.172 ns at ss (+0.681), tt +4.491, ff +5.252;
+* hold +0.138 ns at ff (+0.101), the same in both modes;
+* recovery +8.423 ns at ss (+8.240), the core reset's latest pin 4.42 ns
+  after the synchronizer's clock pin by the flow's extraction (4.61);
+* ``core_clk`` insertion delay 3.132 ns at most (3.461), mean 2.887
+  (3.120), spread 0.503 ns (0.684), own check at ss, and 3.181 ns at most
+  by sign-off's extraction (3.504); hold buffers 1.07% (1.79%);
+* ``reg_clk`` 0.12 ns after ``core_clk`` by sign-off's extraction and
+  0.08 ns after by the flow's (0.03 and 0.07 ns before);
+* clock pins at tt 137.6 ps at most (149.3) against 150;
+* global-route overflow 967 tracks after the tree (141), 704 after the
+  repair (135) and 704 ahead of detailed routing (135); detailed routing
+  ends with no violation;
+* cell area 0.810 mm2 (0.795), power 124.2 mW (121.5), of which the clock
+  network 12.6 mW (9.9), IR drop 0.30% (0.24%).
+
+On four other placement draws (run ``clock_margin``) the clock targets hold
+on every draw that was routed, where release 1.8's flow held them on one of
+three. The global-route overflow ahead of detailed routing misses this
+release's target of zero on every draw, by more than release 1.8's flow
+did; seed 3 misses setup at ss by 0.195 ns, seed 4 the clock-pin slew by
+4.8 ps, and seed 5 stops at the global route stage's overflow check. The
+known weaknesses are listed in Known weaknesses.
+
 Release 1.8
 -----------
 
@@ -43,11 +96,15 @@ against 1.7 (run ``signoff_cff55a0``):
 * 1.99 nF of decap between the supplies; cell area 0.795 mm2 (0.783),
   power 121.5 mW (120.5), IR drop 0.24% (0.18%).
 
-The global-route overflow ahead of detailed routing misses this release's
+The global-route overflow ahead of detailed routing missed that release's
 target of zero, on the release draw and on each of the four other draws
-(run ``draw_routability``), and two of the three routed draws miss the clock
-pin slew limit, one the insertion delay and spread. The known weaknesses
-are listed in Known weaknesses.
+(run ``draw_routability``), and two of the three routed draws missed the
+clock pin slew limit, one the insertion delay and spread. Release 1.8's known
+weaknesses differed from those of 1.9 in these points: its clock distribution
+closed only on some draws and by 4 ps to 16 ps on the release draw (3.461 ns,
+0.684 ns, 149.3 ps), and sign-off's extraction put its latest register 4 ps
+over 3.5 ns; its overflow was lower (73 to 588 tracks on the draws); and its
+worst setup paths, writes into the ring lines, had +0.681 ns.
 
 Release 1.7
 -----------
@@ -143,51 +200,51 @@ routed clock repair whose result depended on the routes.
 Known weaknesses
 ----------------
 
-These weaknesses apply to release 1.8 (run ``signoff_37104c8``); the
-placement draws are those of run ``draw_routability``.
+These weaknesses apply to release 1.9 (run ``signoff_8050606``); the
+placement draws are those of run ``clock_margin``.
 
-* The global route keeps overflow for detailed routing on every draw: 135
-  tracks on the release draw and 73 to 588 on seeds 2 to 5, where 1.7's
-  release draw had none after 13 rounds of the layer relief. It sits in the
-  central channel, whose 48 gcell rows of met1 and met3 carry every
-  east-west wire of the datapath, and in the stub of channel 3, whose
-  columns are full from side to side at its top. None of the floorplan
-  changes tried cleared it on every draw. Detailed routing ended with no
-  violation on the three draws routed.
-* The clock distribution closes only on some draws. On the routed draws the
-  latest register came 3.439 to 3.566 ns after the edge and the spread was
-  0.678 to 0.779 ns, so seed 3 misses both targets. At the tree every draw
-  reads 2.93 to 3.04 ns. The routed figures grow with the spread of the
-  patch fetch's gated ring-line registers, which the placement decides.
-* Clock pins at tt reach 149.3 ps on the release layout against 150 ps, and
-  156 and 159 ps on draws 3 and 2, where sign-off's ``clocks`` check fails.
-  The leaves are ``clkbuf_8`` at their largest approved size; smaller leaf
-  groups (0.055 pF, 250 um) made the distribution later, 3.516 to 3.524 ns
-  with a spread of 0.76 to 0.78 ns on draws 1 and 2.
-* The ``core_clk`` spread is 0.684 ns against 0.7 ns on the release layout,
-  and its insertion delay 3.461 ns against 3.5 ns by the flow's extraction,
-  which the clock tree check reads. By sign-off's extraction the latest
-  register comes at 3.504 ns, 4 ps over the specification's 3.5 ns
-  (``make clock-figures``).
-* The worst setup paths at ss (+0.681 ns) are writes into the patch fetch's
-  ring lines from its read head and from the AXI4 master's read buffer
-  pointer, one way across the search region.
+* The global route keeps overflow for detailed routing on every draw: 704
+  tracks on the release draw and 697 to 2,572 on seeds 2 to 5, against 73 to
+  588 with release 1.8's flow. The smaller gate copies bring their enables
+  and scan enables to twice as many cells, and the clock trunks' spacing rule
+  and the configuration in the front region take room too. It sits in the
+  central channel, whose 48 gcell rows of met1 and met3 carry every east-west
+  wire of the datapath. Detailed routing ended with no violation on the four
+  draws routed. No change tried cleared it on every draw (runs
+  ``draw_routability`` and ``clock_margin``).
+* Seed 5 stops in the global route stage: one gcell edge of the routes kept
+  for detailed routing has more wires than free tracks, the router prints no
+  overflow total, and the stage's overflow check fails. At that global
+  route its setup at ss was -0.992 ns, on the coarse engine's window shift
+  select through a buffer tree of 10 ns.
+* Seed 3 misses setup at ss by 0.195 ns by sign-off's timing (2 endpoints),
+  from the line counter's pixel group register to the write data pins of
+  ring bank 7, 2.3 mm across the crowded centre.
+* Seed 4 misses the clock-pin slew at tt (154.8 ps, 3 pins) under a leaf
+  whose pins stayed below the split's 0.23 ns at ss: the ratio of the
+  typical to the slow corner's slew differs from leaf to leaf.
+* The delay of the gated branches follows the draw: on the routed draws the
+  latest register came 3.13 to 3.45 ns after the edge; with release 1.8's
+  flow it came 3.44 to 3.57 ns after it on the three routed draws.
+* ``reg_clk``'s root chain moves its mean arrival in steps of 0.2 to 0.4 ns
+  at ss, so the alignment lands anywhere within half a step of its aim; on
+  the release layout ``reg_clk`` arrives 0.12 ns after ``core_clk`` by
+  sign-off's extraction, against 0.2 ns allowed.
 * The register file's registers that the patch fetch and the row writer read
   stay in channel 4; letting them follow their readers took the search
   region past its 60% starting density.
-* ``reg_clk``'s root chain moves its mean arrival in steps of 0.29 ns at ss,
-  so the alignment lands anywhere within half a step of its aim.
 * The reset trees' long nets of ``pix_rst_n`` are moved by up to 0.73 of
   the supply by switching neighbours in the repair's coupling estimate,
   which no sign-off check judges.
 * The decap capacitance is that of the cells' schematics at the typical
-  corner, without the layout's parasitics.
+  corner, without the layout's parasitics, and was not measured again on
+  the layout of 1.9.
 * Five mutants survive, each listed with its reason (Surviving mutants of
   run signoff_588750d).
 * The testbench runs only the 80-lane build, since it may not override
   parameters.
 * SRAM timing, power and IR figures rest on the macro's typical-only view
-  and are estimates (run ``signoff_37104c8``).
+  and are estimates (run ``signoff_8050606``).
 * The antenna areas of the SRAM LEF are assumed (Floorplan, Macro
   placement).
 * The IR drop is computed with the supply fed over all of the block's met5

@@ -406,7 +406,7 @@ whole run, which the sign-off's ``record`` check compares.
        flow; 0 to 3,519 over all trials
      - 0 for the routed draws
      - 0.79 to 0.80 mm2 of cells
-     - ``draw_routability.rst``, ``draw_table.rst``
+     - ``draw_routability.rst``, ``draw_table_37104c8.rst``
    * - ``signoff_37104c8``
      - 37104c8
      - ``make signoff``, ``make views``, ``make clock-figures`` and ``make
@@ -420,3 +420,30 @@ whole run, which the sign-off's ``record`` check compares.
      - 0
      - 0.795 mm2 of cells
      - ``signoff_37104c8.rst``
+   * - ``clock_margin``
+     - 37104c8 to 8050606: trials E to V on placement seeds 1, 2, 3 and 5,
+       and ``make draw`` on seeds 2 to 5 at 8050606
+     - final layout for every trial; sign-off's slack, electrical, clocks
+       and routing checks for some trials and for seeds 2 to 4 of the release
+       flow (seed 5 stopped at the global route stage's overflow check)
+     - -0.195 to +1.167 (seeds 2 to 4 of the release flow)
+     - -0.390 (seed 3)
+     - +0.122 to +0.140
+     - 697 to 2,572 ahead of detailed routing on seeds 2 to 5 of the release
+       flow
+     - 0 for the routed draws
+     - 0.80 to 0.82 mm2 of cells
+     - ``clock_margin.rst``, ``draw_table_8050606.rst``
+   * - ``signoff_8050606``
+     - 8050606
+     - ``make signoff``, ``make views``, ``make clock-figures`` and ``make
+       picture`` from a clean checkout with the whole lock beside it,
+       recorded: the release run of 1.9, SIGNOFF PASS with the lock's three
+       items compared and every own check passing
+     - +1.172
+     - 0
+     - +0.138
+     - 967 after the tree, 704 before detailed routing
+     - 0
+     - 0.810 mm2 of cells
+     - ``signoff_8050606.rst``
