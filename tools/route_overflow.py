@@ -2,7 +2,9 @@
 """Global-route overflow tables held to the router's own count (GRT-9010).
 
 The flow prints a marker ahead of each route; no GRT-9010 line in a route's
-part of the log means that it ended without overflow. The routes of the
+part of the log means that it ended without overflow, unless the router
+warned there that gcell edges have more wires than free tracks (GRT-9014):
+it then prints no total, and the check fails with that count. The routes of the
 layer relief, each behind its own marker, follow the route after repair; the
 table of the routes kept for detailed routing is held to the last of them.
 """
@@ -13,6 +15,7 @@ import sys
 TREE, REPAIR, RELIEF, END = ("global route: after the tree", "global route: after repair",
                              "global route: relief", "global route: end")
 FIGURE = re.compile(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks")
+SHORT = re.compile(r"GRT-9014\] (\d+) gcell edges have more wires than free tracks")
 
 
 def log_figures(path):
@@ -30,6 +33,11 @@ def log_figures(path):
         matches = [match for match in matches if match]
         if len(matches) > 1:
             raise ValueError(f"{path}: {len(matches)} overflow lines after '{name}' at line {start + 1}")
+        short = [SHORT.search(line) for line in lines[start:end]]
+        short = [match for match in short if match]
+        if short and not matches:
+            raise ValueError(f"{path}: the route after '{name}' left {short[-1].group(1)} gcell edges with more "
+                             "wires than free tracks (GRT-9014) and the router gave no overflow total")
         figures.append(int(matches[0].group(2)) if matches else 0)
     return figures
 
