@@ -83,11 +83,20 @@ $(PNR_DIR)/4_groute.odb: $(PNR_DIR)/3_shift.odb $(PNR_FLOW)/global_route.tcl $(P
 	cat $(PNR_DIR)/4_groute_overflow.txt $(PNR_DIR)/4_groute_repaired_overflow.txt $(PNR_DIR)/4_groute_channels.txt
 	$(ROUTE_OVERFLOW_CHECK) --log $(PNR_DIR)/4_groute.log --tree $(PNR_DIR)/4_groute_overflow.txt \
 		--repaired $(PNR_DIR)/4_groute_repaired_overflow.txt
+	# bad cases: a table one track off, and a log whose route after the repair
+	# left edges without free tracks and so gave no total
 	awk 'NR == 2 { $$2 += 1 } { print }' $(PNR_DIR)/4_groute_repaired_overflow.txt > $(PNR_DIR)/4_groute_bad_overflow.txt
 	$(PYTHON) scripts/expect_failure.py $(ROUTE_OVERFLOW_CHECK) --log $(PNR_DIR)/4_groute.log \
 		--tree $(PNR_DIR)/4_groute_overflow.txt --repaired $(PNR_DIR)/4_groute_bad_overflow.txt \
 		> $(PNR_DIR)/4_groute_bad_overflow.log
 	grep '^FAIL  overflow kept for detailed routing' $(PNR_DIR)/4_groute_bad_overflow.log
+	awk '/^global route: / { part = $$0 } part == "global route: after repair" && /GRT-9010\]/ { next } { print } \
+		$$0 == "global route: after repair" { print "[WARNING GRT-9014] 1 gcell edges have more wires than free tracks." }' \
+		$(PNR_DIR)/4_groute.log > $(PNR_DIR)/4_groute_bad_short.log
+	$(PYTHON) scripts/expect_failure.py $(ROUTE_OVERFLOW_CHECK) --log $(PNR_DIR)/4_groute_bad_short.log \
+		--tree $(PNR_DIR)/4_groute_overflow.txt --repaired $(PNR_DIR)/4_groute_repaired_overflow.txt \
+		> $(PNR_DIR)/4_groute_bad_short_check.log
+	grep '^FAIL  overflow: .*more wires than free tracks (GRT-9014)' $(PNR_DIR)/4_groute_bad_short_check.log
 	grep -E '^(slack|clock|hold) ' $(PNR_DIR)/4_groute.log
 
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_groute.odb $(PNR_FLOW)/route.tcl $(PNR_COMMON)

@@ -62,7 +62,7 @@ report_clock_trees {core_clk reg_clk pix_clk} slow
 # Timing and limits in functional mode. The repair extracts on the max rules
 # alone, so hold at the fast corner is kept with a margin, and sign-off reads
 # a few slews up to 6% higher, so slew keeps one too.
-repair_routed $extraction_rules.max.calibre $setup_margin $eco_hold_margin $routed_slew_margin $route_time_limit
+repair_routed $extraction_rules.max.calibre $routed_setup_margin $eco_hold_margin $routed_slew_margin $route_time_limit
 
 read_extracted 5_eco
 puts "after the repair"

@@ -19,7 +19,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 remove_fillers
-repair_routed_limits $extraction_rules.max.calibre $setup_margin $routed_slew_margin $route_time_limit
+repair_routed_limits $extraction_rules.max.calibre $routed_setup_margin $routed_slew_margin $route_time_limit
 
 place_fillers
 global_connect

@@ -247,9 +247,12 @@ set clock_routed_size_margin 0.15
 # at the slow one, so the balance keeps leaf buffers under this.
 set clock_sink_slew 0.20
 # On the routed layout, a leaf buffer with a clock pin slower than this at
-# ss is split in two. Sign-off's 150 ps at the typical corner is about
-# 0.25 ns at ss on these leaves (run draw_routability, draw 2).
-set clock_split_slew 0.23
+# ss is split in two. On the final layouts of three placement draws a leaf's
+# slowest clock pin by sign-off's typical corner was at most 0.674 of the
+# same pin by the flow's ss extraction, so 0.215 ns at ss keeps 150 ps at the
+# typical corner with 5 ps left for the repairs that follow the split (run
+# draw_margins).
+set clock_split_slew 0.215
 # On the routed layout, a clock gate copy of core_clk whose latest sink comes
 # after this aim hands its farthest leaf buffer to another copy of its gate.
 set clock_rehome_aim 3.40
@@ -311,6 +314,11 @@ set max_fanout 16
 set slew_margin 40
 set cap_margin 20
 set setup_margin 0.1
+# The repairs of the routed layout keep the release's setup target of 0.5 ns
+# at sign-off and the largest gap measured between the flow's extraction and
+# sign-off's on a worst path, 0.31 ns on placement draw 3, where the flow
+# read +0.118 ns and sign-off -0.195 ns (run draw_margins).
+set routed_setup_margin 0.85
 
 proc read_libraries {} {
     read_liberty $::slow_lib
