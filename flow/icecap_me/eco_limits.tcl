@@ -21,6 +21,28 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 remove_fillers
 repair_routed_limits $extraction_rules.max.calibre $routed_setup_margin $routed_slew_margin $route_time_limit
 
+# The leaves split in the repair stage and the repairs since then can leave a
+# leaf with a clock pin over the split's limit (run draw_margins, draw 3:
+# 0.254 ns at ss, 151 ps at sign-off's typical corner). Such leaves take a
+# larger size, and their nets are routed again.
+read_extracted 5_eco_limits
+global_route -start_incremental
+set upsized [upsize_slow_leaves core_clk $clock_cell_sizes $clock_split_slew]
+puts "core_clk leaf buffers upsized for clock-pin slew: [dict get $upsized resized], still over: [dict get $upsized over]"
+foreach net [dict get $upsized nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+detailed_placement
+global_route -end_incremental
+if {[dict get $upsized resized]} {
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -droute_time_limit $route_time_limit -verbose 1
+}
+
 place_fillers
 global_connect
 check_supplies $power_net $ground_net

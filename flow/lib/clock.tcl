@@ -739,6 +739,59 @@ proc split_slow_leaves {clock corner gate_pattern pin_slew aim} {
     return [list leaves [llength $slow] nets [lsort -unique $nets]]
 }
 
+# The slowest clock pin on a leaf buffer's output net, at the loaded corners.
+proc leaf_pin_slew {net} {
+    set worst 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+        }
+    }
+    return $worst
+}
+
+# On the extracted routed layout, after the last repairs, a leaf buffer with
+# a clock pin slower than pin_slew takes the smallest larger size of its
+# family that brings every pin within it, or else its largest size. Leaves
+# split earlier and the repairs after the split can leave such a leaf.
+# Returns the leaves resized, those still over, and the nets whose pins
+# changed.
+proc upsize_slow_leaves {clock families pin_slew} {
+    set block [ord::get_db_block]
+    set resized 0
+    set over 0
+    set nets {}
+    foreach cell [get_cells -quiet ${clock}_leaf_*] {
+        set inst [$block findInst [get_full_name $cell]]
+        lassign [clock_cell_iterms $inst] input output
+        set net [$output getNet]
+        if {[leaf_pin_slew $net] <= $pin_slew} {
+            continue
+        }
+        set sizes {}
+        foreach family $families {
+            set at [lsearch -exact $family [[$inst getMaster] getName]]
+            if {$at >= 0} {
+                set sizes [lrange $family [expr {$at + 1}] end]
+            }
+        }
+        foreach size $sizes {
+            $inst swapMaster [[ord::get_db] findMaster $size]
+            if {[leaf_pin_slew $net] <= $pin_slew} {
+                break
+            }
+        }
+        if {[llength $sizes]} {
+            incr resized
+            lappend nets $net [$input getNet]
+        }
+        if {[leaf_pin_slew $net] > $pin_slew} {
+            incr over
+        }
+    }
+    return [list resized $resized over $over nets [lsort -unique $nets]]
+}
+
 # Splits a clock cell's loads in two across the longer side of their box. A
 # copy of the cell named name, on the same input nets, drives the second
 # half on a net of its own, and the cell and its copy stand at the centres
