@@ -602,11 +602,14 @@ draw 3 of run ``clock_margin``):
   gate that drives fewer and comes 0.15 ns earlier. Copies of one gate share
   their clock, enable and scan enable, so any copy may drive any of the
   gate's leaves.
-* A leaf buffer with a clock pin slower than 0.23 ns at ss (sign-off's
-  150 ps at the typical corner is about 0.25 ns at ss on these leaves) is
-  split in two across the longer side of its registers' box. The new leaf
-  hangs from a copy of the gate whose latest sink comes before 3.40 ns, so
-  that a late gate takes no more load.
+* A leaf buffer with a clock pin slower than 0.215 ns at ss is split in two
+  (on three placement draws a leaf's slowest pin by sign-off's typical
+  corner read at most 0.674 of its ss slew by the flow's extraction, so
+  150 ps at tt is about 0.223 ns at ss, and the later repairs slowed one
+  leaf by a few ps after the split; run ``draw_margins``). It is split
+  across the longer side of its registers' box. The new leaf hangs from a
+  copy of the gate whose latest sink comes before 3.40 ns, so that a late
+  gate takes no more load.
 * The sizes are balanced again with the aim 0.15 ns below the latest sink,
   and a cell whose latest sink comes after the aim takes back the larger
   size of its family that brings that sink earliest: sizes chosen at the
@@ -909,7 +912,7 @@ slack of those pins, both at ``ss_100C_1v60``. The latest arrival must be
      - 7
      - 125
      - 4.415
-     - 8.505
+     - 8.504
    * - ``u_reg_reset_sync``
      - 144
      - 3
@@ -924,7 +927,7 @@ slack of those pins, both at ``ss_100C_1v60``. The latest arrival must be
      - 36.622
 
 The figures are the final step's, on the flow's extraction of the layout of
-run ``signoff_8050606``. The long nets of ``u_pix_reset_sync``'s tree, 500
+run ``signoff_d51f704``. The long nets of ``u_pix_reset_sync``'s tree, 500
 to 680 um each, are those into reset pins that the repair's coupling
 estimate finds moved most by switching neighbours (up to 0.73 of the
 supply). No sign-off check judges coupling.
@@ -957,7 +960,8 @@ placement draws a relief without the bound left 814 and 39,473 detailed
 routing violations, where the same draw without it routed clean (run
 ``layer_relief``). The relief is for the last few edges of a placement.
 
-In run ``signoff_8050606`` the global route after the clock tree overflows
+In run ``signoff_d51f704``, as in run ``signoff_8050606``, the global
+route after the clock tree overflows
 by 967 tracks and the routes after the repair by 704, 487 of them in the
 central channel, 111 in the stub of channel 4 and 81 in that of channel 3,
 each edge with free tracks on another layer. The relief would move 581
@@ -965,8 +969,9 @@ nets, past its bound, so the 704 tracks are kept for detailed routing, which
 ends with no violation. Release 1.8's flow kept 135 tracks on the same seed
 (run ``signoff_37104c8``). The figures depend on the placement draw: at four
 other seeds the same flow keeps 697 to 2,572 tracks, and on one of them the
-global route stage stops (run ``clock_margin``; run ``draw_routability``
-measures where the demand comes from).
+global route stage stops (runs ``clock_margin`` and ``draw_margins``; runs
+``draw_routability`` and ``draw_margins`` measure where the demand comes
+from, and the latter the changes tried against it).
 
 Antenna diodes (``diode_2``) are added on the global routes with a margin of
 30% below the ratios, the detailed router cures what remains, and the repair
@@ -1005,7 +1010,12 @@ The routed layout is repaired on its extracted parasitics (``make eco``). The
 early branches of the clock distributions are slowed again by cell size and
 the roots of ``reg_clk`` and ``pix_clk`` aligned again (Clock trees), then
 timing, slew and load are repaired in
-functional mode and routed again after each round. Hold under the shift
+functional mode and routed again after each round. Setup is repaired to
+0.85 ns at ss by the flow's extraction: the release's 0.5 ns at sign-off
+and the largest gap measured between the two extractions on a worst path,
+0.31 ns on a placement draw where the flow read +0.118 ns and sign-off
+-0.195 ns (run ``draw_margins``); elsewhere the flow reads setup lower than
+sign-off. Hold under the shift
 constraints and antennas follow in a session of their own, because the
 functional constraints' exceptions would stay in force after the shift
 constraints are read. The repair extracts with the max rules alone and times
@@ -1016,8 +1026,14 @@ of slew, in run ``signoff_efa3ae9``), so a last pass repairs slew and load
 on the extracted layout in functional mode, with setup held and no hold
 repair, and routes again. A repair of the limits under the shift
 constraints, blind to the functional paths, took functional setup to
--1.25 ns in one trial (``runs/route_overflow.rst``), so this pass runs in
-functional mode only.
+-1.25 ns in one trial (run ``route_overflow``), so this pass runs in
+functional mode only. After it, a ``core_clk`` leaf buffer with a clock pin
+still over the split's 0.215 ns at ss takes the smallest larger size that
+brings its pins within it, or its largest, and its nets are routed again:
+the leaves split in the repair stage, and the repairs since, left such
+leaves (on placement draw 3 a split leaf of two registers read 0.254 ns at
+ss, 151.0 ps at sign-off's typical corner, and 135.8 ps once resized; run
+``draw_margins``).
 
 The GDS is the routed DEF streamed by KLayout with the kit's layer map, the
 cells taken from the kit's cell library and the SRAM from its own GDS. The
@@ -1065,7 +1081,8 @@ Flow
        delays of ``reg_clk`` and ``pix_clk``, timing and limits in
        functional mode; then, in a
        session with the shift constraints alone, hold, antennas and filler
-       cells; then slew and load once more in functional mode
+       cells; then slew and load once more in functional mode, and leaves
+       with a clock pin still over the split's limit resized
      - ``5_eco.odb``, ``5_eco_shift.odb``, ``5_eco_limits.odb``, ``.def``,
        ``5_eco_drc.rpt``
    * - ``make final``
