@@ -1,6 +1,57 @@
 Release notes
 =============
 
+Release 1.10
+------------
+
+Release 1.10 is commit d51f704. Its release run is ``signoff_d51f704``:
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of d51f704 with an
+empty ``build/`` and the whole lock folder beside it, then ``make views
+VIEWS_RUN=signoff_d51f704``, ``make clock-figures``, ``make picture`` and
+``make views VIEWS_RUN=signoff_d51f704`` once more on the same build (run
+``signoff_d51f704``). The commits after d51f704 record that run. Against
+release 1.9 the RTL, constraints, synthesis, outline, macros, regions,
+placement, clock distribution and global route are the same. Changed are the
+repairs of the routed layout (run ``draw_margins``):
+
+* setup is repaired to 0.85 ns at ss by the flow's extraction, the
+  release's 0.5 ns target and the largest gap measured between the flow's
+  and sign-off's extraction on a worst path (0.31 ns), in place of 0.1 ns;
+* a leaf buffer is split from 0.215 ns of clock-pin slew at ss, in place of
+  0.23 ns, from the measured ratio of the typical corner's slew to the slow
+  corner's;
+* after the last repair, a leaf with a clock pin still over 0.215 ns takes a
+  larger size and is routed again;
+* the global route stage's overflow check names a route that leaves gcell
+  edges without free tracks, where it read no total before.
+
+Sign-off passed all 29 of its checks that had something to judge, the lock
+compared with all three of its items, and every own check passes. Measured
+against 1.9 (run ``signoff_8050606``):
+
+* setup +1.252 ns at ss (+1.172), tt +4.503, ff +5.254;
+* hold +0.119 ns at ff (+0.138), the same in both modes;
+* recovery +8.423 ns at ss (+8.423), the core reset's latest pin 4.42 ns
+  after the synchronizer's clock pin by the flow's extraction (4.42);
+* ``core_clk`` insertion delay 3.135 ns at most (3.132), mean 2.891
+  (2.887), spread 0.505 ns (0.503), own check at ss, and 3.182 ns at most
+  by sign-off's extraction (3.181); hold buffers 1.05% (1.07%);
+* ``reg_clk`` 0.12 ns after ``core_clk`` by sign-off's extraction (0.12);
+* clock pins at tt 133.8 ps at most (137.6) against 150;
+* global-route overflow 967 tracks after the tree, 704 after the repair and
+  704 ahead of detailed routing, as in 1.9; detailed routing ends with no
+  violation;
+* cell area 0.810 mm2 (0.810), power 124.3 mW (124.2), IR drop 0.30%
+  (0.30%).
+
+On the four other placement draws (run ``draw_margins``) seeds 2 to 4 now
+meet every target but the overflow: setup at ss +0.998, +0.588 and +1.282
+ns at sign-off, where seed 3 missed by 0.195 ns, and clock pins at 131.3 to
+135.8 ps, where seed 4 read 154.8. The overflow ahead of detailed routing
+is unchanged on every draw (704 to 2,572 tracks) and misses the target of
+zero, and seed 5 still stops at the global route stage. The known
+weaknesses are listed in Known weaknesses.
+
 Release 1.9
 -----------
 
@@ -9,7 +60,7 @@ Release 1.9 is commit 8050606. Its release run is ``signoff_8050606``:
 empty ``build/`` and the whole lock folder beside it, then ``make views
 VIEWS_RUN=signoff_8050606``, ``make clock-figures``, ``make picture`` and
 ``make views VIEWS_RUN=signoff_8050606`` once more on the same build
-(``runs/signoff_8050606.rst``). The commits after 8050606 record that run.
+(run ``signoff_8050606``). The commits after 8050606 record that run.
 Against release 1.8 the RTL, constraints, synthesis, outline, macros and
 reset distributions are the same. Changed are (run ``clock_margin``):
 
@@ -61,7 +112,7 @@ Release 1.8 is commit 37104c8. Its release run is ``signoff_37104c8``:
 ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 37104c8 with an
 empty ``build/`` and the whole lock folder beside it, then ``make views
 VIEWS_RUN=signoff_37104c8``, ``make clock-figures`` and ``make picture`` on
-the same build (``runs/signoff_37104c8.rst``). The commits after 37104c8
+the same build (run ``signoff_37104c8``). The commits after 37104c8
 record that run. Against release 1.7 the RTL, constraints, synthesis,
 outline, macros and clock distributions are the same. Changed are:
 
@@ -113,7 +164,7 @@ Release 1.7 is commit cff55a0. Its release run is ``signoff_cff55a0``:
 ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of cff55a0 with an
 empty ``build/``, then ``make views VIEWS_RUN=signoff_cff55a0``, ``make
 clock-figures`` and ``make picture`` on the same build
-(``runs/signoff_cff55a0.rst``). The commits after cff55a0 record that run.
+(run ``signoff_cff55a0``). The commits after cff55a0 record that run.
 Against release 1.6 the RTL, constraints, synthesis, floorplan and placement
 are the same. Changed are:
 
@@ -165,7 +216,7 @@ Release 1.6
 Release 1.6 is commit 8feaa6a. Its release run is ``signoff_8feaa6a``:
 ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 8feaa6a with an
 empty ``build/``, then ``make views VIEWS_RUN=signoff_8feaa6a`` and ``make
-clock-figures`` on the same build (``runs/signoff_8feaa6a.rst``). The
+clock-figures`` on the same build (run ``signoff_8feaa6a``). The
 commits after 8feaa6a record that run. Against release 1.5 everything up to
 detailed routing is the same; changed is the routed clock repair, which
 judges its rounds by skew. In 1.5 it took back both rounds, judged by the
@@ -200,31 +251,40 @@ routed clock repair whose result depended on the routes.
 Known weaknesses
 ----------------
 
-These weaknesses apply to release 1.9 (run ``signoff_8050606``); the
-placement draws are those of run ``clock_margin``.
+These weaknesses apply to release 1.10 (run ``signoff_d51f704``); the
+placement draws are those of run ``draw_margins``.
 
 * The global route keeps overflow for detailed routing on every draw: 704
   tracks on the release draw and 697 to 2,572 on seeds 2 to 5, against 73 to
   588 with release 1.8's flow. The smaller gate copies bring their enables
   and scan enables to twice as many cells, and the clock trunks' spacing rule
-  and the configuration in the front region take room too. It sits in the
-  central channel, whose 48 gcell rows of met1 and met3 carry every east-west
-  wire of the datapath. Detailed routing ended with no violation on the four
-  draws routed. No change tried cleared it on every draw (runs
-  ``draw_routability`` and ``clock_margin``).
+  and the configuration in the front region take room too: the central
+  channel's wire grew by 1.8% and its overflow five times. It sits in the
+  central channel, whose 48 gcell rows of met1 and met3 carry every
+  east-west wire of the datapath, and the router reads 11.7% of the die as
+  asking for more than detailed routing can fill. Detailed routing ended
+  with no violation on the four draws routed. No change tried cleared it on
+  any draw: placement against the router's reserve, placement aiming at 90%
+  of the routes' capacity, the load-slew repair at the tree, each stub below
+  its own region, and routes without timing weights each left 289 tracks or
+  more on every draw (runs ``draw_routability``, ``clock_margin`` and
+  ``draw_margins``).
 * Seed 5 stops in the global route stage: one gcell edge of the routes kept
   for detailed routing has more wires than free tracks, the router prints no
-  overflow total, and the stage's overflow check fails. At that global
-  route its setup at ss was -0.992 ns, on the coarse engine's window shift
-  select through a buffer tree of 10 ns.
-* Seed 3 misses setup at ss by 0.195 ns by sign-off's timing (2 endpoints),
-  from the line counter's pixel group register to the write data pins of
-  ring bank 7, 2.3 mm across the crowded centre.
-* Seed 4 misses the clock-pin slew at tt (154.8 ps, 3 pins) under a leaf
-  whose pins stayed below the split's 0.23 ns at ss: the ratio of the
-  typical to the slow corner's slew differs from leaf to leaf.
+  overflow total, and the stage's overflow check fails and says so. At that
+  global route its setup at ss was -0.992 ns, on the coarse engine's window
+  shift select through a buffer tree of 10 ns.
+* The routed repairs hold setup to 0.85 ns by the flow's extraction on the
+  strength of one measured gap of 0.31 ns to sign-off's (draw 3 of release
+  1.9); a path with a larger gap would come out under 0.5 ns at sign-off.
+  On draw 3 the margin left +0.588 ns.
+* The clock-pin slew is held by a ratio measured on three draws (the
+  typical corner's slew at most 0.674 of the slow corner's). After the
+  resize, the last repair stage counted 1, 3, 6 and 3 leaves still over the
+  split's 0.215 ns at ss on draws 1 to 4; sign-off read 131.3 to 135.8 ps
+  at their clock pins.
 * The delay of the gated branches follows the draw: on the routed draws the
-  latest register came 3.13 to 3.45 ns after the edge; with release 1.8's
+  latest register came 3.14 to 3.47 ns after the edge; with release 1.8's
   flow it came 3.44 to 3.57 ns after it on the three routed draws.
 * ``reg_clk``'s root chain moves its mean arrival in steps of 0.2 to 0.4 ns
   at ss, so the alignment lands anywhere within half a step of its aim; on
@@ -238,13 +298,13 @@ placement draws are those of run ``clock_margin``.
   which no sign-off check judges.
 * The decap capacitance is that of the cells' schematics at the typical
   corner, without the layout's parasitics, and was not measured again on
-  the layout of 1.9.
+  the layouts of 1.9 and 1.10.
 * Five mutants survive, each listed with its reason (Surviving mutants of
   run signoff_588750d).
 * The testbench runs only the 80-lane build, since it may not override
   parameters.
 * SRAM timing, power and IR figures rest on the macro's typical-only view
-  and are estimates (run ``signoff_8050606``).
+  and are estimates (run ``signoff_d51f704``).
 * The antenna areas of the SRAM LEF are assumed (Floorplan, Macro
   placement).
 * The IR drop is computed with the supply fed over all of the block's met5
@@ -259,7 +319,7 @@ Release 1.5
 Release 1.5 is commit 217ed2c. Its release run is ``signoff_217ed2c``:
 ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 217ed2c with an
 empty ``build/``, then ``make views VIEWS_RUN=signoff_217ed2c`` on the same
-build (``runs/signoff_217ed2c.rst``). The commits after 217ed2c record that
+build (run ``signoff_217ed2c``). The commits after 217ed2c record that
 run. Against release 1.4 the RTL, constraints, synthesis, floorplan,
 placement, clock trees and scan chains are the same; changed is the end of
 the global route stage:
@@ -309,7 +369,7 @@ Release 1.4
 Release 1.4 is commit 6a3f96f. Its release run is ``signoff_6a3f96f``:
 ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 6a3f96f with an
 empty ``build/``, then ``make views VIEWS_RUN=signoff_6a3f96f`` on the same
-build (``runs/signoff_6a3f96f.rst``). The commits after 6a3f96f record that
+build (run ``signoff_6a3f96f``). The commits after 6a3f96f record that
 run. Against release 1.3 the RTL, constraints, synthesis and layout are the
 same (``final.def`` and every view but the GDS, whose date stamps differ,
 have the same checksums); changed are:
@@ -338,7 +398,7 @@ Release 1.3
 Release 1.3 is commit 5913fb1. Its release run is ``signoff_5913fb1``:
 ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 5913fb1 with an
 empty ``build/``, then ``make views VIEWS_RUN=signoff_5913fb1`` on the same
-build (``runs/signoff_5913fb1.rst``). The commits after 5913fb1 record that
+build (run ``signoff_5913fb1``). The commits after 5913fb1 record that
 run. Against release 1.2 the RTL, constraints and synthesis are the same;
 changed are the power grid, placement and routing:
 
@@ -396,7 +456,7 @@ Release 1.2
 Release 1.2 is commit 8058a27. Its release run is ``signoff_8058a27``:
 ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 8058a27 with an
 empty ``build/``, then ``make views VIEWS_RUN=signoff_8058a27`` on the same
-build (``runs/signoff_8058a27.rst``). The commits after 8058a27 record that
+build (run ``signoff_8058a27``). The commits after 8058a27 record that
 run. Against release 1.1 the RTL, constraints, synthesis, floorplan,
 placement and clock trees are the same; changed are the global routes:
 
@@ -453,7 +513,7 @@ Release 1.1
 Release 1.1 is commit f8451a7. Its release run is ``signoff_f8451a7``:
 ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of f8451a7 with an
 empty ``build/``, then ``make views VIEWS_RUN=signoff_f8451a7`` on the same
-build (``runs/signoff_f8451a7.rst``). The commits after f8451a7 record that
+build (run ``signoff_f8451a7``). The commits after f8451a7 record that
 run. Against release 1.0 the RTL, constraints and synthesis are the same;
 changed are:
 
@@ -531,7 +591,7 @@ Release 1.0
 Release 1.0 is commit efa3ae9. Its release run is ``signoff_efa3ae9``:
 ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of efa3ae9 with an
 empty ``build/``, then ``make views VIEWS_RUN=signoff_efa3ae9`` on the same
-build (``runs/signoff_efa3ae9.rst``). The commits after efa3ae9 record that
+build (run ``signoff_efa3ae9``). The commits after efa3ae9 record that
 run. Its build inputs, the RTL, constraints, flow and sign-off
 configuration, are those of runs ``signoff_588750d`` and ``signoff_66a75b6``
 but for the views' manifest rule, and all three gave the same figures.
@@ -583,8 +643,8 @@ Known weaknesses of 1.0
 
 * The tree builder's result swings by up to 3 ns with small changes of its
   input; a changed netlist or placement may land elsewhere.
-* Five mutants survive, each listed with its reason in
-  ``runs/mutants_survivors.rst``.
+* Five mutants survive, each listed with its reason (Surviving mutants of
+  run signoff_588750d).
 * SRAM timing, power and IR figures rest on the macro's typical-only view
   and are estimates; the SRAM LEF copy's antenna areas are assumed.
 * The IR drop assumes a supply that meets every met5 strap along its whole

@@ -447,3 +447,31 @@ whole run, which the sign-off's ``record`` check compares.
      - 0
      - 0.810 mm2 of cells
      - ``signoff_8050606.rst``
+   * - ``draw_margins``
+     - 8050606 to d51f704: placement and route trials on seeds 1 to 5 at
+       8050606, the routed repairs on four of its draws, and ``make draw``
+       on seeds 2 to 5 at d51f704
+     - global route for the placement trials, which stayed over 289 tracks
+       on every draw; final layout and sign-off's slack, electrical, clocks
+       and routing checks for the routed repairs and seeds 2 to 4 at
+       d51f704 (seed 5 stopped at the global route stage's overflow check)
+     - +0.588 to +1.282 (seeds 2 to 4 at d51f704)
+     - 0
+     - +0.118 to +0.131
+     - 697 to 2,572 ahead of detailed routing on seeds 2 to 5
+     - 0 for the routed draws
+     - 0.80 to 0.82 mm2 of cells
+     - ``draw_margins.rst``, ``draw_table_d51f704.rst``
+   * - ``signoff_d51f704``
+     - d51f704
+     - ``make signoff``, ``make views``, ``make clock-figures`` and ``make
+       picture`` from a clean checkout with the whole lock beside it,
+       recorded: the release run of 1.10, SIGNOFF PASS with the lock's three
+       items compared and every own check passing
+     - +1.252
+     - 0
+     - +0.119
+     - 967 after the tree, 704 before detailed routing
+     - 0
+     - 0.810 mm2 of cells
+     - ``signoff_d51f704.rst``

@@ -17,7 +17,7 @@ What changed against run ``signoff_8058a27``: the met4 straps stand only in
 the vertical channels and edge strips, global placement is
 routability-driven, the detailed route follows the global routes that the
 global route stage leaves after its repair, and the last limits repair sets
-the test and scan enables free (``runs/route_overflow.rst``, Supply straps,
+the test and scan enables free (run ``route_overflow``, Supply straps,
 routability and the routes kept for detailed routing). Synthesis is the same
 as in 1.2; every stage from the floorplan on is new.
 

@@ -16,7 +16,7 @@ pass, and every self test rejects its bad cases.
 What changed against run ``signoff_f8451a7``: met3 and met4 keep their full
 track capacity in the global route, and both global routes run without
 ``-allow_congestion`` for up to 150 rounds, ending by themselves when the
-rounds stop gaining (``runs/route_overflow.rst``, Router rounds). Synthesis,
+rounds stop gaining (run ``route_overflow``, Router rounds). Synthesis,
 floorplan, placement and the trees are the same as in 1.1; every stage from
 the global route on is new. The layout equals that of trial z4 of run
 ``router_rounds`` in every figure of the flow's reports.

@@ -115,7 +115,7 @@ cases"; the scan chain order is unchanged from run ``signoff_efa3ae9``.
 in shift mode; its mean arrival is 5.665 ns at ss by sign-off's extraction,
 0.16 ns after ``core_clk``'s, since its root chain took four buffers where
 3.6 were asked. Global-route overflow by layer after the tree: met1 3,040,
-met2 1,638, met3 3,156, met4 417 tracks (``runs/route_overflow.rst`` for
+met2 1,638, met3 3,156, met4 417 tracks (run ``route_overflow`` for
 the met3 and met4 capacity).
 
 Unchecked: timing, power and IR figures that involve the SRAMs rest on their

@@ -17,7 +17,7 @@ also a chain link through a single inverter).
 What changed against run ``signoff_9c345a7``: the stubs of channels 1 and 2
 go one region west, and the search region takes the area of its former stub
 in the central channel (``doc/floorplan.rst``, Regions;
-``runs/route_overflow.rst``, Search area moved from a stub to the central
+run ``route_overflow``, Search area moved from a stub to the central
 channel), and the floorplan check traces scan chains
 through inverters. Synthesis is the same; placement and everything after it
 are new. The layout equals that of trial s2 of run ``floorplan_stubs`` in
