@@ -266,9 +266,9 @@ placement draws are those of run ``draw_margins``.
   with no violation on the four draws routed. No change tried cleared it on
   any draw: placement against the router's reserve, placement aiming at 90%
   of the routes' capacity, the load-slew repair at the tree, each stub below
-  its own region, and routes without timing weights each left 289 tracks or
-  more on every draw (runs ``draw_routability``, ``clock_margin`` and
-  ``draw_margins``).
+  its own region, clock nets on every layer and routes without timing
+  weights each left 289 tracks or more on every draw tried (runs
+  ``draw_routability``, ``clock_margin`` and ``draw_margins``).
 * Seed 5 stops in the global route stage: one gcell edge of the routes kept
   for detailed routing has more wires than free tracks, the router prints no
   overflow total, and the stage's overflow check fails and says so. At that

@@ -115,6 +115,14 @@ total (``tools/route_overflow.py`` now names that case).
      - P and PA
      - 1136/1439, 725/707, 919/917, 44/289, 1046/1077
      - +0.039, +0.014, +0.355, +0.481, +0.440
+   * - clock layers
+     - clock nets allowed on met1 to met4 in place of met3 and met4, so
+       that the leaf and gate copy nets need not take the upper layers'
+       horizontal tracks
+     - 1452/1250, -, 1192/1159, -, -; ``core_clk`` at the global route
+       3.286/0.556 and 3.346/0.647 ns (release 1.9: 3.124/0.428,
+       3.265/0.588)
+     - +0.403, -, +0.256, -, -
    * - critical nets
      - the first full route without timing weights
        (``-critical_nets_percentage 0``), on the placements of release 1.9
@@ -133,12 +141,14 @@ buffers make most of the rise. With that repair moved to the tree stage
 (L), the stage on the global routes still found about 1,000 buffers to add,
 from the routes' longer wires.
 
-No change holds across the draws. PA lowers the overflow on seeds 2, 3 and
+No change holds across the draws. Clock nets on every layer made seed 1
+worse and the clock later on both seeds tried. PA lowers the overflow on seeds 2, 3 and
 4 and the setup miss of seed 3 at the global route, but on seed 5 the
 route after the repair ends with edges without free tracks. P and PP move
 the overflow between seeds. Every trial leaves 289 tracks or more on every
-draw. The flow of release 1.10 keeps release 1.9's placement and regions,
-and the overflow target stays open (Release notes, Known weaknesses).
+draw it ran on. The flow of release 1.10 keeps release 1.9's placement and
+regions, and the overflow target stays open (Release notes, Known
+weaknesses).
 
 Setup on draw 3 and the clock-pin slew on draw 4
 ------------------------------------------------
