@@ -18,6 +18,7 @@ foreach clock {core_clk reg_clk pix_clk} {
     puts "$clock distribution: [build_clock_distribution $clock $marks $clock_stages $clock_spine_levels \
         $clock_gate_pattern $clock_wire_cap]"
 }
+puts "gate test enables: [buffer_gate_test_enables $clock_gate_pattern $scan_enable_buffer $max_fanout gate_test_enable]"
 detailed_placement
 
 # early branches slowed by smaller cell sizes

@@ -386,3 +386,98 @@ proc split_by_location {items size} {
     return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
         [split_by_location [lrange $sorted $half end] $size]]
 }
+
+# The clock distribution moves each clock gate to the centre of its leaf
+# buffers and adds copies of it there, each on its gate's test enable net
+# (SCE, from test_mode), which the placement's repair had buffered for the
+# gates alone as a chain. The test enables of every gate and copy are taken
+# back to the signal that those buffers repeat, the buffers left without
+# loads are removed, and the pins get a tree of buffers by location, as the
+# scan enable has. Returns a line for the log.
+proc buffer_gate_test_enables {gate_pattern buffer_cell max_fanout prefix} {
+    set block [ord::get_db_block]
+    set pins_by_root [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match $gate_pattern [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pin [$inst findITerm SCE]
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        # up through buffers to the net that they repeat
+        while {1} {
+            set driver [net_driver $net]
+            if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        dict lappend pins_by_root [$net getName] $pin
+    }
+    set moved 0
+    set removed 0
+    set built 0
+    set index 0
+    dict for {root_name pins} $pins_by_root {
+        set root [$block findNet $root_name]
+        set old {}
+        foreach pin $pins {
+            set net [$pin getNet]
+            if {$net ne $root} {
+                lappend old $net
+                $pin disconnect
+                $pin connect $root
+                incr moved
+            }
+        }
+        # buffers whose output drives nothing any more
+        set work [lsort -unique $old]
+        while {[llength $work]} {
+            set next {}
+            foreach net $work {
+                if {[net_loads $net]} {
+                    continue
+                }
+                set driver [net_driver $net]
+                if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+                    continue
+                }
+                set inst [$driver getInst]
+                set input [[$inst findITerm A] getNet]
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                incr removed
+                lappend next $input
+            }
+            set work [lsort -unique $next]
+        }
+        incr built [buffer_by_location $root $buffer_cell $max_fanout ${prefix}_$index]
+        incr index
+    }
+    return "$moved test enables moved to [dict size $pins_by_root] root net(s), $removed buffers removed, $built built"
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return [expr {$loads + [llength [$net getBTerms]]}]
+}
+
+proc is_buffer {inst} {
+    return [regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]
+}
