@@ -64,7 +64,7 @@ unset_dont_touch [get_cells pin_buffer_*]
 unset_case_analysis [get_ports {test_mode scan_en}]
 unset_dont_touch [get_cells scan_enable_*]
 unset_dont_touch [get_nets scan_enable_*]
-repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
+repair_limits -slew_margin $route_slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_dont_touch [get_cells pin_buffer_*]
 repair_global_route_setup $setup_margin

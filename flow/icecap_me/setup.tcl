@@ -313,6 +313,12 @@ set max_fanout 16
 # so repair keeps margins below the limits.
 set slew_margin 40
 set cap_margin 20
+# On the global routes the margin is smaller: of the 562 driver pins over
+# 0.6 ns there after the tree, 455 were at most 0.8 ns (release draw of 1.10, run
+# test_enables), and the routed repairs, which keep 10% on the extracted
+# wires, take the few that routing slows past the limit. On five placement
+# draws the repair on the global routes then added 36 to 50% fewer buffers.
+set route_slew_margin 20
 set setup_margin 0.1
 # The repairs of the routed layout keep the release's setup target of 0.5 ns
 # at sign-off and the largest gap measured between the flow's extraction and
