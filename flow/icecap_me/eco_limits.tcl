@@ -29,7 +29,12 @@ read_extracted 5_eco_limits
 global_route -start_incremental
 set upsized [upsize_slow_leaves core_clk $clock_cell_sizes $clock_split_slew]
 puts "core_clk leaf buffers upsized for clock-pin slew: [dict get $upsized resized], still over: [dict get $upsized over]"
-foreach net [dict get $upsized nets] {
+# A reset distribution's net that routing led past its slew limit takes a
+# buffer halfway; the distributions stay held against the repairs, which
+# would buffer them against switching neighbours as well (run test_enables).
+set reset_split [buffer_slow_reset_nets $reset_synchronizers $reset_split_cell $reset_split_slew]
+puts "reset nets buffered for slew: [llength [dict get $reset_split buffered]] [dict get $reset_split buffered]"
+foreach net [concat [dict get $upsized nets] [dict get $reset_split nets]] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -37,7 +42,7 @@ foreach net [dict get $upsized nets] {
 }
 detailed_placement
 global_route -end_incremental
-if {[dict get $upsized resized]} {
+if {[dict get $upsized resized] || [llength [dict get $reset_split buffered]]} {
     lassign [split $signal_layers -] bottom_layer top_layer
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -droute_time_limit $route_time_limit -verbose 1

@@ -280,6 +280,10 @@ set reset_levels {
 }
 set reset_root {sky130_fd_sc_hd__buf_8 0.15 4}
 set reset_wire_cap 0.00021
+# On the routed layout a reset net with a pin over the constraints' 1.0 ns
+# less the routed repairs' 10% takes a buffer halfway (Reset distribution).
+set reset_split_cell sky130_fd_sc_hd__buf_8
+set reset_split_slew 0.9
 
 # reg_clk is edge-aligned with core_clk: its mean latency is to be within
 # 0.2 ns of core_clk's. Sign-off's extraction reads reg_clk's distribution

@@ -74,23 +74,15 @@ proc build_reset_distribution {synchronizer marks levels root wire_cap} {
 # the legalizer finds it a site.
 proc reach_towards {group origin load wire_cap blocked} {
     lassign [group_centre $group] x y
+    set to $origin
     lassign $origin to_x to_y
     set distance [expr {abs($to_x - $x) + abs($to_y - $y)}]
     set best [list $x $y]
     set gain 0
     foreach corner [list [list $x $to_y] [list $to_x $y]] {
-        lassign $corner corner_x corner_y
-        set first [expr {abs($corner_x - $x) + abs($corner_y - $y)}]
         for {set step 1} {$step <= 64} {incr step} {
             set along [expr {$distance * $step / 64.0}]
-            if {$along <= $first} {
-                set share [expr {$first > 0 ? $along / $first : 0.0}]
-                set point [list [expr {round($x + ($corner_x - $x) * $share)}] [expr {round($y + ($corner_y - $y) * $share)}]]
-            } else {
-                set share [expr {($along - $first) / ($distance - $first)}]
-                set point [list [expr {round($corner_x + ($to_x - $corner_x) * $share)}] \
-                    [expr {round($corner_y + ($to_y - $corner_y) * $share)}]]
-            }
+            set point [point_along [list $x $y] $corner $to $along]
             if {[group_load $group $wire_cap $point] > $load} {
                 break
             }
@@ -109,6 +101,23 @@ proc reach_towards {group origin load wire_cap blocked} {
         }
     }
     return $best
+}
+
+# The point `along` dbu from `from` on the route that runs to `corner` and
+# on to `to`, one axis and then the other.
+proc point_along {from corner to along} {
+    lassign $from x y
+    lassign $corner corner_x corner_y
+    lassign $to to_x to_y
+    set first [expr {abs($corner_x - $x) + abs($corner_y - $y)}]
+    set distance [expr {abs($to_x - $x) + abs($to_y - $y)}]
+    if {$along <= $first} {
+        set share [expr {$first > 0 ? $along / $first : 0.0}]
+        return [list [expr {round($x + ($corner_x - $x) * $share)}] [expr {round($y + ($corner_y - $y) * $share)}]]
+    }
+    set share [expr {($along - $first) / ($distance - $first)}]
+    return [list [expr {round($corner_x + ($to_x - $corner_x) * $share)}] \
+        [expr {round($corner_y + ($to_y - $corner_y) * $share)}]]
 }
 
 proc point_blocked {point boxes} {
@@ -290,4 +299,94 @@ proc report_reset_trees {synchronizers {corner ""}} {
         puts [format "reset_tree %s sinks %d levels %d latest %.3f recovery %.3f" $synchronizer [llength $sinks] \
             $levels $latest $recovery]
     }
+}
+
+# On the routed layout a reset distribution's net can take far more wire than
+# its level allowed for: the router led one round a crowded channel stub
+# (2.48 mm for 0.60 mm between its pins), and a net between two vertical
+# channels runs down one and up the other, past its half perimeter. The
+# distributions are kept from repair, whose buffering of them against
+# switching neighbours more than doubled their depth. A net with a load pin
+# slower than pin_slew takes one buffer of buffer_cell before all its loads,
+# halfway along the way from the driver to their centre (along one axis and
+# then the other, the better of the two, clear of the macros), so that each
+# half carries about half the wire. Returns the nets buffered and the nets
+# whose pins changed.
+proc buffer_slow_reset_nets {synchronizers buffer_cell pin_slew} {
+    set block [ord::get_db_block]
+    set blocked [macro_keepouts $::macro_halo]
+    set buffered {}
+    set nets {}
+    foreach synchronizer $synchronizers {
+        set prefix [reset_prefix $synchronizer]
+        foreach net [concat [list [reset_sink_net $synchronizer]] \
+            [lmap cell [get_cells -quiet ${prefix}_*] {[lindex [clock_cell_iterms [$block findInst [get_full_name $cell]]] 1] getNet}]] {
+            if {[leaf_pin_slew $net] <= $pin_slew} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            set origin [inst_centre [$driver getInst]]
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads [list {*}[inst_centre [$iterm getInst]] $iterm]
+                }
+            }
+            set place [halfway_clear [group_centre $loads] $origin $blocked]
+            set name ${prefix}_split_[llength $buffered]
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
+            set output [odb::dbNet_create $block ${name}_out]
+            lassign [clock_cell_iterms $inst] input out
+            # the distribution is held against repair; this edit is the
+            # flow's own, and the hold is given back after it
+            set held [lmap item $loads {expr {[[[lindex $item 2] getInst] isDoNotTouch] ? [[lindex $item 2] getInst] : ""}}]
+            $net setDoNotTouch 0
+            foreach load_inst $held {
+                if {$load_inst ne ""} {
+                    $load_inst setDoNotTouch 0
+                }
+            }
+            foreach item $loads {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            $out connect $output
+            $input connect $net
+            place_cell $inst {*}$place
+            foreach load_inst $held {
+                if {$load_inst ne ""} {
+                    $load_inst setDoNotTouch 1
+                }
+            }
+            foreach object [list $net $output $inst] {
+                $object setDoNotTouch 1
+            }
+            lappend buffered [$net getName]
+            lappend nets $net $output
+        }
+    }
+    return [list buffered $buffered nets $nets]
+}
+
+# The point halfway along a route from `from` to `to` (in dbu) that lies on
+# no macro or its halo, the route running along one axis and then the other;
+# of the two routes, the one whose point lies nearer the halfway mark.
+proc halfway_clear {from to blocked} {
+    lassign $from x y
+    lassign $to to_x to_y
+    set distance [expr {abs($to_x - $x) + abs($to_y - $y)}]
+    set best $from
+    set miss $distance
+    foreach corner [list [list $x $to_y] [list $to_x $y]] {
+        for {set step 0} {$step <= 64} {incr step} {
+            set along [expr {$distance * $step / 64.0}]
+            set point [point_along [list $x $y] $corner $to $along]
+            if {![point_blocked $point $blocked] && abs($along - $distance / 2.0) < $miss} {
+                set best $point
+                set miss [expr {abs($along - $distance / 2.0)}]
+            }
+        }
+    }
+    return $best
 }
