@@ -501,6 +501,20 @@ location, at most 16 loads a buffer. Repair would take the enable tree, the
 lockup latches and the output gates for constant logic, so they are kept as
 built until routing.
 
+The clock gates' test enables (their ``SCE`` pins, from ``test_mode``
+through two inverters) get a tree of their own once the clock distributions
+stand (``buffer_gate_test_enables`` in ``flow/lib/scan.tcl``). The clock
+tree stage moves each gate to the centre of its leaf buffers and adds its
+copies there, and a copy is first wired to its gate's test enable net.
+Every gate's and copy's test enable is then taken back to the net that the
+placement repair's buffers repeat, those buffers are removed, and the pins
+get a tree of ``buf_4`` by location, at most 16 loads a buffer (136
+buffers for about 1,400 pins). Before, each copy joined its gate's place in
+a chain of seven buffers that the repair at placement had built for the
+gates alone, wherever the copy stood; with the tree, the global route after
+the clock tree overflowed by 28 to 297 tracks less on each of five
+placement draws (run ``test_enables``).
+
 The chain order is written to ``scan_chains.txt`` for shift simulation: a line
 for each chain with its ports and length, then one line for each element in
 shift order with its kind (flop or lockup), instance name and clock.
@@ -569,8 +583,8 @@ the longer side of its box into as many groups as its estimated load asks
 for, with the wire taken as the half perimeter of the group's box at
 0.21 fF/um, grown with the pin count as a Steiner tree grows. A group of
 less than half the load joins the nearest group that stays within it. Each
-gate keeps its own copies, and the copies share the gate's enable and scan
-enable.
+gate keeps its own copies, and the copies share the gate's enable; their
+test enables come from a tree of their own (Scan).
 
 Balance at the tree is by structure and by cell size. A cell with a
 single load moves halfway towards its driver, so that a lone sink's branch
@@ -600,7 +614,7 @@ draw 3 of run ``clock_margin``):
 * A gate copy whose latest sink comes after 3.40 ns and that drives three or
   more leaf buffers hands its farthest leaf to the nearest copy of the same
   gate that drives fewer and comes 0.15 ns earlier. Copies of one gate share
-  their clock, enable and scan enable, so any copy may drive any of the
+  their clock, enable and test enable, so any copy may drive any of the
   gate's leaves.
 * A leaf buffer with a clock pin slower than 0.215 ns at ss is split in two
   (on three placement draws a leaf's slowest pin by sign-off's typical
@@ -624,7 +638,7 @@ draw 3 of run ``clock_margin``):
 The gate copies over the leaf buffers, not over the registers, are set by
 congestion. A gate copy that drives its registers directly must stay within
 about 0.04 pF for the clock-pin slew, which took 2,000 to 3,000 copies,
-each with an enable and a scan enable to wire; their nets and the buffers
+each with an enable and a test enable to wire; their nets and the buffers
 that the repair put on them overflowed the global route by up to
 264 tracks (run ``clock_inverters``). A copy drives leaf buffers within
 0.025 pF and 200 um, about two of them, which gives about 1,300 copies
@@ -633,9 +647,10 @@ that the repair put on them overflowed the global route by up to
 patch fetch's ring lines were the latest stage on every draw, 0.58 to
 0.64 ns each, and the latest register came at 3.57 and 3.67 ns on two of
 four draws (run ``clock_margin``, trial R). The smaller copies cost routing
-room: their enables and scan enables reach twice as many cells, and the
+room: their enables and test enables reach twice as many cells, and the
 overflow ahead of detailed routing rose on every draw (Release notes,
-Known weaknesses).
+Known weaknesses). The test enables now come from a tree of their own
+(Scan).
 
 ``reg_clk`` is timed against ``core_clk`` as one clock, and in shift mode
 all three clocks are. The same script builds ``reg_clk`` and ``pix_clk``
@@ -891,6 +906,26 @@ load: in run ``signoff_cff55a0`` the core reset reached its latest sink
 through 34 buffers in series, 12.1 ns after the synchronizer's clock pin,
 with 0.95 ns of recovery slack at ss.
 
+The settings rest on each net's wire estimate, the half perimeter of its
+pins' box, and routing can lead a net far past it. On placement draw 5 of
+run ``test_enables`` the router led ``core_reset_trunk2_2_out`` round the
+crowded stub of channel 2 with 2,481 um of wire for 604 um between its
+pins (2.1 ns of slew at ss), and with other routes a trunk net between
+channels 2 and 3 took 1,953 um for a half perimeter of 1,138 um, since it
+runs down one channel and up the other. So after the last repair of the
+routed layout, a net of a distribution with a load pin over 0.9 ns at ss
+by the flow's extraction (the constraints' 1 ns less the routed repairs'
+10%) takes one ``buf_8`` before all its loads, halfway along the way from
+its driver to their centre, along one axis and then the other and clear of
+the macros, and the two nets are routed again
+(``buffer_slow_reset_nets`` in ``flow/lib/reset.tcl``). On that draw it
+buffered two trunk nets, and the core reset's latest pin came at 4.670 ns
+with 8.110 ns of recovery slack. The repairs themselves stay off the
+distributions: set free for the last repair of limits, they were buffered
+against switching neighbours too, and the core reset's latest pin came at
+8.605 ns on draw 5, with 4.440 ns of recovery slack, and on draw 1 after
+20 buffers in series in place of 7.
+
 The placement, clock tree, global route and final steps print a
 ``reset_tree`` line for each synchronizer with its sinks, the buffers
 between the mux and a sink, the latest arrival at a reset pin after the
@@ -911,23 +946,24 @@ slack of those pins, both at ``ss_100C_1v60``. The latest arrival must be
      - 867
      - 7
      - 125
-     - 4.415
-     - 8.504
+     - 4.397
+     - 8.361
    * - ``u_reg_reset_sync``
      - 144
      - 3
      - 14
-     - 2.565
-     - 24.278
+     - 2.561
+     - 24.282
    * - ``u_pix_reset_sync``
      - 14
      - 4
      - 5
-     - 3.002
-     - 36.622
+     - 3.236
+     - 36.572
 
 The figures are the final step's, on the flow's extraction of the layout of
-run ``signoff_d51f704``. The long nets of ``u_pix_reset_sync``'s tree, 500
+run ``signoff_1384b5d``, where no reset net took the buffer of the routed
+layout. The long nets of ``u_pix_reset_sync``'s tree, 500
 to 680 um each, are those into reset pins that the repair's coupling
 estimate finds moved most by switching neighbours (up to 0.73 of the
 supply). No sign-off check judges coupling.
@@ -960,18 +996,17 @@ placement draws a relief without the bound left 814 and 39,473 detailed
 routing violations, where the same draw without it routed clean (run
 ``layer_relief``). The relief is for the last few edges of a placement.
 
-In run ``signoff_d51f704``, as in run ``signoff_8050606``, the global
-route after the clock tree overflows
-by 967 tracks and the routes after the repair by 704, 487 of them in the
-central channel, 111 in the stub of channel 4 and 81 in that of channel 3,
-each edge with free tracks on another layer. The relief would move 581
-nets, past its bound, so the 704 tracks are kept for detailed routing, which
-ends with no violation. Release 1.8's flow kept 135 tracks on the same seed
-(run ``signoff_37104c8``). The figures depend on the placement draw: at four
-other seeds the same flow keeps 697 to 2,572 tracks, and on one of them the
-global route stage stops (runs ``clock_margin`` and ``draw_margins``; runs
-``draw_routability`` and ``draw_margins`` measure where the demand comes
-from, and the latter the changes tried against it).
+In run ``signoff_1384b5d`` the global route after the clock tree overflows
+by 939 tracks and the routes after the repair by 933, 367 of them in the
+central channel and 501 in the stub of channel 4, each edge with free
+tracks on another layer. The relief would move 631 nets, past its bound, so
+the 933 tracks are kept for detailed routing, which ends with no violation.
+Release 1.10's flow kept 704 tracks on the same seed (run
+``signoff_d51f704``) and release 1.8's 135 (run ``signoff_37104c8``). The
+figures depend on the placement draw: at four other seeds the same flow
+keeps 368 to 4,139 tracks (run ``test_enables``; runs ``draw_routability``,
+``draw_margins`` and ``test_enables`` measure where the demand comes from,
+and the changes tried against it).
 
 Antenna diodes (``diode_2``) are added on the global routes with a margin of
 30% below the ratios, the detailed router cures what remains, and the repair
@@ -995,7 +1030,12 @@ every legalization.
 
 Estimates before routing read slews and loads low against the extracted
 layout, so design repair keeps 40% of each slew limit and 20% of each load
-limit in hand, at placement and again on the global routes. The test and
+limit in hand at placement. On the global routes it keeps 20% of each slew
+limit: after the clock tree of release 1.10's draw, 455 of the 562 drivers
+over 0.6 ns there were within 0.8 ns, and the routed repairs, which keep
+10% on the extracted wires, repair what routing slows past the limit. The
+repair on the global routes so inserted 36 to 50% fewer buffers on five
+placement draws (run ``test_enables``). The test and
 scan enable nets, which the constraints hold constant but which switch on the
 tester, are repaired too, with the enables set free on the global routes.
 On the global routes, setup is repaired on the cells of failing paths alone
@@ -1057,7 +1097,8 @@ Flow
        repair, legalization, timing repair on ideal clocks
      - ``2_place.odb``, ``.def``, ``2_place_units.txt``, ``scan_chains.txt``
    * - ``make cts``
-     - clock distributions with their gate copies and cell sizes, root
+     - clock distributions with their gate copies and cell sizes, the
+       tree of the clock gates' test enables, root
        delays of ``reg_clk`` and ``pix_clk``, setup and hold repair at both
        corners
      - ``3_cts.odb``, ``.def``
@@ -1081,8 +1122,9 @@ Flow
        delays of ``reg_clk`` and ``pix_clk``, timing and limits in
        functional mode; then, in a
        session with the shift constraints alone, hold, antennas and filler
-       cells; then slew and load once more in functional mode, and leaves
-       with a clock pin still over the split's limit resized
+       cells; then slew and load once more in functional mode, leaves
+       with a clock pin still over the split's limit resized, and reset
+       nets with a pin over 0.9 ns buffered halfway
      - ``5_eco.odb``, ``5_eco_shift.odb``, ``5_eco_limits.odb``, ``.def``,
        ``5_eco_drc.rpt``
    * - ``make final``
