@@ -24,8 +24,8 @@ icecap-me is delivered as one hard block, ``icecap_me``, of 2585.20 x
    * - Scan chain order
      - ``icecap_me_scan_chains.txt``
 
-The figures below are those of release run ``signoff_d51f704`` (commit
-d51f704, release 1.10), whose views are listed with their checksums in
+The figures below are those of release run ``signoff_1384b5d`` (commit
+1384b5d, release 1.11), whose views are listed with their checksums in
 ``manifest.txt``, unless a paragraph names another run. The run ended SIGNOFF
 PASS, and every own check of the final layout passes. The SRAMs have a
 typical-only view, which the timing models and every figure below that
@@ -53,13 +53,13 @@ Paths between ``core_clk`` and ``reg_clk`` are timed as synchronous paths, with
 both clocks ideal at the pins and the uncertainty of the constraints (0.4 ns
 setup, 50 ps hold). Any offset between the two rising edges at the pins beyond
 that comes out of the worst slacks of these paths in the table below. With the
-sign-off's extraction, ``reg_clk`` may reach its pin at most 0.202 ns before or
-0.204 ns after ``core_clk`` reaches its own.
+sign-off's extraction, ``reg_clk`` may reach its pin at most 0.210 ns before or
+0.209 ns after ``core_clk`` reaches its own.
 
 The clocks are distributed by inverter lines of ``clkinv_8`` with the same
 eight stages to every sink (Floorplan, Clock trees). The insertion delay of
-``core_clk`` is at most 3.14 ns at the slow corner by the layout's
-extraction and 3.18 ns by sign-off's, within the specification's 3.5 ns.
+``core_clk`` is at most 3.19 ns at the slow corner by the layout's
+extraction and 3.25 ns by sign-off's, within the specification's 3.5 ns.
 The port budgets of the constraints count from the block's own mean clock
 arrival (the sign-off rows of the table), and the clock-to-output arcs of
 the timing models include the distributions.
@@ -72,53 +72,53 @@ the timing models include the distributions.
      - tt 25 C 1.80 V
      - ff -40 C 1.95 V
    * - ``core_clk`` insertion delay, layout extraction
-     - 2.891 (2.630 to 3.135)
-     - 1.565 (1.420 to 1.701)
-     - 1.032 (0.933 to 1.120)
+     - 2.922 (2.675 to 3.192)
+     - 1.582 (1.441 to 1.726)
+     - 1.040 (0.948 to 1.124)
    * - ``core_clk`` insertion delay, sign-off extraction
-     - 2.943 (2.678 to 3.182)
-     - 1.610 (1.465 to 1.744)
-     - 1.061 (0.964 to 1.146)
+     - 2.984 (2.736 to 3.249)
+     - 1.633 (1.494 to 1.772)
+     - 1.075 (0.984 to 1.156)
    * - ``core_clk`` skew, layout / sign-off extraction
-     - 0.505 / 0.503
-     - 0.281 / 0.279
-     - 0.187 / 0.182
+     - 0.518 / 0.513
+     - 0.285 / 0.279
+     - 0.176 / 0.172
    * - ``reg_clk`` insertion delay, layout extraction
-     - 2.966 (2.881 to 2.994)
-     - 1.618 (1.560 to 1.635)
-     - 1.060 (1.017 to 1.072)
+     - 2.899 (2.808 to 2.921)
+     - 1.582 (1.522 to 1.597)
+     - 1.039 (0.992 to 1.049)
    * - ``reg_clk`` insertion delay, sign-off extraction
-     - 3.061 (2.997 to 3.088)
-     - 1.687 (1.643 to 1.704)
-     - 1.105 (1.073 to 1.117)
+     - 2.980 (2.902 to 3.003)
+     - 1.645 (1.594 to 1.660)
+     - 1.080 (1.039 to 1.091)
    * - ``reg_clk`` skew, layout / sign-off extraction
-     - 0.113 / 0.091
-     - 0.075 / 0.060
-     - 0.055 / 0.044
+     - 0.113 / 0.101
+     - 0.074 / 0.066
+     - 0.057 / 0.051
    * - ``pix_clk`` insertion delay, layout extraction
-     - 2.922 (2.856 to 2.948)
-     - 1.594 (1.554 to 1.609)
-     - 1.055 (1.022 to 1.065)
+     - 2.927 (2.861 to 2.957)
+     - 1.598 (1.556 to 1.615)
+     - 1.057 (1.023 to 1.069)
    * - ``pix_clk`` insertion delay, sign-off extraction
-     - 2.970 (2.908 to 3.004)
-     - 1.638 (1.596 to 1.655)
-     - 1.084 (1.050 to 1.094)
+     - 2.983 (2.919 to 3.021)
+     - 1.643 (1.600 to 1.663)
+     - 1.087 (1.052 to 1.100)
    * - ``pix_clk`` skew, layout / sign-off extraction
-     - 0.093 / 0.096
-     - 0.055 / 0.059
-     - 0.043 / 0.045
+     - 0.096 / 0.102
+     - 0.059 / 0.064
+     - 0.046 / 0.047
    * - ``reg_clk`` to ``core_clk``, worst setup / hold slack, sign-off
        extraction
-     - 5.594 / 0.818
-     - 9.219 / 0.366
-     - 10.680 / 0.190
+     - 6.276 / 0.850
+     - 9.434 / 0.385
+     - 10.766 / 0.210
    * - ``core_clk`` to ``reg_clk``, worst setup / hold slack, sign-off
        extraction
-     - 3.766 / 0.804
-     - 4.860 / 0.353
-     - 5.415 / 0.201
+     - 3.593 / 0.842
+     - 4.853 / 0.375
+     - 5.350 / 0.209
 
-All figures are from the final layout of run ``signoff_d51f704`` in the
+All figures are from the final layout of run ``signoff_1384b5d`` in the
 functional mode, written by ``make clock-figures`` (``scripts/clock_figures.tcl``,
 one corner and one extraction a session). An insertion delay is the mean
 over the clock's sinks, with the earliest and latest in parentheses. Each
@@ -130,12 +130,12 @@ the flow's own (max rules at ss, nominal at tt, min at ff), as in the views'
 parasitics, which the clock tree check reads at ss. The sign-off extraction
 is that of the sign-off command, which times the block. The layout
 extraction's ss figures equal those of the layout's final report and of the
-clock tree check, and the sign-off means agree within 1 ps with the clock
+clock tree check, and the sign-off means agree within 2 ps with the clock
 arrivals of the sign-off report, which also count the lockup latches but not
 the SRAM clock pins. The distributions are the same in scan shift, and the sign-off
 report gives the same arrivals there.
 
-The sign-off report gives a ``core_clk`` skew of 0.504 ns at ss. It counts the
+The sign-off report gives a ``core_clk`` skew of 0.543 ns at ss. It counts the
 three lockup latches on ``core_clk`` (``scan_lockup_0_0``, ``scan_lockup_1_0``
 and ``scan_lockup_3_0``), which open on the falling edge, and leaves out the
 SRAM clock pins.
@@ -235,7 +235,7 @@ Power and IR drop
 Power was computed by the sign-off command on the final netlist with its
 parasitics at tt 25 C 1.80 V in the functional mode, from the activity of the
 testbench's workload (``test=workload``, 6.48 ms at the signed-off periods,
-100% of the 210,262 pins annotated), in run ``signoff_d51f704``. The SRAM
+100% of the 209,391 pins annotated), in run ``signoff_1384b5d``. The SRAM
 share rests on the macro's typical-only view, and the sign-off configuration
 adds the specification's 6 mW to each SRAM on top of it, so the total is an
 estimate.
@@ -254,12 +254,12 @@ estimate.
    * - Ten SRAMs, from their typical view with 6 mW each added
      - 101.6
    * - Total
-     - 124.3
+     - 124.2
 
-The static IR drop of that total, with each SRAM at 10.16 mW, is 3.96 mV
-(0.22%) on ``vccd1`` and 5.32 mV (0.30%) on ``vssd1`` at 1.80 V, both in
-the middle of the central channel, at a segment inverter and at the first
-spine inverter of ``core_clk``. The decap cells add 1.99 nF between the
+The static IR drop of that total, with each SRAM at 10.16 mW, is 4.71 mV
+(0.26%) on ``vccd1`` and 6.18 mV (0.34%) on ``vssd1`` at 1.80 V, both in
+the middle of the central channel, at the first spine level's inverters of
+``core_clk``. The decap cells add 1.99 nF between the
 supplies (Floorplan, Power grid), which the static figure does not use.
 Within the
 block the central channel's rails are fed from the met4 straps of the vertical
@@ -402,15 +402,15 @@ Each lockup latch (``dlxtn_1``) is transparent while the clock of the domain
 that ends is low. The chains are stitched by location, so their contents
 change with every layout. The test program must take them from the chain file
 of the views (``icecap_me_scan_chains.txt``), which lists every element in
-shift order with its clock. In run ``signoff_d51f704`` shift-mode timing met
-setup by 21.6 ns at ss and hold by 0.119 ns at ff, and the scan shift
+shift order with its clock. In run ``signoff_1384b5d`` shift-mode timing met
+setup by 20.7 ns at ss and hold by 0.138 ns at ff, and the scan shift
 simulation of the final netlist passed every chain in 4,458 cycles with the
 resets held high.
 
 Open items
 ----------
 
-The following items of run ``signoff_d51f704`` concern the chip:
+The following items of run ``signoff_1384b5d`` concern the chip:
 
 * Power, IR drop and the SRAM paths of the timing models rest on the SRAM's
   typical-only view and are estimates.

@@ -1,6 +1,59 @@
 Release notes
 =============
 
+Release 1.11
+------------
+
+Release 1.11 is commit 1384b5d. Its release run is ``signoff_1384b5d``:
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 1384b5d with an
+empty ``build/`` and the whole lock folder beside it, then ``make views
+VIEWS_RUN=signoff_1384b5d``, ``make clock-figures``, ``make picture`` and
+``make views VIEWS_RUN=signoff_1384b5d`` once more on the same build (run
+``signoff_1384b5d``). The commits after 1384b5d record that run. Against
+release 1.10 the RTL, constraints, synthesis, outline, macros, regions,
+placement and clock distributions are the same. Changed are (run
+``test_enables``):
+
+* the clock gates' test enables: once the clock distributions stand, every
+  gate's and copy's test enable is taken back to the net after the two
+  inverters from ``test_mode``, the chain that the placement's repair had
+  built for the gates alone is removed, and the pins get a tree of
+  ``buf_4`` by location (Floorplan, Scan);
+* the limits repair on the global routes keeps 20% of the slew limit in
+  hand, not 40%;
+* after the last repair of the routed layout, a reset distribution's net
+  with a load pin over 0.9 ns at ss takes one ``buf_8`` halfway and is
+  routed again (Floorplan, Reset distribution).
+
+Sign-off passed all 29 of its checks that had something to judge, the lock
+compared with all three of its items, and every own check passes. Measured
+against 1.10 (run ``signoff_d51f704``):
+
+* setup +1.184 ns at ss (+1.252), tt +4.085, ff +4.977;
+* hold +0.138 ns at ff (+0.119), the same in both modes;
+* recovery +8.317 ns at ss (+8.423), the core reset's latest pin 4.40 ns
+  after the synchronizer's clock pin by the flow's extraction (4.42);
+* ``core_clk`` insertion delay 3.192 ns at most (3.135), mean 2.922
+  (2.891), spread 0.518 ns (0.505), own check at ss, and 3.249 ns at most
+  by sign-off's extraction (3.182); hold buffers 1.11% (1.05%);
+* ``reg_clk`` 0.004 ns before ``core_clk`` by sign-off's extraction (0.12
+  ns after);
+* clock pins at tt 130.3 ps at most (133.8) against 150;
+* global-route overflow 939 tracks after the tree (967), 933 after the
+  repair and ahead of detailed routing (704); detailed routing ends with no
+  violation;
+* cell area 0.808 mm2 (0.810), power 124.2 mW (124.3), IR drop 0.34%
+  (0.30%).
+
+On the five placement draws (run ``test_enables``) every draw now routes
+and meets every target but the overflow: seed 5, which stopped at the
+global route stage, reads +1.386 ns of setup at sign-off and passes its
+four checks. The overflow ahead of detailed routing is lower than with
+1.10's flow on seeds 2 to 4 (522, 1,919 and 368 tracks, against 883, 2,572
+and 697) and higher on the release draw (933 against 704); seed 5 keeps
+4,139. The target of zero is missed on every draw. The known weaknesses
+are listed in Known weaknesses.
+
 Release 1.10
 ------------
 
@@ -251,44 +304,52 @@ routed clock repair whose result depended on the routes.
 Known weaknesses
 ----------------
 
-These weaknesses apply to release 1.10 (run ``signoff_d51f704``); the
-placement draws are those of run ``draw_margins``.
+These weaknesses apply to release 1.11 (run ``signoff_1384b5d``); the
+placement draws are those of run ``test_enables``.
 
-* The global route keeps overflow for detailed routing on every draw: 704
-  tracks on the release draw and 697 to 2,572 on seeds 2 to 5, against 73 to
-  588 with release 1.8's flow. The smaller gate copies bring their enables
-  and scan enables to twice as many cells, and the clock trunks' spacing rule
-  and the configuration in the front region take room too: the central
-  channel's wire grew by 1.8% and its overflow five times. It sits in the
-  central channel, whose 48 gcell rows of met1 and met3 carry every
-  east-west wire of the datapath, and the router reads 11.7% of the die as
-  asking for more than detailed routing can fill. Detailed routing ended
-  with no violation on the four draws routed. No change tried cleared it on
-  any draw: placement against the router's reserve, placement aiming at 90%
-  of the routes' capacity, the load-slew repair at the tree, each stub below
-  its own region, clock nets on every layer and routes without timing
-  weights each left 289 tracks or more on every draw tried (runs
-  ``draw_routability``, ``clock_margin`` and ``draw_margins``).
-* Seed 5 stops in the global route stage: one gcell edge of the routes kept
-  for detailed routing has more wires than free tracks, the router prints no
-  overflow total, and the stage's overflow check fails and says so. At that
-  global route its setup at ss was -0.992 ns, on the coarse engine's window
-  shift select through a buffer tree of 10 ns.
+* The global route keeps overflow for detailed routing on every draw: 933
+  tracks on the release draw and 368 to 4,139 on seeds 2 to 5, against 73
+  to 588 with release 1.8's flow. It sits in the central channel, whose 48
+  gcell rows of met1 and met3 carry every east-west wire of the datapath,
+  and in the datapath stubs of channels 2 and 4; the central channel is
+  65% filled by cells after placement and 73% once the clock tree and the
+  repairs have added theirs, up to 86% in 138 um bands. The test enable
+  tree lowered the overflow after the clock tree on every draw, by 28 to
+  297 tracks, but the route after the repair still moves by hundreds of
+  tracks with any change, and on seed 5 the router routed every net anew
+  after the repair (``GRT-9017``) and kept 4,139. Detailed routing ended
+  with no violation on all five draws. No change tried cleared it on any
+  draw: placement against the router's reserve, placement aiming at 90% of
+  the routes' capacity, the load-slew repair at the tree, each stub below
+  its own region, clock nets on every layer, routes without timing
+  weights, room beside the registers for the clock cells and the reset
+  nets on met3 and met4 each left 155 tracks or more on every draw tried
+  (runs ``draw_routability``, ``clock_margin``, ``draw_margins`` and
+  ``test_enables``).
+* On seed 5 the global route after the repair read -2.424 ns of setup at
+  ss, from detours of the routes that the router made anew; the routed
+  repairs closed it (+1.386 ns at sign-off), so that draw rests on them.
+* The reset distributions' wire estimate is the half perimeter of each
+  group's box, which a net between two vertical channels, or one that the
+  router leads round a crowded stub, exceeds. After the last repair such a
+  net takes one buffer halfway (two trunk nets on seed 5), but the buffer's
+  own routes are judged by sign-off alone, and the branch then has one
+  buffer more in series than the others.
 * The routed repairs hold setup to 0.85 ns by the flow's extraction on the
   strength of one measured gap of 0.31 ns to sign-off's (draw 3 of release
   1.9); a path with a larger gap would come out under 0.5 ns at sign-off.
-  On draw 3 the margin left +0.588 ns.
+  On draw 3 the margin left +0.526 ns.
 * The clock-pin slew is held by a ratio measured on three draws (the
   typical corner's slew at most 0.674 of the slow corner's). After the
-  resize, the last repair stage counted 1, 3, 6 and 3 leaves still over the
-  split's 0.215 ns at ss on draws 1 to 4; sign-off read 131.3 to 135.8 ps
-  at their clock pins.
-* The delay of the gated branches follows the draw: on the routed draws the
-  latest register came 3.14 to 3.47 ns after the edge; with release 1.8's
+  resize, the last repair stage counted 1, 3, 5, 1 and 4 leaves still over
+  the split's 0.215 ns at ss on draws 1 to 5; sign-off read 130.3 to 136.0
+  ps at their clock pins.
+* The delay of the gated branches follows the draw: on the five draws the
+  latest register came 3.19 to 3.48 ns after the edge; with release 1.8's
   flow it came 3.44 to 3.57 ns after it on the three routed draws.
 * ``reg_clk``'s root chain moves its mean arrival in steps of 0.2 to 0.4 ns
   at ss, so the alignment lands anywhere within half a step of its aim; on
-  the release layout ``reg_clk`` arrives 0.12 ns after ``core_clk`` by
+  the release layout ``reg_clk`` arrives 0.004 ns before ``core_clk`` by
   sign-off's extraction, against 0.2 ns allowed.
 * The register file's registers that the patch fetch and the row writer read
   stay in channel 4; letting them follow their readers took the search
@@ -298,13 +359,13 @@ placement draws are those of run ``draw_margins``.
   which no sign-off check judges.
 * The decap capacitance is that of the cells' schematics at the typical
   corner, without the layout's parasitics, and was not measured again on
-  the layouts of 1.9 and 1.10.
+  the layouts of 1.9 to 1.11.
 * Five mutants survive, each listed with its reason (Surviving mutants of
   run signoff_588750d).
 * The testbench runs only the 80-lane build, since it may not override
   parameters.
 * SRAM timing, power and IR figures rest on the macro's typical-only view
-  and are estimates (run ``signoff_d51f704``).
+  and are estimates (run ``signoff_1384b5d``).
 * The antenna areas of the SRAM LEF are assumed (Floorplan, Macro
   placement).
 * The IR drop is computed with the supply fed over all of the block's met5

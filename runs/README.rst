@@ -475,3 +475,32 @@ whole run, which the sign-off's ``record`` check compares.
      - 0
      - 0.810 mm2 of cells
      - ``signoff_d51f704.rst``
+   * - ``test_enables``
+     - d51f704 to 1384b5d: test enable tree, slew margin and three other
+       trials on seeds 1 to 5 from d51f704's netlist, the reset nets'
+       buffer on the routed draws, and ``make draw`` on seeds 2 to 5 at
+       1384b5d
+     - global route for every trial; final layout and sign-off's slack,
+       electrical, clocks and routing checks for the routed trials and
+       every draw at 1384b5d, all passing there
+     - +0.526 to +1.386 (seeds 2 to 5 at 1384b5d)
+     - 0
+     - +0.118 to +0.137
+     - 368 to 4,139 ahead of detailed routing on seeds 2 to 5
+     - 0 for the routed draws
+     - 0.808 mm2 of cells on seed 1; seeds 2 to 5 within 1.1% of it by
+       the flow's design area
+     - ``test_enables.rst``, ``draw_table_1384b5d.rst``
+   * - ``signoff_1384b5d``
+     - 1384b5d
+     - ``make signoff``, ``make views``, ``make clock-figures`` and ``make
+       picture`` from a clean checkout with the whole lock beside it,
+       recorded: the release run of 1.11, SIGNOFF PASS with the lock's three
+       items compared and every own check passing
+     - +1.184
+     - 0
+     - +0.138
+     - 939 after the tree, 933 before detailed routing
+     - 0
+     - 0.808 mm2 of cells
+     - ``signoff_1384b5d.rst``
