@@ -119,7 +119,9 @@ set_false_path -hold -from $resets
 set_max_delay 13.33 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks core_clk]
 
-# Gray read pointer and reset synchronizer from the core side into the pixel
-# side: bounded to one core period, no hold check.
+# The core reset into its synchronizer on the pixel side, the only path from
+# the core side into the pixel side: bounded to one core period, no hold check.
+# The FIFO has no full flag and no read pointer crosses, since the core side
+# reads faster than the pixel side writes.
 set_max_delay 13.33 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pix_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pix_clk]
