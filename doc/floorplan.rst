@@ -118,10 +118,13 @@ Rows are cut 2 um around each macro. The closest macros are 100.5 um apart
 (60 um at least).
 
 Every address and mask pin (``addr0``, ``wmask0``, ``addr1``) is driven by a
-``buf_4`` of its own, placed next to the pin. Pins held constant keep their tie
-cell. The macro Liberty sets a slew limit of 0.04 ns on these pins that no cell
-meets, so the layout reads a run-time copy of the view without it, and the
-constraints' design limit applies in its place. The run-time copy of the LEF
+``buf_4`` of its own. Pins held constant keep their tie cell. The buffer is
+placed next to its pin, except for ``addr0[8:2]``: these seven pins of each
+macro lie on the short side that stands flush with the core edge, so their
+buffers are placed in the nearest channel beside the macro, 140 um or more
+from the pin. The macro Liberty sets a slew limit of 0.04 ns on these pins that
+no cell meets, so the layout reads a run-time copy of the view without it, and
+the constraints' design limit of 1.0 ns applies in its place. The run-time copy of the LEF
 gives every input pin an antenna gate area of 0.06 um2, which the kit's view
 lacks.
 

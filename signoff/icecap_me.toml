@@ -35,7 +35,7 @@ output_ns = [0.0, 6.7]
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the SRAM's address and mask pins carry a 0.04 ns input slew limit that no cell meets; each is driven by a buffer placed at the pin and held to the constraints' limit"
+reason = "the SRAM's address and mask pins carry a 0.04 ns input slew limit that no cell meets, so they are held to the constraints' 1.0 ns; each has a buffer of its own, beside the pin except for addr0[8:2], which face the core edge and are driven from the nearest channel, 140 um or more away"
 
 [[inserted]]
 hold = { scan_en = 0 }
