@@ -36,7 +36,8 @@ EQ_NETLIST ?= $(SYNTH_DIR)/icecap_me.v
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: cell-list synth synth-lanes check-cells check-cells-all check-cells-selftest signoff equivalence equivalence-selftest function early-placed ci \
+.PHONY: cell-list synth synth-lanes check-cells check-cells-all check-cells-selftest signoff equivalence equivalence-selftest \
+	equivalence-placed equivalence-placed-selftest function early-placed ci \
 	worst-paths early tool-versions check-current-density check-current-density-selftest
 
 # approved cells
@@ -129,6 +130,32 @@ function:
 early-placed: $(PNR_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
+# equivalence of the placed netlist, with its scan chains, with the RTL
+EQ_PLACED_DIR ?= build/equivalence/placed
+
+equivalence-placed: $(PNR_DIR)/2_place.odb
+	$(EQUIVALENCE)
+
+equivalence-placed: EQ_DIR = $(EQ_PLACED_DIR)/run
+equivalence-placed: EQ_NETLIST = $(PNR_DIR)/2_place.v
+equivalence-placed: EQ_SCAN = 1
+
+# The check must reject a placed netlist with one gate swapped. The gate is the
+# one swapped in the synthesized netlist's case, which drives SRAM address
+# pins, where the checker finds the difference at once; a swap deep in the
+# datapath gets no answer within the time CI allows.
+equivalence-placed-selftest: $(PNR_DIR)/2_place.odb
+	mkdir -p $(EQ_PLACED_DIR)/mutant
+	awk 'FNR == NR { if (gate == "" && $$1 == "sky130_fd_sc_hd__and2_1") gate = $$2; next } \
+		$$1 == "sky130_fd_sc_hd__and2_1" && $$2 == gate { sub(/__and2_1/, "__or2_1") } { print }' \
+		$(SYNTH_DIR)/icecap_me.v $(PNR_DIR)/2_place.v > $(EQ_PLACED_DIR)/mutant/2_place.v
+	if cmp -s $(PNR_DIR)/2_place.v $(EQ_PLACED_DIR)/mutant/2_place.v; then echo "error: no gate to swap"; exit 2; fi
+	$(PYTHON) scripts/expect_failure.py $(EQUIVALENCE)
+
+equivalence-placed-selftest: EQ_DIR = $(EQ_PLACED_DIR)/mutant/run
+equivalence-placed-selftest: EQ_NETLIST = $(EQ_PLACED_DIR)/mutant/2_place.v
+equivalence-placed-selftest: EQ_SCAN = 1
+
 # Sign-off: the layout from the netlist to GDS, the hand-off views, every
 # check of the sign-off command in both modes, and the own checks of the
 # final layout. Every step runs; the target fails if any of them fails.
@@ -186,12 +213,14 @@ check-current-density-selftest:
 	@echo "current density check rejects every bad case"
 
 # continuous integration: function, synthesis, equivalence, the flow through
-# placement and its floorplan targets
+# placement, equivalence of the placed netlist and its floorplan targets
 ci:
 	$(MAKE) function
 	$(MAKE) check-cells-selftest
 	$(MAKE) synth
 	$(MAKE) equivalence
 	$(MAKE) place
+	$(MAKE) equivalence-placed
+	$(MAKE) equivalence-placed-selftest
 	$(MAKE) check-floorplan
 	$(MAKE) early-placed

@@ -92,3 +92,4 @@ report_reset_trees $reset_synchronizers
 
 write_db $build_dir/2_place.odb
 write_def $build_dir/2_place.def
+write_verilog $build_dir/2_place.v
