@@ -31,7 +31,7 @@ define SYNTHESIZE
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log || true
 endef
 
-# equivalence of the synthesized netlist with the RTL
+# equivalence of a netlist, synthesized or placed, with the RTL
 EQUIVALENCE = env \
 	EQ_DIR=$(EQ_DIR) \
 	EQ_TOP=$(TOP) \
