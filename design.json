@@ -80,7 +80,10 @@
       "+test=resets",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+1",
       "+test=config",
-      "+test=registers"
+      "+test=registers",
+      "+test=overlap",
+      "+test=cut_frame",
+      "+test=write_hold"
     ]
   },
   "spec": "doc/interface.rst",

@@ -54,6 +54,11 @@ module icecap_fabric (
     int              response_jitter = 0;
     realtime         address_hold_until = 0;
     realtime         write_hold_until = 0;
+    int              arready_every = 1;
+    realtime         read_hold_until[bit [31:0]];
+    realtime         awready_hold_until = 0;
+    realtime         wready_hold_until = 0;
+    realtime         bvalid_hold_until = 0;
     int              errors = 0;
 
     read_burst_t     reads[$];
@@ -134,6 +139,18 @@ module icecap_fabric (
         end
         next_rlast = read_beat == reads[0].beats - 1;
         next_rvalid = 1'b1;
+    endfunction
+
+    // While reads are held by address, arready answers only an address already presented, so the
+    // next address after a handshake is never taken unseen.
+    function automatic bit read_held();
+        if (read_hold_until.size() == 0) begin
+            return 1'b0;
+        end
+        if (!arvalid || arready) begin
+            return 1'b1;
+        end
+        return read_hold_until.exists(araddr) && $realtime < read_hold_until[araddr];
     endfunction
 
     always @(negedge rst_n) begin
@@ -253,14 +270,16 @@ module icecap_fabric (
                 writes_outstanding--;
                 next_bvalid = 1'b0;
             end
-            if (!next_bvalid && responses.size() > 0 && coming >= responses[0].edge_due) begin
+            if (!next_bvalid && responses.size() > 0 && coming >= responses[0].edge_due &&
+                $realtime >= bvalid_hold_until) begin
                 next_bvalid = 1'b1;
                 next_bresp = responses[0].response;
             end
 
-            next_arready = $realtime >= address_hold_until && chance(arready_percent);
-            next_awready = $realtime >= write_hold_until && chance(awready_percent);
-            next_wready = $realtime >= write_hold_until && chance(wready_percent);
+            next_arready = $realtime >= address_hold_until && chance(arready_percent) &&
+                           (arready_every <= 1 || coming % longint'(arready_every) == 0) && !read_held();
+            next_awready = $realtime >= write_hold_until && $realtime >= awready_hold_until && chance(awready_percent);
+            next_wready = $realtime >= write_hold_until && $realtime >= wready_hold_until && chance(wready_percent);
         end
     end
 

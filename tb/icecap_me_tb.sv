@@ -10,6 +10,10 @@ module icecap_me_tb;
     localparam int ROW_LATENCY_LIMIT = 4762;
     localparam int MB_INTERVAL_LIMIT = 100;
     localparam int BLANK_LINES = 3;
+    // Held patch line b is let through b - RING_LOAD_LEAD core cycles after the sample at column 627
+    // of the new frame's line b. The ring load it allows then comes 10 to 23 cycles after the write of
+    // that sample's group, so it meets the write of the group of column 631 or 635 to the same word.
+    localparam int RING_LOAD_LEAD = 28;
 
     realtime core_period = 13.33;
     realtime watchdog = 20.0e6;
@@ -1030,6 +1034,219 @@ module icecap_me_tb;
         audit("counters cleared");
     endtask
 
+    // A frame whose macroblock (39, last_row) is still fetched when the next frame starts. The next
+    // settings are programmed while its lines arrive. The consumer stalls from macroblock
+    // (26, last_row) until 300 cycles after the next start of frame, so the last macroblocks are not
+    // yet refined by then. The next frame starts a few cycles after the first patch read of
+    // (39, last_row) is taken, and the second read is held for 600 cycles, so the rest of the patch is
+    // issued once the next frame could be accepted.
+    task automatic send_overlapped(picture content, int last_row, config_t next);
+        int starts;
+        bit seen;
+        read_list_t patch;
+        realtime limit;
+        starts = scoreboard.state.starts_seen;
+        store.store_picture(content, next.ref_base, next.ref_stride);
+        fork
+            source.send_frame(content, content.lines, 12);
+            begin
+                wait_settled(starts, seen);
+                configure(next);
+                wait_line(starts, MB_SIZE * (last_row + 1));
+                if (!scoreboard.state.current.has_reference) begin
+                    fail("the overlapped frame has no reference");
+                end else begin
+                    scoreboard.state.prepare_mb(scoreboard.state.current, MB_COLUMNS - 1, last_row);
+                    patch = scoreboard.state.current.mb_reads[MB_COLUMNS * last_row + MB_COLUMNS - 1];
+                    fabric.read_hold_until[patch[1].address] = 1.0e15;
+                    limit = $realtime + 10.0 * line_time();
+                    while (scoreboard.state.current.beats < MB_COLUMNS * last_row + 26 && $realtime < limit) begin
+                        @(negedge core_clk);
+                    end
+                    consumer.hold_until = 1.0e15;
+                    seen = 1'b0;
+                    while (!seen && $realtime < limit) begin
+                        @(negedge core_clk);
+                        seen = m_axi_arvalid && m_axi_arready && m_axi_araddr == patch[0].address;
+                    end
+                    if (!seen) begin
+                        fail($sformatf("first patch read %h of macroblock (39,%0d) never taken", patch[0].address,
+                                       last_row));
+                    end else begin
+                        wait_core(4);
+                        source.abort = 1'b1;
+                    end
+                    consumer.hold_until = $realtime + 300.0 * core_period;
+                end
+            end
+        join
+        frame_serial++;
+        fork
+            begin
+                wait_core(600);
+                fabric.read_hold_until.delete();
+            end
+        join_none
+    endtask
+
+    // the frame after ends after a few samples with an end of line
+    task automatic send_short(picture content, int samples);
+        source.stop_sample = samples;
+        source.fault_line = 0;
+        source.fault_length = samples;
+        send(content, 2, 1'b0);
+    endtask
+
+    // The last macroblock's patch lines from line 2 are held past the next start of frame and then let
+    // through one a line, each a cycle later than the last. Line b landing lets the engine load current
+    // line b, which the new frame's line b overwrites in the same ring slot with its samples 624 to 639.
+    // The frame and its reference show a still scene, so every vector is zero.
+    task automatic late_refinement();
+        int starts;
+        int skips;
+        int drops;
+        bit [31:0] line_address[MB_SIZE];
+        realtime start;
+        starts = scoreboard.state.starts_seen;
+        for (int line = 0; line < MB_SIZE; line++) begin
+            line_address[line] = software.ref_base + 32'(line) * software.ref_stride + 32'd616;
+        end
+        for (int line = 2; line < MB_SIZE; line++) begin
+            fabric.read_hold_until[line_address[line]] = 1.0e15;
+        end
+        skips = scoreboard.state.skips_total;
+        drops = scoreboard.state.drops_total;
+        fork
+            begin
+                send(scene("still", 1, 1), 3);
+                send(scene("moving", 9, 1));
+            end
+            begin
+                wait_line(starts + 1, 0);
+                start = scoreboard.state.current.start_time;
+                for (int line = 2; line < MB_SIZE; line++) begin
+                    wait_until(start + (real'(source.line_period * line) + 627.0) * PIX_PERIOD +
+                               real'(line - RING_LOAD_LEAD) * core_period);
+                    fabric.read_hold_until[line_address[line]] = 0.0;
+                end
+                fabric.read_hold_until.delete();
+            end
+        join
+        audit("after a late refinement");
+        if (scoreboard.state.skips_total == skips) begin
+            fail("the macroblock refined past the next start of frame was not skipped");
+        end
+        if (scoreboard.state.drops_total != drops + 1) begin
+            fail($sformatf("%0d frames dropped, expected one", scoreboard.state.drops_total - drops));
+        end
+    endtask
+
+    // the previous frame's last row still fetched or refined when the next frame starts
+    task automatic test_overlap();
+        config_t next;
+        watchdog = 10.0e6;
+        power_up();
+        scoreboard.state.loose = 1'b1;
+        fabric.arready_every = 12;
+        configure(standard(1));
+        send(scene("moving", 0, 1));
+
+        // the next frame's base and stride programmed and committed while the patch is fetched
+        next = software;
+        next.ref_base = 32'h4000_0000;
+        next.ref_stride = 32'd65528;
+        send_overlapped(scene("moving", 1, 1), 0, next);
+        send_short(scene("moving", 2, 1), 5);
+        software = standard(1);
+        configure(software);
+        send(scene("moving", 3, 1));
+
+        // one row, then two
+        next = software;
+        next.frame_rows = 2;
+        next.ref_base = reference_slot(frame_serial + 1);
+        send_overlapped(scene("moving", 4, 1), 0, next);
+        send(scene("moving", 5, 2));
+
+        // two rows, then one, which the next frame is searched against; the read channel is free from
+        // 1,500 cycles after its start
+        next = software;
+        next.frame_rows = 1;
+        next.ref_base = reference_slot(frame_serial + 1);
+        send_overlapped(scene("moving", 6, 2), 1, next);
+        fork
+            send(scene("still", 0, 1));
+            begin
+                wait_core(1500);
+                fabric.arready_every = 1;
+            end
+        join
+        audit("after overlapped fetches");
+
+        late_refinement();
+    endtask
+
+    // frames of 30 rows cut after a few lines by the next start of frame: each next frame is
+    // accepted, since nothing of the cut one is left to search
+    task automatic test_cut_frame();
+        int cuts[4] = '{200, PICTURE_WIDTH, 15 * PICTURE_WIDTH, 4 * PICTURE_WIDTH};
+        watchdog = 6.0e6;
+        power_up();
+        configure(standard(MAX_FRAME_ROWS));
+        foreach (cuts[n]) begin
+            source.stop_sample = cuts[n];
+            send(scene("moving", n, 2), 0, 1'b0);
+        end
+        source.fault_line = 20;
+        source.fault_length = 100;
+        send(scene("moving", 4, 2), 2, 1'b0);
+        audit("after cut frames");
+        if (scoreboard.state.drops_total != 0) begin
+            fail($sformatf("%0d frames dropped after cut frames with the fabric and consumer never stalling",
+                           scoreboard.state.drops_total));
+        end
+    endtask
+
+    // write channels held from a start of frame for longer than the waiting rows last
+    task automatic test_write_hold();
+        int starts;
+        realtime start;
+        watchdog = 10.0e6;
+        power_up();
+        scoreboard.state.rows_may_be_lost = 1'b1;
+        configure(standard(3));
+        for (int n = 0; n < 3; n++) begin
+            starts = scoreboard.state.starts_seen;
+            fork
+                send(scene("moving", n, 3));
+                begin
+                    wait_line(starts, 0);
+                    start = scoreboard.state.current.start_time;
+                    case (n)
+                        0: fabric.awready_hold_until = start + 43.0 * line_time();
+                        1: fabric.wready_hold_until = start + 42.0 * line_time();
+                        default: fabric.bvalid_hold_until = start + 62.0 * line_time();
+                    endcase
+                end
+            join
+        end
+
+        // the responses held past the next start of frame, which is dropped while its rows are decimated
+        source.stop_sample = 12 * PICTURE_WIDTH;
+        send(scene("moving", 3, 3), 0, 1'b0);
+        source.fault_line = 8;
+        source.fault_length = 100;
+        send(scene("moving", 4, 1), 2, 1'b0);
+        audit("after write holds");
+        if (scoreboard.state.drops_total != 1) begin
+            fail($sformatf("%0d frames dropped, expected one", scoreboard.state.drops_total));
+        end
+        foreach (scoreboard.state.frames[n]) begin
+            note($sformatf("frame %0d: %0d of %0d decimated rows written", scoreboard.state.frames[n].index,
+                           scoreboard.state.frames[n].rows_claimed, 4 * scoreboard.state.frames[n].rows));
+        end
+    endtask
+
     // run control
     initial begin : main
         void'($value$plusargs("period_ns=%f", core_period));
@@ -1069,6 +1286,9 @@ module icecap_me_tb;
             "reset_sweep": test_reset_sweep();
             "config": test_config();
             "registers": test_registers();
+            "overlap": test_overlap();
+            "cut_frame": test_cut_frame();
+            "write_hold": test_write_hold();
             default: fail($sformatf("no test %s", test_name));
         endcase
         finish_run();

@@ -104,6 +104,7 @@ module icecap_scoreboard (
         bit          row_abnormal[MAX_FRAME_ROWS];
         frame_record previous_search;
         frame_record dropped_follower;
+        bit          writes_waiting;
         int          beats;
         realtime     last_beat_time;
         bit          search_done;
@@ -123,6 +124,7 @@ module icecap_scoreboard (
         bit [63:0]   decimated_capture[bit [31:0]];
         bit          row_claimed[4 * MAX_FRAME_ROWS];
         bit          row_written[4 * MAX_FRAME_ROWS];
+        int          rows_claimed;
 
         function new(int number, realtime start);
             index = number;
@@ -166,6 +168,7 @@ module icecap_scoreboard (
         bit           audit = 1'b0;
         bit [31:0]    status_care = 32'hFFFF_FFFD;
         bit           busy_expected = 1'b0;
+        bit           rows_may_be_lost = 1'b0;
         int           verbose = 1;
 
         int           errors = 0;
@@ -177,6 +180,7 @@ module icecap_scoreboard (
         frame_record  current;
         frame_record  pending;
         frame_record  beat_frames[$];
+        frame_record  last_searched;
         bit           discarding;
         int           frame_number;
         int           starts_seen;
@@ -185,6 +189,7 @@ module icecap_scoreboard (
 
         read_burst_t  reads[$];
         write_burst_t writes[$];
+        int           responses_pending;
         bit [63:0]    write_beats[$];
 
         // counters and sticky bits as the block should hold them
@@ -405,6 +410,7 @@ module icecap_scoreboard (
             f = new(frame_number++, at);
             state = history_at(at);
             f.rows = state.update ? state.programmed.frame_rows : rules.in_force.frame_rows;
+            f.writes_waiting = responses_pending > 0;
             f.previous_search = beat_frames.size() > 0 ? beat_frames[$] : null;
             frames.push_back(f);
             current = f;
@@ -518,6 +524,9 @@ module icecap_scoreboard (
                     may_drop = 1'b1;
                 end
             end
+            if (f.writes_waiting) begin
+                may_drop = 1'b1;
+            end
             state = history_at(window_start);
             add_option(f, 1'b1, state.update ? state.programmed : rules.in_force);
             foreach (history[n]) begin
@@ -587,7 +596,9 @@ module icecap_scoreboard (
                 drops_total++;
                 frame_dropped = 1'b1;
                 if (!live(previous)) begin
-                    fail($sformatf("frame %0d dropped with no search running", f.index));
+                    if (!f.writes_waiting) begin
+                        fail($sformatf("frame %0d dropped with no search running", f.index));
+                    end
                 end else if (previous.search_done) begin
                     check_drop(previous, f);
                 end else begin
@@ -606,8 +617,9 @@ module icecap_scoreboard (
                            estimator::config_text(f.settings), write_buffer));
         endfunction
 
+        // a frame that starts while decimated writes wait for their responses may be dropped as well
         function void check_drop(frame_record previous, frame_record dropped);
-            if (previous.search_done_time <= dropped.start_time + SEARCH_WINDOW_CYCLES * core_period) begin
+            if (!dropped.writes_waiting && previous.search_done_time <= dropped.start_time + SEARCH_WINDOW_CYCLES * core_period) begin
                 fail($sformatf("frame %0d dropped although frame %0d finished its search at %0t", dropped.index,
                                previous.index, previous.search_done_time));
             end
@@ -681,8 +693,9 @@ module icecap_scoreboard (
             end
         endfunction
 
+        // with rows lost to a held write channel, only their order is checked as they are written
         function void finish_writes(frame_record f);
-            if (!f.resolved || !f.processed || f.abandoned) begin
+            if (!f.resolved || !f.processed || f.abandoned || rows_may_be_lost) begin
                 return;
             end
             for (int j = 0; j < 4 * f.rows; j++) begin
@@ -762,6 +775,81 @@ module icecap_scoreboard (
             f.mb_reads[k] = patch;
         endfunction
 
+        // A decimated row that is not written is not kept for the coarse search either, so with rows lost
+        // the coarse vector may differ from the model's. The beat must still be the exact refinement
+        // around a coarse vector in range whose patch lines were all read.
+        function bit other_coarse(frame_record f, int x, int y, bit [31:0] data);
+            int mv_x;
+            int mv_y;
+            int k;
+            k = y * MB_COLUMNS + x;
+            mv_x = int'(signed'(data[22:16]));
+            mv_y = int'(signed'(data[28:23]));
+            if (data[31:29] != 3'b000) begin
+                return 1'b0;
+            end
+            for (int v = -COARSE_RANGE_Y; v <= COARSE_RANGE_Y; v++) begin
+                for (int u = -COARSE_RANGE_X; u <= COARSE_RANGE_X; u++) begin
+                    beat_t beat;
+                    read_list_t patch;
+                    bit observed;
+                    if (mv_x - 4 * u > REFINE_RANGE || 4 * u - mv_x > REFINE_RANGE || mv_y - 4 * v > REFINE_RANGE ||
+                        4 * v - mv_y > REFINE_RANGE) begin
+                        continue;
+                    end
+                    if (4 * x + u < 0 || 4 * x + u > DECIMATED_WIDTH - 4 || 4 * y + v < 0 || 4 * y + v > 4 * f.rows - 4) begin
+                        continue;
+                    end
+                    beat = estimator::refine(f.pixels, f.reference, x, y, u, v, f.rows);
+                    if (estimator::beat_pack(beat) != data) begin
+                        continue;
+                    end
+                    patch = estimator::patch_reads(x, y, u, v, f.rows, f.settings.ref_base, f.settings.ref_stride);
+                    // every line of the patch read and not yet claimed by an earlier macroblock
+                    foreach (f.mb_reads[k][n]) begin
+                        f.expected_reads[read_key(f.mb_reads[k][n].address, f.mb_reads[k][n].beats)]--;
+                    end
+                    foreach (patch[n]) begin
+                        longint key;
+                        key = read_key(patch[n].address, patch[n].beats);
+                        f.expected_reads[key] = f.expected_reads.exists(key) ? f.expected_reads[key] + 1 : 1;
+                    end
+                    observed = 1'b1;
+                    foreach (patch[n]) begin
+                        longint key;
+                        key = read_key(patch[n].address, patch[n].beats);
+                        if (!f.observed_reads.exists(key) || f.observed_reads[key] < f.expected_reads[key]) begin
+                            observed = 1'b0;
+                        end
+                    end
+                    if (!observed) begin
+                        foreach (patch[n]) begin
+                            f.expected_reads[read_key(patch[n].address, patch[n].beats)]--;
+                        end
+                        foreach (f.mb_reads[k][n]) begin
+                            f.expected_reads[read_key(f.mb_reads[k][n].address, f.mb_reads[k][n].beats)]++;
+                        end
+                        continue;
+                    end
+                    f.mb_reads[k] = patch;
+                    f.expected[k] = data;
+                    return 1'b1;
+                end
+            end
+            return 1'b0;
+        endfunction
+
+        function bit reads_seen(frame_record f, int k);
+            foreach (f.mb_reads[k][n]) begin
+                longint key;
+                key = read_key(f.mb_reads[k][n].address, f.mb_reads[k][n].beats);
+                if (!f.observed_reads.exists(key) || f.observed_reads[key] < f.expected_reads[key]) begin
+                    return 1'b0;
+                end
+            end
+            return 1'b1;
+        endfunction
+
         function bit skip_allowed(frame_record f, int y, realtime at);
             if (!f.row_expired[y] || f.row_expire_time[y] >= at) begin
                 return 1'b0;
@@ -771,6 +859,7 @@ module icecap_scoreboard (
 
         function void search_finished(frame_record f, realtime at);
             f.search_done = 1'b1;
+            last_searched = f;
             f.search_done_time = at;
             void'(beat_frames.pop_front());
             if (f.dropped_follower != null) begin
@@ -860,6 +949,10 @@ module icecap_scoreboard (
                     end
                     expected = f.expected[k];
                 end
+                if (rows_may_be_lost && f.has_reference && mb_ready(f, x, y) && expected[31:29] == 3'b000 &&
+                    (data != expected || !reads_seen(f, k)) && other_coarse(f, x, y, data)) begin
+                    expected = data;
+                end
                 if (data != expected) begin
                     fail($sformatf("%s: seen %s, expected %s", place, estimator::beat_text(data), estimator::beat_text(expected)));
                 end
@@ -931,25 +1024,51 @@ module icecap_scoreboard (
             return null;
         endfunction
 
+        function bit patch_inside(frame_record f, bit [31:0] address, int beats);
+            bit [31:0] offset;
+            int line;
+            int column;
+            offset = address - f.settings.ref_base;
+            line = f.settings.ref_stride == 0 ? 0 : int'(offset / f.settings.ref_stride);
+            column = f.settings.ref_stride == 0 ? int'(offset) : int'(offset % f.settings.ref_stride);
+            return address >= f.settings.ref_base && line < MB_SIZE * f.rows && column + 8 * beats <= PICTURE_WIDTH;
+        endfunction
+
+        // A skipped macroblock's patch may still be read after its frame's search has finished, but only
+        // its own lines and only ahead of every read of a later frame, since patches are read in order.
         function frame_record find_patch_reader(bit [31:0] address, int beats);
-            foreach (beat_frames[n]) begin
-                frame_record f;
-                f = beat_frames[n];
-                if (f.has_reference) begin
-                    bit [31:0] offset;
-                    int line;
-                    int column;
-                    offset = address - f.settings.ref_base;
-                    line = f.settings.ref_stride == 0 ? 0 : int'(offset / f.settings.ref_stride);
-                    column = f.settings.ref_stride == 0 ? int'(offset) : int'(offset % f.settings.ref_stride);
-                    if (address < f.settings.ref_base || line >= MB_SIZE * f.rows || column + 8 * beats > PICTURE_WIDTH) begin
-                        fail($sformatf("frame %0d read %h (%0d beats) outside its reference frame at %h stride %0d",
-                                       f.index, address, beats, f.settings.ref_base, f.settings.ref_stride));
-                    end
-                    return f;
+            longint key;
+            frame_record oldest;
+            key = read_key(address, beats);
+            if (live(last_searched)) begin
+                if (last_searched.has_reference && last_searched.expected_reads.exists(key) &&
+                    (!last_searched.observed_reads.exists(key) ||
+                     last_searched.observed_reads[key] < last_searched.expected_reads[key])) begin
+                    return last_searched;
                 end
             end
-            return null;
+            oldest = null;
+            foreach (beat_frames[n]) begin
+                if (beat_frames[n].has_reference) begin
+                    if (oldest == null) begin
+                        oldest = beat_frames[n];
+                    end
+                    if (patch_inside(beat_frames[n], address, beats)) begin
+                        last_searched = null;
+                        return beat_frames[n];
+                    end
+                end
+            end
+            if (oldest == null && live(last_searched)) begin
+                if (last_searched.has_reference) begin
+                    oldest = last_searched;
+                end
+            end
+            if (oldest != null) begin
+                fail($sformatf("frame %0d read %h (%0d beats) outside its reference frame at %h stride %0d",
+                               oldest.index, address, beats, oldest.settings.ref_base, oldest.settings.ref_stride));
+            end
+            return oldest;
         endfunction
 
         function void on_read_address(bit [31:0] address, int beats);
@@ -1022,7 +1141,11 @@ module icecap_scoreboard (
                     if (j >= 0) begin
                         if (f.row_claimed[j]) begin
                             fail($sformatf("frame %0d decimated row %0d written twice", f.index, j));
+                        end else if (j != f.rows_claimed) begin
+                            fail($sformatf("frame %0d decimated row %0d written after %0d rows", f.index, j,
+                                           f.rows_claimed));
                         end
+                        f.rows_claimed++;
                         frame = f;
                         row = j;
                         f.row_claimed[j] = 1'b1;
@@ -1043,6 +1166,7 @@ module icecap_scoreboard (
             if (beats != DECIMATED_BEATS) begin
                 fail($sformatf("write %h of %0d beats", address, beats));
             end
+            responses_pending++;
             // a frame still open between configurations settles on the first write that fits it
             if (unbuilt(current)) begin
                 build_options(current);
@@ -1115,10 +1239,12 @@ module icecap_scoreboard (
             beat_frames.delete();
             current = null;
             pending = null;
+            last_searched = null;
             discarding = 1'b1;
             reads.delete();
             writes.delete();
             write_beats.delete();
+            responses_pending = 0;
             clear_counts();
             clear_sticky();
             rules.core_reset();
@@ -1209,6 +1335,7 @@ module icecap_scoreboard (
         endfunction
 
         function void on_write_response(bit [1:0] response);
+            responses_pending--;
             if (response != RESP_OKAY) begin
                 error_count++;
                 error_beats_total++;
