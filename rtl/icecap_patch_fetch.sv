@@ -166,8 +166,8 @@ module icecap_patch_fetch #(
                      | patch_line_release;
     end
 
-    // token intake and start line multiply
-    assign token_ready = !prepare_valid;
+    // token intake and start line multiply, a new token in the cycle the last one leaves
+    assign token_ready = !prepare_valid || prepare_take;
 
     always_comb begin
         token_line = $signed({1'b0, token_mb_y, 4'b0000})
