@@ -21,6 +21,7 @@ module icecap_line_counter (
     input  logic        frame_done,
     input  logic        row_writer_idle,
     input  logic        reference_reader_idle,
+    input  logic        patch_fetch_idle,
 
     // configuration
     output logic        config_stage,
@@ -173,7 +174,7 @@ module icecap_line_counter (
     end
 
     // start of frame acceptance
-    assign ready = ~search_busy & row_writer_idle & reference_reader_idle;
+    assign ready = ~search_busy & row_writer_idle & reference_reader_idle & patch_fetch_idle;
     assign window_end = window_count == WINDOW_CYCLES;
     assign commit = (state == FRAME_STAGE) & (stage_count == 2'd3);
 

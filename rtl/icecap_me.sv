@@ -125,6 +125,7 @@ module icecap_me #(
     logic        frame_done;
     logic        row_writer_idle;
     logic        reference_reader_idle;
+    logic        patch_fetch_idle;
 
     // decimated current frame
     logic [10:0] macroblocks_ready;
@@ -263,6 +264,7 @@ module icecap_me #(
         .frame_done            (frame_done),
         .row_writer_idle       (row_writer_idle),
         .reference_reader_idle (reference_reader_idle),
+        .patch_fetch_idle      (patch_fetch_idle),
         .config_stage          (config_stage),
         .config_commit         (config_commit),
         .config_next_enable    (config_next_enable),
@@ -444,7 +446,8 @@ module icecap_me #(
         .patch_line_release   (patch_line_release),
         .patch_line_select    (patch_line_select),
         .patch_line_data      (patch_line_data),
-        .patch_line_error     (patch_line_error)
+        .patch_line_error     (patch_line_error),
+        .patch_fetch_idle     (patch_fetch_idle)
     );
 
     icecap_refine #(

@@ -44,7 +44,9 @@ module icecap_patch_fetch #(
     input  logic         patch_line_release,
     input  logic [5:0]   patch_line_select,
     output logic [639:0] patch_line_data,
-    output logic [3:0]   patch_line_error
+    output logic [3:0]   patch_line_error,
+
+    output logic         patch_fetch_idle
 );
 
     localparam int RING_LINES = 40;
@@ -338,6 +340,10 @@ module icecap_patch_fetch #(
             patch_read_length <= request_length;
         end
     end
+
+    // A patch keeps its frame's stride and rows only while that frame is in
+    // force, so the next frame waits until the issue stage is empty.
+    assign patch_fetch_idle = !issue_valid;
 
     // token queue
     assign handoff_push = prepare_take;
