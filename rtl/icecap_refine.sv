@@ -109,6 +109,9 @@ module icecap_refine #(
     logic [128*UNIT_LINES-1:0] next_lines;
     logic        load_begin;
     logic        load_request;
+    logic        load_expired;
+    logic [3:0]  skipped_reads;
+    logic        line_arrival;
     localparam logic [1:0] NEXT_EMPTY = 2'd0;
     localparam logic [1:0] NEXT_LOADING = 2'd1;
     localparam logic [1:0] NEXT_FULL = 2'd2;
@@ -212,6 +215,7 @@ module icecap_refine #(
              | score_active
              | (next_state != NEXT_EMPTY)
              | ring_read_valid
+             | (skipped_reads != 4'd0)
              | operand_valid
              | difference_valid
              | partial_valid
@@ -276,9 +280,7 @@ module icecap_refine #(
                 slot_late[slot_tail] <= 1'b0;
             end
 
-            // A current line read after its row expired may come from a newer line
-            // in the same ring slot, so the result is sent as skipped.
-            if (load_request && (slot_mb_y[load_slot_index] < rows_expired)) begin
+            if (load_request && load_expired) begin
                 slot_late[load_slot_index] <= 1'b1;
             end
             if (scan_done) begin
@@ -350,12 +352,20 @@ module icecap_refine #(
         load_request = load_begin || (next_requests != 2'd0);
     end
 
+    // The ring slot of an expired row may be written by a newer line in the
+    // same cycle, so its load is not read. A stand-in arrival takes the ring's
+    // latency, and the result is sent as skipped.
+    assign load_expired = slot_mb_y[load_slot_index] < rows_expired;
+    assign line_arrival = ring_read_data_valid || skipped_reads[3];
+
     // requests leave from registers, which still lands a line one cycle before the scorer needs it
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             ring_read_valid <= 1'b0;
+            skipped_reads <= 4'd0;
         end else begin
-            ring_read_valid <= load_request;
+            ring_read_valid <= load_request && !load_expired;
+            skipped_reads <= {skipped_reads[2:0], load_request && load_expired};
         end
     end
 
@@ -377,19 +387,19 @@ module icecap_refine #(
             end
             if (load_begin) begin
                 next_state <= NEXT_LOADING;
-            end else if (ring_read_data_valid && next_arrivals == 2'(UNIT_LINES - 1)) begin
+            end else if (line_arrival && next_arrivals == 2'(UNIT_LINES - 1)) begin
                 next_state <= NEXT_FULL;
             end else if (score_issue && unit_start) begin
                 next_state <= NEXT_EMPTY;
             end
-            if (ring_read_data_valid) begin
+            if (line_arrival) begin
                 next_arrivals <= (next_arrivals == 2'(UNIT_LINES - 1)) ? 2'd0 : next_arrivals + 2'd1;
             end
         end
     end
 
     always_ff @(posedge gated_clk) begin
-        if (ring_read_data_valid) begin
+        if (line_arrival) begin
             next_lines[128*next_arrivals +: 128] <= ring_read_data;
         end
     end
@@ -728,7 +738,8 @@ module icecap_refine #(
 
     // invariants
     assert property (@(posedge clk) disable iff (!rst_n) !scan_trigger || (!scan_active && !scan_done));
-    assert property (@(posedge clk) disable iff (!rst_n) !ring_read_data_valid || next_state == NEXT_LOADING);
+    assert property (@(posedge clk) disable iff (!rst_n) !line_arrival || next_state == NEXT_LOADING);
+    assert property (@(posedge clk) disable iff (!rst_n) !(ring_read_data_valid && skipped_reads[3]));
     assert property (@(posedge clk) disable iff (!rst_n) !(score_issue && unit_start) || next_state == NEXT_FULL);
     assert property (@(posedge clk) disable iff (!rst_n) release_credit <= 6'd44);
 
