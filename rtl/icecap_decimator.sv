@@ -17,6 +17,10 @@ module icecap_decimator (
     output logic [10:0] macroblocks_ready,
     output logic        row_done,
     output logic [6:0]  row_done_index,
+    output logic        row_done_kept,
+
+    // slots of rows that wait for the write channel
+    input  logic [7:0]  slot_held,
 
     // block reads, always granted
     input  logic        block_read_valid,
@@ -58,6 +62,8 @@ module icecap_decimator (
     logic [3:0]  write_mask;
     logic [8:0]  write_address;
     logic [7:0]  write_pixel;
+    logic        write_kept;
+    logic        row_missed;
 
     logic [8:0]  memory_read_address;
 
@@ -185,14 +191,24 @@ module icecap_decimator (
         end
     end
 
+    // A row that waits for the write channel keeps its slot. A row that finishes
+    // there is not stored, and is not kept for writing either.
+    assign write_kept = !slot_held[write_line[4:2]];
+
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             row_done <= 1'b0;
             row_done_index <= 7'd0;
+            row_done_kept <= 1'b0;
+            row_missed <= 1'b0;
         end else begin
             row_done <= write_valid && (write_column == 8'd159);
+            if (write_valid) begin
+                row_missed <= ((write_column != 8'd0) && row_missed) || !write_kept;
+            end
             if (write_valid && (write_column == 8'd159)) begin
                 row_done_index <= write_line[8:2];
+                row_done_kept <= !row_missed && write_kept;
             end
         end
     end
@@ -203,7 +219,7 @@ module icecap_decimator (
 
     icecap_sram u_memory (
         .clk           (clk),
-        .write_enable  (write_valid),
+        .write_enable  (write_valid && write_kept),
         .write_mask    (write_mask),
         .write_address (write_address),
         .write_data    ({4{write_pixel}}),

@@ -131,6 +131,8 @@ module icecap_me #(
     logic [10:0] macroblocks_ready;
     logic        row_done;
     logic [6:0]  row_done_index;
+    logic        row_done_kept;
+    logic [7:0]  slot_held;
     logic        block_read_valid;
     logic [8:0]  block_read_address;
     logic        row_read_valid;
@@ -321,6 +323,8 @@ module icecap_me #(
         .macroblocks_ready   (macroblocks_ready),
         .row_done            (row_done),
         .row_done_index      (row_done_index),
+        .row_done_kept       (row_done_kept),
+        .slot_held           (slot_held),
         .block_read_valid    (block_read_valid),
         .block_read_address  (block_read_address),
         .row_read_valid      (row_read_valid),
@@ -340,6 +344,8 @@ module icecap_me #(
         .frame_dec_write_base (frame_dec_write_base),
         .row_done             (row_done),
         .row_done_index       (row_done_index),
+        .row_done_kept        (row_done_kept),
+        .slot_held            (slot_held),
         .row_read_valid       (row_read_valid),
         .row_read_ready       (row_read_ready),
         .row_read_address     (row_read_address),

@@ -12,6 +12,8 @@ module icecap_row_writer (
     // finished decimated rows
     input  logic        row_done,
     input  logic [6:0]  row_done_index,
+    input  logic        row_done_kept,
+    output logic [7:0]  slot_held,
 
     // decimated current reads
     output logic        row_read_valid,
@@ -34,12 +36,16 @@ module icecap_row_writer (
 );
 
     localparam int MAXIMUM_OUTSTANDING = 4;
-    localparam int MAXIMUM_PENDING = 7;
+    localparam int MAXIMUM_WAITING = 7;
 
     logic        gated_clk;
     logic        clock_enable;
 
+    logic        row_offered;
     logic        row_accept;
+    logic        rows_lost;
+    logic        burst_holding;
+    logic [3:0]  waiting_count;
     logic        burst_start;
     logic [2:0]  pending_count;
     logic [6:0]  pending_row;
@@ -74,9 +80,25 @@ module icecap_row_writer (
 
     assign row_writer_idle = (pending_count == 3'd0) && !burst_active && (outstanding == 3'd0);
 
+    // waiting rows and their memory slots
+    // The burst's row keeps its slot until its last word is read.
+    assign burst_holding = burst_active && (words_requested != 6'd40);
+    assign waiting_count = {1'b0, pending_count} + {3'b0, burst_holding};
+
+    always_comb begin
+        for (int slot = 0; slot < 8; slot++) begin
+            slot_held[slot] = (3'(3'(slot) - pending_row[2:0]) < pending_count)
+                           || (burst_holding && (burst_slot == 3'(slot)));
+        end
+    end
+
     // pending rows, written in order
-    assign row_accept = row_done && frame_current && frame_enabled
-                     && (row_done_index < {frame_rows, 2'b00});
+    // Once a row of a frame is not written, no later row of that frame is.
+    assign row_offered = row_done && frame_current && frame_enabled
+                      && (row_done_index < {frame_rows, 2'b00});
+    assign row_accept = row_offered && row_done_kept
+                     && (waiting_count < 4'(MAXIMUM_WAITING))
+                     && (!rows_lost || (row_done_index == 7'd0));
     assign burst_start = !burst_active && (pending_count != 3'd0)
                       && (outstanding < 3'(MAXIMUM_OUTSTANDING));
 
@@ -84,12 +106,12 @@ module icecap_row_writer (
         if (!rst_n) begin
             pending_count <= 3'd0;
             pending_row <= 7'd0;
+            rows_lost <= 1'b0;
         end else begin
-            // a row finished with the queue full is dropped, as its slot is being overwritten
-            if (row_accept && !burst_start && (pending_count == 3'(MAXIMUM_PENDING))) begin
-                pending_count <= pending_count;
-            end else begin
-                pending_count <= pending_count + {2'b0, row_accept} - {2'b0, burst_start};
+            pending_count <= pending_count + {2'b0, row_accept} - {2'b0, burst_start};
+
+            if (row_offered) begin
+                rows_lost <= !row_accept;
             end
 
             if (row_accept && (pending_count == 3'd0)) begin
@@ -198,6 +220,6 @@ module icecap_row_writer (
         !row_accept || (pending_count == 3'd0) || (row_done_index == pending_row + 7'(pending_count)));
 
     assert property (@(posedge gated_clk) disable iff (!rst_n)
-        !row_accept || burst_start || (pending_count != 3'(MAXIMUM_PENDING)));
+        waiting_count <= 4'(MAXIMUM_WAITING));
 
 endmodule
