@@ -223,12 +223,13 @@ relies only on the sustained rate of 640x480 at 60 frames/s in 800x525 timing
 (one sample a ``pix_clk`` at most).
 
 Lines after line ``16 * FRAME_ROWS - 1`` and before the next start of frame are
-ignored. A line error is a line that ends (``pix_tlast``) before or after its
-640th sample. It cuts the frame short: the rest of the frame is discarded up
-to the next start of frame, and the sticky ``LINE_ERROR`` is set. A start of
-frame in the middle of a line cuts the frame in the same way and starts the
-new one. A frame is complete when all its ``16 * FRAME_ROWS`` lines have
-arrived without a line error.
+ignored. A line error is a line that ends before its 640th sample, or whose
+640th sample lacks ``pix_tlast``. It cuts the frame short: the rest of the
+frame is discarded up to the next start of frame, and the sticky
+``LINE_ERROR`` is set. A start of frame in the middle of a line before line
+``16 * FRAME_ROWS`` is a line error too, and starts the new frame. A frame is
+complete when all its ``16 * FRAME_ROWS`` lines have arrived without a line
+error.
 
 The decimated picture
 ~~~~~~~~~~~~~~~~~~~~~
@@ -241,15 +242,18 @@ Its pixel at column i of row j is the rounded mean of a 4x4 block::
 Each decimated row is written to memory as 160 bytes, pixel i at byte i, at
 ``DEC_BASE + 256 * j`` where ``DEC_BASE`` is the frame's write buffer (see
 Decimated buffers). The remaining 96 bytes of each 256-byte slot are not
-written.
+written. A frame cut short writes the rows it finished before the cut, and no
+others. A row whose last sample comes within two ``pix_clk`` cycles of the
+next start of frame may be left unwritten.
 
 Motion search
 -------------
 
-Each macroblock is searched in two steps, against the previous frame. The
-coarse step uses the decimated pictures, and the refinement uses the
-full-resolution reference frame at ``REF_BASE``. The reference line l starts
-at byte ``REF_BASE + l * REF_STRIDE``, with pixel c at byte offset c.
+Each macroblock is searched in two steps, against the previous frame.
+Macroblock (x, y) can be searched once column 16x + 15 of line 16y + 15 has
+arrived. The coarse step uses the decimated pictures, and the refinement uses
+the full-resolution reference frame at ``REF_BASE``. The reference line l
+starts at byte ``REF_BASE + l * REF_STRIDE``, with pixel c at byte offset c.
 
 Coarse search
 ~~~~~~~~~~~~~
@@ -296,8 +300,10 @@ is at column ``cx = 16x + 4u - 2`` and line ``cy = 16y + 4v - 2``. The patch is
 clipped to the picture: lines outside 0 to ``16 * FRAME_ROWS - 1`` are not
 read, and each read line covers only columns ``max(cx, 0)`` to
 ``min(cx + 19, 639)``, rounded out to whole 8-byte beats. A line is read with
-one INCR burst of 3 or 4 beats, split in two at a 4 KB address boundary. No
-read falls outside the reference frame buffer.
+one INCR burst of 3 or 4 beats, split in two at a 4 KB address boundary. The
+patch of a macroblock that is sent ``skipped`` may still be read, within that
+patch and its own frame's configuration. No read falls outside the reference
+frame buffer.
 
 Vector beat
 -----------
@@ -351,13 +357,17 @@ reset load, complete, and never loads cleared or mixed values. ``ENABLE``, ``FRA
 Acceptance
 ~~~~~~~~~~
 
-A start of frame is accepted when the search of the previous accepted frame
-has finished (its last beat has entered the output queue), or finishes within
-2,381 core cycles (one line time) of the start of frame. Otherwise the new
-frame is dropped: the block writes and searches nothing for it and sends no
-beats, and ``DROP_COUNT`` and the sticky ``FRAME_DROPPED`` count it. At every
-start of frame, macroblocks of the previous frame that have not yet started
-their refinement are marked ``skipped`` (see Late macroblocks).
+A start of frame is accepted once the previous accepted frame has finished:
+its last beat has entered the output queue, the reference reads of its patches
+have all been issued, its decimated row writes have been answered and its
+decimated reads have returned. If that is not so at the start of frame and
+does not become so within 2,381 core cycles (one line time), the new frame is
+dropped: the block writes and searches nothing for it and sends no beats, and
+``DROP_COUNT`` and the sticky ``FRAME_DROPPED`` count it. A start of frame
+that arrives while an earlier one waits for acceptance replaces it, and the
+earlier one is dropped. At every start of frame, macroblocks of the previous
+frame that have not yet started their refinement are marked ``skipped`` (see
+Late macroblocks).
 
 An accepted frame with ``ENABLE`` clear in force is not processed: no memory
 traffic and no beats. An accepted frame with ``ENABLE`` set is processed: its
@@ -377,8 +387,9 @@ A processed frame has a reference when the start of frame before it was
 accepted, that frame was processed and complete, and both had the same
 ``FRAME_ROWS``. A processed frame without a reference still writes its
 decimated rows but reads nothing, and each of its beats carries
-``no_reference``. The first frame after a core reset or after ``ENABLE`` is
-set therefore has no reference.
+``no_reference``. In a frame without a reference, a macroblock whose row has
+expired may carry ``skipped`` instead of ``no_reference``. The first frame
+after a core reset or after ``ENABLE`` is set therefore has no reference.
 
 Late macroblocks
 ~~~~~~~~~~~~~~~~
@@ -393,8 +404,9 @@ lines after its row has expired, since that line may already have been
 overwritten. Its beat is
 still sent in order, with ``mv_tlast`` on column 39, so a row always has 40
 beats. Each skipped beat counts in ``SKIP_COUNT`` and sets the sticky
-``ROW_SKIPPED``. With the fabric and ``mv_tready`` never stalling, no
-macroblock is skipped.
+``ROW_SKIPPED``. With the fabric and ``mv_tready`` never stalling, lines at
+least 800 ``pix_clk`` cycles apart, and the next start of frame at least two
+line times after a frame's last line, no macroblock is skipped.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -427,10 +439,14 @@ frame has already overwritten; its vectors may then be poor while the SAD sent
 stays exact.
 
 Up to seven finished decimated rows can wait for the write channel. If the
-fabric holds writes back for longer, about 28 line times, later rows are not
-written, so the next frame's coarse search reads stale rows from its
-decimated buffer. Its coarse vectors may then be poor while the SAD sent
-stays exact.
+fabric holds writes back for longer, about 28 line times, the row that finds
+seven waiting is not written, and neither is any later row of its frame, so
+the next frame's coarse search reads stale rows from its decimated buffer.
+A waiting row keeps its own pixels however long it waits. The row eight
+after it, which shares its place in the block's memory, is then neither kept
+nor written if it finishes first (after about 32 line times), so the coarse
+vectors of its macroblock row may be poor as well. The SAD sent stays
+exact.
 
 A read response of SLVERR or DECERR on a reference patch marks the
 macroblock's beat ``read_error``. One on a decimated row leaves the data as
@@ -494,10 +510,12 @@ word-aligned, and its reset value applies after ``reg_rst_n``.
      - ``STATUS``
      - RO
      - 0
-     - [0] ``BUSY``, a frame is being processed. [1] ``BUFFER``, the
-       decimated buffer being written. [2] ``CORE_RESET``, the core domain
-       is in reset. Sticky: [8] ``AXI_ERROR``, [9] ``ROW_SKIPPED``, [10]
-       ``FRAME_DROPPED``, [11] ``LINE_ERROR``.
+     - [0] ``BUSY``, a processed frame is being searched or its decimated rows
+       are still being written. [1] ``BUFFER``, the decimated buffer being
+       written. [2] ``CORE_RESET``, the core domain is in reset, set within
+       three ``reg_clk`` cycles of ``core_rst_n`` falling and clear within
+       four of its rising. Sticky: [8] ``AXI_ERROR``, [9] ``ROW_SKIPPED``,
+       [10] ``FRAME_DROPPED``, [11] ``LINE_ERROR``.
    * - 0x20
      - ``COMMAND``
      - WO
@@ -545,7 +563,8 @@ slave answers as follows:
    * - Read or write of a listed offset, as its access allows
      - OKAY
      - As listed. Reserved bits read as zero.
-   * - Write of ``FRAME_ROWS`` with a value outside 1 to 30
+   * - Write of ``FRAME_ROWS`` whose 32-bit value after the byte enables,
+       reserved bits included, lies outside 1 to 30
      - SLVERR
      - None.
    * - Write of an RO register
@@ -554,7 +573,7 @@ slave answers as follows:
    * - Read of ``COMMAND``
      - OKAY
      - Reads zero.
-   * - Address not a multiple of 4
+   * - Address not a multiple of 4, listed or not
      - SLVERR
      - None.
    * - Unlisted offset
@@ -562,10 +581,12 @@ slave answers as follows:
      - None, reads zero.
 
 The slave accepts one write (address and data, in either order or together)
-and one read at a time. A read and a write accepted in the same cycle are
-both carried out, and the read returns the value before the write. A
-``COMMAND`` write reaches the core domain within eight core cycles. A
-command written while ``STATUS.CORE_RESET`` is set has no effect.
+and one read at a time. A write takes effect once its address and data are
+both accepted, so a read accepted in a later cycle returns the new value. A
+read and a write accepted in the same cycle are both carried out, and the read
+returns the value before the write. A ``COMMAND`` write reaches the core
+domain within eight core cycles. A command written while ``STATUS.CORE_RESET``
+is set has no effect.
 
 A command and a counter increment in the same core cycle: the clear wins and
 the increment is lost. A sticky bit set and cleared in the same cycle stays
