@@ -251,9 +251,11 @@ Driven by ``u_line_counter`` from the configuration in force in
 
 The frame controller raises ``frame_begin`` when it accepts a start of frame
 and the units report idle: ``row_writer_idle`` from ``u_row_writer``,
-``reference_reader_idle`` from ``u_reference_reader``, and the search is idle
-(the last token of the previous accepted frame has produced its beat at
-``u_vector_out``, which pulses ``frame_done``).
+``reference_reader_idle`` from ``u_reference_reader``, ``patch_fetch_idle``
+from ``u_patch_fetch`` (no patch of the previous frame still being issued, since
+the issue stage steps and clips its lines with the frame context), and the
+search is idle (the last token of the previous accepted frame has produced its
+beat at ``u_vector_out``, which pulses ``frame_done``).
 
 Pixel groups
 ~~~~~~~~~~~~
@@ -323,7 +325,9 @@ raster order. A token is skipped if its row is expired when the coarse engine
 reaches it, and of kind no reference in a frame without a reference, sent
 once the macroblock is ready. ``u_patch_fetch`` turns a search token into a
 skipped one if its row is expired before its first read is issued, and
-``u_refine`` does so if the row is expired when it accepts the token. Read
+``u_refine`` does so if the row is expired when it accepts the token.
+``u_patch_fetch`` takes the next token in the cycle its prepare stage hands one
+on, so the skipped tokens of a cut frame pass at one a cycle. Read
 errors travel with the patch lines rather than the token, because they are
 known only once the last line has landed. Each ring line carries an error
 flag, set when any beat of its read returned an error, and ``u_refine`` marks
@@ -345,7 +349,10 @@ Ring read
 
 ``u_refine`` requests line ``l`` (through its slot ``l mod 20``) and
 macroblock column x from ``u_ring``, and receives the 16 pixels p(16x .. 16x +
-15, l) three cycles later. The ring reads the four banks that hold the
+15, l) three cycles later. A line of a macroblock whose row has expired is not
+requested, since its slot may be written by a newer line in the same cycle.
+The engine stands in an arrival three cycles later in its place and sends the
+beat as skipped. The ring reads the four banks that hold the
 requested half of the 32-pixel word, and one crossbar stage on the registered
 bank data selects it.
 
@@ -417,7 +424,9 @@ All ten macros are ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind
    * - Decimated current
      - ``u_decimator``
      - 8 decimated rows (two macroblock rows), row j at words (j mod 8) * 40
-       to + 39. Read by ``u_coarse`` and ``u_row_writer``.
+       to + 39. Read by ``u_coarse`` and ``u_row_writer``. A row waiting for
+       the write channel holds its slot (``slot_held[7:0]`` from
+       ``u_row_writer``), and a later row that finishes there is not stored.
 
 A macroblock row's lines stay in the ring until line 4 of the next row
 overwrites its first line. The coarse search of row y needs decimated
