@@ -946,26 +946,26 @@ slack of those pins, both at ``ss_100C_1v60``. The latest arrival must be
      - Latest arrival at ss (ns)
      - Recovery slack at ss (ns)
    * - ``u_core_reset_sync``
-     - 867
-     - 7
-     - 125
-     - 4.397
-     - 8.361
+     - 874
+     - 6
+     - 114
+     - 4.306
+     - 8.395
    * - ``u_reg_reset_sync``
      - 144
      - 3
      - 14
-     - 2.561
-     - 24.282
+     - 2.572
+     - 24.276
    * - ``u_pix_reset_sync``
      - 14
-     - 4
      - 5
-     - 3.236
-     - 36.572
+     - 6
+     - 3.600
+     - 35.879
 
 The figures are the final step's, on the flow's extraction of the layout of
-run ``signoff_1384b5d``, where no reset net took the buffer of the routed
+run ``signoff_da86f93``, where no reset net took the buffer of the routed
 layout. The long nets of ``u_pix_reset_sync``'s tree, 500
 to 680 um each, are those into reset pins that the repair's coupling
 estimate finds moved most by switching neighbours (up to 0.73 of the
@@ -999,15 +999,15 @@ placement draws a relief without the bound left 814 and 39,473 detailed
 routing violations, where the same draw without it routed clean (run
 ``layer_relief``). The relief is for the last few edges of a placement.
 
-In run ``signoff_1384b5d`` the global route after the clock tree overflows
-by 939 tracks and the routes after the repair by 933, 367 of them in the
-central channel and 501 in the stub of channel 4, each edge with free
-tracks on another layer. The relief would move 631 nets, past its bound, so
-the 933 tracks are kept for detailed routing, which ends with no violation.
-Release 1.10's flow kept 704 tracks on the same seed (run
-``signoff_d51f704``) and release 1.8's 135 (run ``signoff_37104c8``). The
-figures depend on the placement draw: at four other seeds the same flow
-keeps 368 to 4,139 tracks (run ``test_enables``; runs ``draw_routability``,
+In run ``signoff_da86f93`` the global route after the clock tree overflows
+by 2,722 tracks and the routes after the repair by 2,759, each edge with
+free tracks on another layer. The relief would move 1,454 nets, past its
+bound, so the 2,759 tracks are kept for detailed routing, which ends with no
+violation. On the same seed release 1.11's netlist kept 933 tracks (run
+``signoff_1384b5d``, 367 of them in the central channel and 501 in the stub
+of channel 4) and release 1.8's 135 (run ``signoff_37104c8``). The figures
+depend on the placement draw: at four other seeds the same flow and netlist
+keep 164 to 970 tracks (run ``frame_repairs``; runs ``draw_routability``,
 ``draw_margins`` and ``test_enables`` measure where the demand comes from,
 and the changes tried against it).
 

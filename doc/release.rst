@@ -1,6 +1,60 @@
 Release notes
 =============
 
+Release 1.12
+------------
+
+Release 1.12 is commit da86f93. Its release run is ``signoff_da86f93``:
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of da86f93 with an
+empty ``build/`` and the whole lock folder beside it, then ``make views
+VIEWS_RUN=signoff_da86f93``, ``make clock-figures``, ``make picture`` and
+``make views VIEWS_RUN=signoff_da86f93`` once more on the same build (run
+``signoff_da86f93``). The commits after da86f93 record that run. Against
+release 1.11 the outline, macros, regions and flow are the same, but for the
+placed netlist that placement now writes, and the constraints differ by one
+comment. Changed are (run ``frame_repairs``):
+
+* four RTL repairs, each with the testbench run that fails without it: a
+  start of frame also waits for the patch fetch's issue stage to empty
+  (``overlap``); the patch fetch takes a token in every cycle that its
+  prepare stage hands one on (``cut_frame``); the refinement issues no ring
+  read for a line of an expired row (``overlap``); and waiting decimated rows
+  keep their slots in the decimated current memory, at most seven of them
+  (``write_hold``);
+* the testbench's three new runs, twelve in all;
+* CI proves the placed netlist, with its scan chains, equal to the RTL, and
+  sees that proof fail on a netlist with one gate swapped;
+* the sign-off configuration's reason for the SRAM address and mask pins
+  and Floorplan, Macro placement, give the true placement of the buffers of
+  ``addr0[8:2]``.
+
+Sign-off passed all 29 of its checks that had something to judge, the lock
+compared with both of its items, and every own check passes. Measured
+against 1.11 (run ``signoff_1384b5d``):
+
+* setup +1.019 ns at ss (+1.184), tt +4.453, ff +5.230;
+* hold +0.121 ns at ff (+0.138), the same in both modes;
+* recovery +8.290 ns at ss (+8.317), the core reset's latest pin 4.31 ns
+  after the synchronizer's clock pin by the flow's extraction (4.40);
+* ``core_clk`` insertion delay 3.433 ns at most (3.192), mean 3.051
+  (2.922), spread 0.599 ns (0.518), own check at ss, and 3.5004 ns at most
+  by sign-off's extraction (3.249), 0.4 ps over the specification's 3.5 ns
+  at one register; hold buffers 1.26% (1.11%);
+* ``reg_clk`` 0.087 ns before ``core_clk`` by sign-off's extraction (0.004
+  ns before);
+* clock pins at tt 135.5 ps at most (130.3) against 150;
+* global-route overflow 2,722 tracks after the tree (939), 2,759 after the
+  repair and ahead of detailed routing (933); detailed routing ends with no
+  violation;
+* 37,349 cells (36,889), cell area 0.812 mm2 (0.808), power 124.8 mW
+  (124.2), IR drop 0.29% (0.34%).
+
+On placement draws 2 to 5 of the same netlist (run ``frame_repairs``) every
+draw routes and passes sign-off's timing, electrical, clock and routing
+checks, with setup +1.081 to +1.285 ns at ss and overflow of 164 to 970
+tracks ahead of detailed routing. The known weaknesses are listed in Known
+weaknesses.
+
 Release 1.11
 ------------
 
@@ -304,35 +358,71 @@ routed clock repair whose result depended on the routes.
 Known weaknesses
 ----------------
 
-These weaknesses apply to release 1.11 (run ``signoff_1384b5d``); the
-placement draws are those of run ``test_enables``.
+These weaknesses apply to release 1.12 (run ``signoff_da86f93``). Its
+placement draws 2 to 5 are in run ``frame_repairs``; where an item rests on
+release 1.11's netlist, it names run ``test_enables``.
 
-* The global route keeps overflow for detailed routing on every draw: 933
-  tracks on the release draw and 368 to 4,139 on seeds 2 to 5, against 73
-  to 588 with release 1.8's flow. It sits in the central channel, whose 48
-  gcell rows of met1 and met3 carry every east-west wire of the datapath,
-  and in the datapath stubs of channels 2 and 4; the central channel is
-  65% filled by cells after placement and 73% once the clock tree and the
-  repairs have added theirs, up to 86% in 138 um bands. The test enable
-  tree lowered the overflow after the clock tree on every draw, by 28 to
-  297 tracks, but the route after the repair still moves by hundreds of
-  tracks with any change, and on seed 5 the router routed every net anew
-  after the repair (``GRT-9017``) and kept 4,139. Detailed routing ended
-  with no violation on all five draws. No change tried cleared it on any
-  draw: placement against the router's reserve, placement aiming at 90% of
-  the routes' capacity, the load-slew repair at the tree, each stub below
-  its own region, clock nets on every layer, routes without timing
-  weights, room beside the registers for the clock cells and the reset
-  nets on met3 and met4 each left 155 tracks or more on every draw tried
-  (runs ``draw_routability``, ``clock_margin``, ``draw_margins`` and
-  ``test_enables``).
-* On seed 5 the global route after the repair read -2.424 ns of setup at
-  ss, from detours of the routes that the router made anew; the routed
-  repairs closed it (+1.386 ns at sign-off), so that draw rests on them.
+* The global route keeps overflow for detailed routing on every draw: 2,759
+  tracks on the release draw and 164 to 970 on seeds 2 to 5, against 522 to
+  4,139 with release 1.11's netlist and 73 to 588 with release 1.8's flow.
+  It sits in the central channel, whose 48 gcell rows of met1 and met3
+  carry every east-west wire of the datapath, and in the datapath stubs of
+  channels 2 and 4; on release 1.11's netlist the central channel was 65%
+  filled by cells after placement and 73% once the clock tree and the
+  repairs had added theirs, up to 86% in 138 um bands (run
+  ``test_enables``). The route after the repair moves by hundreds of tracks
+  with any change. Detailed routing ended with no violation on all five
+  draws. No change tried cleared it on any draw: placement against the
+  router's reserve, placement aiming at 90% of the routes' capacity, the
+  load-slew repair at the tree, each stub below its own region, clock nets
+  on every layer, routes without timing weights, room beside the registers
+  for the clock cells and the reset nets on met3 and met4 each left 155
+  tracks or more on every draw tried (runs ``draw_routability``,
+  ``clock_margin``, ``draw_margins`` and ``test_enables``).
+* Seven address pins of each SRAM (``addr0[8:2]``) lie on the short side
+  that stands flush with the core edge, so their buffers stand in the
+  nearest channel, 140 um or more away, and not beside the pin as for every
+  other address and mask pin. The worst of these 70 pins reads 0.538 ns of
+  slew at ss (``addr0[3]`` of ring bank 4, run ``signoff_da86f93``), the
+  block's worst slew, within the constraints' 1.0 ns that holds them in
+  place of the view's 0.04 ns, which no cell meets.
+* The clock's insertion delay keeps 0.067 ns to the specification's 3.5 ns
+  on the release draw by the own check (3.433 ns), and by sign-off's
+  extraction its latest register
+  (``u_patch_fetch.g_ring_line[26].line_data[57]``) is reached after 3.5004
+  ns, 0.4 ps over it (``make clock-figures``). The own check, which judges
+  the target, passes. On seeds 2 to 5 the latest register came 3.26 to 3.47
+  ns after the edge by the own check; sign-off's extraction was not read
+  for them.
+* While the write channel holds a decimated row back for more than about
+  32 line times, the row keeps its slot in the decimated current memory,
+  and the row eight after it, which finishes there, is neither stored nor
+  written, so the coarse search of its macroblock row reads an older row
+  and its vectors may be poor; the SAD sent stays exact.
+* A decimated row whose last sample comes within about two ``pix_clk``
+  cycles of the next start of frame may be left unwritten (Interface
+  specification, The decimated picture). This is read from the RTL and was
+  not simulated.
+* A frame waits for the reference reads of the previous frame's last patch
+  to be issued, also when that macroblock was sent skipped; with a fabric
+  that holds the read address channel back for more than a line time, the
+  new frame is then dropped.
+* The testbench runs only the 80-lane build, since it may not override
+  parameters. Run by hand at 64 lanes, its workload reaches a macroblock
+  interval of 101 core cycles, one over the limit of 100, the same as
+  release 1.11's RTL at 64 lanes, and the late refinement of run
+  ``overlap`` does not reach the ring collision there (run
+  ``frame_repairs``). The release is the 80-lane build.
+* The scoreboard lets a frame that starts while decimated write responses
+  are outstanding be dropped without checking the acceptance window, and its
+  model of drops leaves out the patch fetch's issue and the decimated reads.
+* The testbench's twelve runs take about 90 s of simulation in all, over the
+  40 s that keeps the gate-level and mutant runs short.
 * The reset distributions' wire estimate is the half perimeter of each
   group's box, which a net between two vertical channels, or one that the
   router leads round a crowded stub, exceeds. After the last repair such a
-  net takes one buffer halfway (two trunk nets on seed 5), but the buffer's
+  net takes one buffer halfway (two trunk nets on seed 5 of release 1.11's
+  netlist, none on the five draws of 1.12's), but the buffer's
   own routes are judged by sign-off alone, and the branch then has one
   buffer more in series than the others.
 * The routed repairs hold setup to 0.85 ns by the flow's extraction on the
@@ -340,16 +430,13 @@ placement draws are those of run ``test_enables``.
   1.9); a path with a larger gap would come out under 0.5 ns at sign-off.
   On draw 3 the margin left +0.526 ns.
 * The clock-pin slew is held by a ratio measured on three draws (the
-  typical corner's slew at most 0.674 of the slow corner's). After the
-  resize, the last repair stage counted 1, 3, 5, 1 and 4 leaves still over
-  the split's 0.215 ns at ss on draws 1 to 5; sign-off read 130.3 to 136.0
-  ps at their clock pins.
-* The delay of the gated branches follows the draw: on the five draws the
-  latest register came 3.19 to 3.48 ns after the edge; with release 1.8's
-  flow it came 3.44 to 3.57 ns after it on the three routed draws.
+  typical corner's slew at most 0.674 of the slow corner's). On
+  draws 1 to 5 the last repair stage counted 2, 4, 0, 1 and 3 leaves still
+  over the split's 0.215 ns at ss after the resize; sign-off read 132.7 to
+  135.5 ps at the clock pins of the five draws.
 * ``reg_clk``'s root chain moves its mean arrival in steps of 0.2 to 0.4 ns
   at ss, so the alignment lands anywhere within half a step of its aim; on
-  the release layout ``reg_clk`` arrives 0.004 ns before ``core_clk`` by
+  the release layout ``reg_clk`` arrives 0.087 ns before ``core_clk`` by
   sign-off's extraction, against 0.2 ns allowed.
 * The register file's registers that the patch fetch and the row writer read
   stay in channel 4; letting them follow their readers took the search
@@ -359,13 +446,11 @@ placement draws are those of run ``test_enables``.
   which no sign-off check judges.
 * The decap capacitance is that of the cells' schematics at the typical
   corner, without the layout's parasitics, and was not measured again on
-  the layouts of 1.9 to 1.11.
+  the layouts of 1.9 to 1.12.
 * Five mutants survive, each listed with its reason (Surviving mutants of
   run signoff_588750d).
-* The testbench runs only the 80-lane build, since it may not override
-  parameters.
 * SRAM timing, power and IR figures rest on the macro's typical-only view
-  and are estimates (run ``signoff_1384b5d``).
+  and are estimates (run ``signoff_da86f93``).
 * The antenna areas of the SRAM LEF are assumed (Floorplan, Macro
   placement).
 * The IR drop is computed with the supply fed over all of the block's met5
@@ -803,3 +888,9 @@ The row count follows the global-route grid and the macros' grid phase,
 which puts the starting utilization 1.1 points under the planned 45%
 (Floorplan, Outline). From the freeze on, an RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit.
+
+Release 1.12 changes the RTL by four repairs, each named with its failing
+testbench run in its commit (52edafe, b3c99c8, 0a14568, 29994d1; run
+``frame_repairs``). Its netlist has 37,369 cells by the unit report (37,349
+by sign-off's count), 17,436 of them flip-flops, and keeps the frozen
+outline.

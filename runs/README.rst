@@ -504,3 +504,30 @@ whole run, which the sign-off's ``record`` check compares.
      - 0
      - 0.808 mm2 of cells
      - ``signoff_1384b5d.rst``
+   * - ``frame_repairs``
+     - 70c35e2 to da86f93: testbench runs ``overlap``, ``cut_frame`` and
+       ``write_hold`` on 74fd2a3's RTL and on the four repairs, both lane
+       counts, a trial layout, and ``make draw`` on seeds 2 to 5
+     - testbench, coverage and mutants; final layout and sign-off's slack,
+       electrical, clocks and routing checks for the trial and every draw,
+       all passing
+     - +1.081 to +1.285 (seeds 2 to 5)
+     - 0
+     - +0.118 to +0.127
+     - 164 to 970 ahead of detailed routing on seeds 2 to 5
+     - 0
+     - 0.812 mm2 of cells on seed 1
+     - ``frame_repairs.rst``, ``draw_table_da86f93.rst``
+   * - ``signoff_da86f93``
+     - da86f93
+     - ``make signoff``, ``make views``, ``make clock-figures`` and ``make
+       picture`` from a clean checkout with the whole lock beside it,
+       recorded: the release run of 1.12, SIGNOFF PASS with the lock's two
+       items compared and every own check passing
+     - +1.019
+     - 0
+     - +0.121
+     - 2,722 after the tree, 2,759 before detailed routing
+     - 0
+     - 0.812 mm2 of cells
+     - ``signoff_da86f93.rst``
