@@ -190,6 +190,20 @@ module icecap_me_tb;
         end
     end
 
+    // idle pixel clocks before the latest start of frame
+    int idle_clocks = 0;
+    int start_idle = -1;
+    always @(negedge pix_clk) begin
+        if (pix_tvalid && pix_tready) begin
+            if (pix_tuser) begin
+                start_idle = idle_clocks;
+            end
+            idle_clocks = 0;
+        end else begin
+            idle_clocks++;
+        end
+    end
+
     // reporting
     function automatic int errors();
         return local_errors + scoreboard.state.errors + fabric.errors + consumer.errors + host.errors;
@@ -344,6 +358,30 @@ module icecap_me_tb;
     function automatic picture scene(string kind, int frame, int rows);
         return source.scenes.scene(kind, frame, MB_SIZE * rows);
     endfunction
+
+    // the next start of frame in the pixel clock after the last sample, with no idle clock between
+    task automatic send_at_once(picture content, bit reprogram = 1'b1);
+        source.tail_idle = 0;
+        send(content, 0, reprogram);
+    endtask
+
+    // the frame after one sent at once: it started with no idle clock and was accepted
+    task automatic check_at_once(bit reference);
+        if (start_idle != 0) begin
+            fail($sformatf("testbench: start of frame came %0d idle clocks after the last sample, expected none",
+                           start_idle));
+        end
+        if (!scoreboard.state.current.resolved || !scoreboard.state.current.accepted) begin
+            fail($sformatf("frame %0d, started at once after the last sample, was not accepted",
+                           scoreboard.state.current.index));
+        end else if (reference && !scoreboard.state.current.has_reference) begin
+            fail($sformatf("frame %0d, started at once after the last sample, has no reference",
+                           scoreboard.state.current.index));
+        end else if (!reference && scoreboard.state.current.has_reference) begin
+            fail($sformatf("frame %0d, started at once after the last sample, has a reference",
+                           scoreboard.state.current.index));
+        end
+    endtask
 
     // how long after its start of frame the current frame waited for the search before it
     function automatic realtime acceptance_delay();
@@ -600,10 +638,13 @@ module icecap_me_tb;
         software.frame_rows = 1;
         software.ref_stride = 32'd1024;
         configure(software);
-        for (int n = 3; n < 5; n++) begin
-            send(scene("edges", n, 1));
-        end
+
+        // a complete frame and the next start of frame in the following pixel clock: the next frame
+        // reads back every row of it for the coarse search
+        send_at_once(scene("edges", 3, 1));
+        send(scene("edges", 4, 1));
         audit("edges");
+        check_at_once(1'b1);
     endtask
 
     // each reset alone in the middle of traffic
@@ -1187,20 +1228,26 @@ module icecap_me_tb;
     endtask
 
     // frames of 30 rows cut after a few lines by the next start of frame: each next frame is
-    // accepted, since nothing of the cut one is left to search
+    // accepted, since nothing of the cut one is left to search. The last cut ends with decimated
+    // row 1, and the next start of frame follows its last sample at once.
     task automatic test_cut_frame();
-        int cuts[4] = '{200, PICTURE_WIDTH, 15 * PICTURE_WIDTH, 4 * PICTURE_WIDTH};
+        int cuts[5] = '{200, PICTURE_WIDTH, 15 * PICTURE_WIDTH, 4 * PICTURE_WIDTH, 8 * PICTURE_WIDTH};
         watchdog = 6.0e6;
         power_up();
         configure(standard(MAX_FRAME_ROWS));
         foreach (cuts[n]) begin
             source.stop_sample = cuts[n];
-            send(scene("moving", n, 2), 0, 1'b0);
+            if (n == 4) begin
+                send_at_once(scene("moving", n, 2), 1'b0);
+            end else begin
+                send(scene("moving", n, 2), 0, 1'b0);
+            end
         end
         source.fault_line = 20;
         source.fault_length = 100;
-        send(scene("moving", 4, 2), 2, 1'b0);
+        send(scene("moving", 5, 2), 2, 1'b0);
         audit("after cut frames");
+        check_at_once(1'b0);
         if (scoreboard.state.drops_total != 0) begin
             fail($sformatf("%0d frames dropped after cut frames with the fabric and consumer never stalling",
                            scoreboard.state.drops_total));

@@ -18,6 +18,9 @@ module icecap_pixel_source (
     int fault_length = PICTURE_WIDTH;
     int stop_sample = -1;
     int extra_lines = 0;
+    // idle clocks from the frame's last sample to the next start of frame, or -1 for the line gap and
+    // blank lines
+    int tail_idle = -1;
 
     bit sending = 1'b0;
     bit abort = 1'b0;
@@ -79,6 +82,7 @@ module icecap_pixel_source (
         fault_length = PICTURE_WIDTH;
         stop_sample = -1;
         extra_lines = 0;
+        tail_idle = -1;
         frames_done = frames_done + 1;
         -> finished;
     endfunction
@@ -136,6 +140,17 @@ module icecap_pixel_source (
                         phase = PHASE_LINE_GAP;
                         idle_left = line_period > clocks ? line_period - clocks : 0;
                         line_number++;
+                    end
+
+                    // ending here lets a frame queued in this time step start tail_idle clocks later
+                    if (tail_idle >= 0 && (sent == stop_sample ||
+                                           (phase == PHASE_LINE_GAP && line_number >= current.lines + extra_lines))) begin
+                        if (tail_idle == 0) begin
+                            end_frame();
+                        end else begin
+                            phase = PHASE_BLANK;
+                            idle_left = tail_idle - 1;
+                        end
                     end
                 end
             end

@@ -103,8 +103,11 @@ module icecap_scoreboard (
         realtime     row_expire_time[MAX_FRAME_ROWS];
         bit          row_abnormal[MAX_FRAME_ROWS];
         frame_record previous_search;
+        frame_record previous_writer;
         frame_record dropped_follower;
         bit          writes_waiting;
+        int          rows_answered;
+        realtime     answered_time;
         int          beats;
         realtime     last_beat_time;
         bit          search_done;
@@ -129,6 +132,8 @@ module icecap_scoreboard (
         function new(int number, realtime start);
             index = number;
             start_time = start;
+            rows_answered = 0;
+            answered_time = 0.0;
             pixels = new(MB_SIZE * MAX_FRAME_ROWS);
             for (int y = 0; y < MAX_FRAME_ROWS; y++) begin
                 row_done[y] = 1'b0;
@@ -190,6 +195,7 @@ module icecap_scoreboard (
         read_burst_t  reads[$];
         write_burst_t writes[$];
         int           responses_pending;
+        frame_record  response_frames[$];
         bit [63:0]    write_beats[$];
 
         // counters and sticky bits as the block should hold them
@@ -380,6 +386,7 @@ module icecap_scoreboard (
         function void start_of_frame(realtime at);
             frame_record f;
             history_t state;
+            bit early;
             if (verbose > 1) begin
                 $display("%0t scoreboard: start of frame at %0t", $realtime, at);
             end
@@ -393,8 +400,10 @@ module icecap_scoreboard (
                     end
                     cut_frame(current, at);
                 end
+                // the last row may be skipped when the next frame starts within two line times of it
+                early = current.complete && at < current.row_done_time[current.rows - 1] + 2.0 * line_time();
                 for (int y = 0; y < current.rows; y++) begin
-                    expire_row(current, y, at, !current.complete);
+                    expire_row(current, y, at, !current.complete || early);
                 end
                 if (!current.options_built) begin
                     build_options(current);
@@ -412,6 +421,12 @@ module icecap_scoreboard (
             f.rows = state.update ? state.programmed.frame_rows : rules.in_force.frame_rows;
             f.writes_waiting = responses_pending > 0;
             f.previous_search = beat_frames.size() > 0 ? beat_frames[$] : null;
+            f.previous_writer = null;
+            for (int n = frames.size() - 1; n >= 0 && f.previous_writer == null; n--) begin
+                if (live(frames[n]) && frames[n].resolved && frames[n].processed) begin
+                    f.previous_writer = frames[n];
+                end
+            end
             frames.push_back(f);
             current = f;
             prune();
@@ -471,16 +486,54 @@ module icecap_scoreboard (
                    previous.search_done_time > f.start_time + (SEARCH_WINDOW_CYCLES + 60) * core_period;
         endfunction
 
+        // decimated rows of a frame that were finished, each of which must be written
+        function int rows_finished(frame_record f);
+            return f.line / 4 < 4 * f.rows ? f.line / 4 : 4 * f.rows;
+        endfunction
+
+        // finished rows of a processed frame not yet answered, or not yet claimed. Rows lost to a held
+        // write channel are never answered, so that case is left to the acceptance window.
+        function bit rows_open(frame_record writer, bit claimed = 1'b0);
+            if (!live(writer) || rows_may_be_lost) begin
+                return 1'b0;
+            end
+            if (!writer.resolved || !writer.processed) begin
+                return 1'b0;
+            end
+            return (claimed ? writer.rows_claimed : writer.rows_answered) < rows_finished(writer);
+        endfunction
+
+        // the frame before answered its last row writes after the acceptance window, or not yet
+        function bit writes_late(frame_record f, int cycles = SEARCH_WINDOW_CYCLES - 5);
+            if (rows_open(f.previous_writer)) begin
+                return 1'b1;
+            end
+            if (!live(f.previous_writer) || rows_may_be_lost) begin
+                return 1'b0;
+            end
+            return f.previous_writer.answered_time > f.start_time + cycles * core_period;
+        endfunction
+
         function realtime settle_time(frame_record f);
             frame_record previous;
+            realtime ready;
             previous = f.previous_search;
-            if (!live(previous)) begin
-                return f.start_time + LOAD_WINDOW;
+            if (rows_open(f.previous_writer)) begin
+                return f.start_time + SEARCH_WINDOW_CYCLES * core_period + LOAD_WINDOW;
             end
-            if (previous.search_done) begin
-                return (previous.search_done_time > f.start_time ? previous.search_done_time : f.start_time) + LOAD_WINDOW;
+            ready = f.start_time;
+            if (live(f.previous_writer) && f.previous_writer.answered_time > ready) begin
+                ready = f.previous_writer.answered_time;
             end
-            return f.start_time + SEARCH_WINDOW_CYCLES * core_period + LOAD_WINDOW;
+            if (live(previous)) begin
+                if (!previous.search_done) begin
+                    return f.start_time + SEARCH_WINDOW_CYCLES * core_period + LOAD_WINDOW;
+                end
+                if (previous.search_done_time > ready) begin
+                    ready = previous.search_done_time;
+                end
+            end
+            return ready + LOAD_WINDOW;
         endfunction
 
         function bit option_processed(option_t option);
@@ -524,7 +577,7 @@ module icecap_scoreboard (
                     may_drop = 1'b1;
                 end
             end
-            if (f.writes_waiting) begin
+            if (f.writes_waiting || writes_late(f)) begin
                 may_drop = 1'b1;
             end
             state = history_at(window_start);
@@ -596,7 +649,7 @@ module icecap_scoreboard (
                 drops_total++;
                 frame_dropped = 1'b1;
                 if (!live(previous)) begin
-                    if (!f.writes_waiting) begin
+                    if (!f.writes_waiting && !writes_late(f)) begin
                         fail($sformatf("frame %0d dropped with no search running", f.index));
                     end
                 end else if (previous.search_done) begin
@@ -607,6 +660,9 @@ module icecap_scoreboard (
             end else if (!loose && searched_late(previous, f)) begin
                 fail($sformatf("frame %0d accepted although frame %0d searched until %0t", f.index, previous.index,
                                previous.search_done_time));
+            end else if (!loose && writes_late(f, SEARCH_WINDOW_CYCLES + 60) && !rows_open(f.previous_writer)) begin
+                fail($sformatf("frame %0d accepted although frame %0d wrote its rows until %0t", f.index,
+                               f.previous_writer.index, f.previous_writer.answered_time));
             end
             if (processed) begin
                 beat_frames.push_back(f);
@@ -619,7 +675,8 @@ module icecap_scoreboard (
 
         // a frame that starts while decimated writes wait for their responses may be dropped as well
         function void check_drop(frame_record previous, frame_record dropped);
-            if (!dropped.writes_waiting && previous.search_done_time <= dropped.start_time + SEARCH_WINDOW_CYCLES * core_period) begin
+            if (!dropped.writes_waiting && !writes_late(dropped, SEARCH_WINDOW_CYCLES) &&
+                previous.search_done_time <= dropped.start_time + SEARCH_WINDOW_CYCLES * core_period) begin
                 fail($sformatf("frame %0d dropped although frame %0d finished its search at %0t", dropped.index,
                                previous.index, previous.search_done_time));
             end
@@ -1167,8 +1224,9 @@ module icecap_scoreboard (
                 fail($sformatf("write %h of %0d beats", address, beats));
             end
             responses_pending++;
-            // a frame still open between configurations settles on the first write that fits it
-            if (unbuilt(current)) begin
+            // a frame still open between configurations settles on the first write that fits it, unless
+            // the frame before has finished rows still to write, which come first
+            if (unbuilt(current) && !rows_open(current.previous_writer, 1'b1)) begin
                 build_options(current);
             end
             candidate = pending;
@@ -1178,6 +1236,7 @@ module icecap_scoreboard (
             if (!claim_row(address, burst.frame, burst.row)) begin
                 fail($sformatf("decimated write %h matches no row of a processed frame", address));
             end
+            response_frames.push_back(burst.frame);
             writes.push_back(burst);
             drain_writes();
         endfunction
@@ -1245,6 +1304,7 @@ module icecap_scoreboard (
             writes.delete();
             write_beats.delete();
             responses_pending = 0;
+            response_frames.delete();
             clear_counts();
             clear_sticky();
             rules.core_reset();
@@ -1335,7 +1395,13 @@ module icecap_scoreboard (
         endfunction
 
         function void on_write_response(bit [1:0] response);
+            frame_record writer;
             responses_pending--;
+            writer = response_frames.size() > 0 ? response_frames.pop_front() : null;
+            if (writer != null) begin
+                writer.rows_answered++;
+                writer.answered_time = $realtime;
+            end
             if (response != RESP_OKAY) begin
                 error_count++;
                 error_beats_total++;
