@@ -9,6 +9,7 @@ module icecap_decimator (
     input  logic [8:0]  group_line,
     input  logic [7:0]  group_column,
     input  logic [31:0] group_data,
+    input  logic        group_current,
 
     // frame context
     input  logic        frame_begin,
@@ -18,6 +19,8 @@ module icecap_decimator (
     output logic        row_done,
     output logic [6:0]  row_done_index,
     output logic        row_done_kept,
+    output logic        row_done_current,
+    output logic        row_finishing,
 
     // slots of rows that wait for the write channel
     input  logic [7:0]  slot_held,
@@ -42,16 +45,19 @@ module icecap_decimator (
     logic [8:0]  input_line;
     logic [7:0]  input_column;
     logic [31:0] input_data;
+    logic        input_closing;
 
     logic        sum_valid;
     logic [8:0]  sum_line;
     logic [7:0]  sum_column;
     logic [9:0]  horizontal_sum;
+    logic        sum_closing;
 
     logic        accumulate_valid;
     logic [8:0]  accumulate_line;
     logic [7:0]  accumulate_column;
     logic [11:3] block_sum;
+    logic        accumulate_closing;
     logic [11:0] column_sums [160];
     logic [11:0] column_sum_next;
     logic [7:0]  rounded_sum;
@@ -62,8 +68,10 @@ module icecap_decimator (
     logic [3:0]  write_mask;
     logic [8:0]  write_address;
     logic [7:0]  write_pixel;
+    logic        write_closing;
     logic        write_kept;
     logic        row_missed;
+    logic        group_closing;
 
     logic [8:0]  memory_read_address;
 
@@ -102,6 +110,7 @@ module icecap_decimator (
             input_line <= group_line;
             input_column <= group_column;
             input_data <= group_data;
+            input_closing <= group_closing;
         end
     end
 
@@ -120,6 +129,7 @@ module icecap_decimator (
             sum_column <= input_column;
             horizontal_sum <= ({2'b0, input_data[7:0]} + {2'b0, input_data[15:8]})
                             + ({2'b0, input_data[23:16]} + {2'b0, input_data[31:24]});
+            sum_closing <= input_closing;
         end
     end
 
@@ -143,6 +153,7 @@ module icecap_decimator (
             block_sum <= column_sum_next[11:3];
             accumulate_line <= sum_line;
             accumulate_column <= sum_column;
+            accumulate_closing <= sum_closing;
         end
     end
 
@@ -173,6 +184,7 @@ module icecap_decimator (
             write_mask <= 4'b0001 << accumulate_column[1:0];
             write_address <= ({6'b0, accumulate_line[4:2]} << 5) + ({6'b0, accumulate_line[4:2]} << 3)
                            + {3'b0, accumulate_column[7:2]};
+            write_closing <= accumulate_closing;
         end
     end
 
@@ -200,6 +212,7 @@ module icecap_decimator (
             row_done <= 1'b0;
             row_done_index <= 7'd0;
             row_done_kept <= 1'b0;
+            row_done_current <= 1'b0;
             row_missed <= 1'b0;
         end else begin
             row_done <= write_valid && (write_column == 8'd159);
@@ -209,9 +222,19 @@ module icecap_decimator (
             if (write_valid && (write_column == 8'd159)) begin
                 row_done_index <= write_line[8:2];
                 row_done_kept <= !row_missed && write_kept;
+                row_done_current <= write_closing;
             end
         end
     end
+
+    // rows of the frame in force, from their last group to row_done
+    // A row whose last group arrived before the next start of frame belongs to
+    // the earlier frame, and acceptance waits for it, so the frame context
+    // stays in force until the row is written.
+    assign group_closing = group_current && (group_column == 8'd159) && (group_line[1:0] == 2'd3);
+    assign row_finishing = (group_valid && group_closing) || (input_valid && input_closing)
+                        || (sum_valid && sum_closing) || (accumulate_valid && accumulate_closing)
+                        || (write_valid && write_closing) || (row_done && row_done_current);
 
     // read port, blocks first
     assign row_read_ready = !block_read_valid;

@@ -16,9 +16,11 @@ module icecap_line_counter (
     output logic [4:0]  group_slot,
     output logic [7:0]  group_column,
     output logic [31:0] group_data,
+    output logic        group_current,
 
     // search state
     input  logic        frame_done,
+    input  logic        row_finishing,
     input  logic        row_writer_idle,
     input  logic        reference_reader_idle,
     input  logic        patch_fetch_idle,
@@ -170,11 +172,12 @@ module icecap_line_counter (
             group_slot <= sample_slot;
             group_column <= sample_column[9:2];
             group_data <= {sample_luma, held_samples};
+            group_current <= frame_current & frame_enabled;
         end
     end
 
     // start of frame acceptance
-    assign ready = ~search_busy & row_writer_idle & reference_reader_idle & patch_fetch_idle;
+    assign ready = ~search_busy & ~row_finishing & row_writer_idle & reference_reader_idle & patch_fetch_idle;
     assign window_end = window_count == WINDOW_CYCLES;
     assign commit = (state == FRAME_STAGE) & (stage_count == 2'd3);
 
@@ -362,7 +365,7 @@ module icecap_line_counter (
         end
     end
 
-    assign status_busy = search_busy | ~row_writer_idle;
+    assign status_busy = search_busy | row_finishing | ~row_writer_idle;
     assign status_buffer = frame_buffer;
 
     assert property (@(posedge clk) disable iff (!rst_n)

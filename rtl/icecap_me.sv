@@ -90,6 +90,7 @@ module icecap_me #(
     logic [4:0]  group_slot;
     logic [7:0]  group_column;
     logic [31:0] group_data;
+    logic        group_current;
 
     // configuration
     logic        config_stage;
@@ -132,6 +133,8 @@ module icecap_me #(
     logic        row_done;
     logic [6:0]  row_done_index;
     logic        row_done_kept;
+    logic        row_done_current;
+    logic        row_finishing;
     logic [7:0]  slot_held;
     logic        block_read_valid;
     logic [8:0]  block_read_address;
@@ -263,7 +266,9 @@ module icecap_me #(
         .group_slot            (group_slot),
         .group_column          (group_column),
         .group_data            (group_data),
+        .group_current         (group_current),
         .frame_done            (frame_done),
+        .row_finishing         (row_finishing),
         .row_writer_idle       (row_writer_idle),
         .reference_reader_idle (reference_reader_idle),
         .patch_fetch_idle      (patch_fetch_idle),
@@ -319,11 +324,14 @@ module icecap_me #(
         .group_line          (group_line),
         .group_column        (group_column),
         .group_data          (group_data),
+        .group_current       (group_current),
         .frame_begin         (frame_begin),
         .macroblocks_ready   (macroblocks_ready),
         .row_done            (row_done),
         .row_done_index      (row_done_index),
         .row_done_kept       (row_done_kept),
+        .row_done_current    (row_done_current),
+        .row_finishing       (row_finishing),
         .slot_held           (slot_held),
         .block_read_valid    (block_read_valid),
         .block_read_address  (block_read_address),
@@ -338,13 +346,12 @@ module icecap_me #(
         .clk                  (core_clk),
         .rst_n                (core_reset_n),
         .test_mode            (test_mode),
-        .frame_enabled        (frame_enabled),
-        .frame_current        (frame_current),
         .frame_rows           (frame_rows),
         .frame_dec_write_base (frame_dec_write_base),
         .row_done             (row_done),
         .row_done_index       (row_done_index),
         .row_done_kept        (row_done_kept),
+        .row_done_current     (row_done_current),
         .slot_held            (slot_held),
         .row_read_valid       (row_read_valid),
         .row_read_ready       (row_read_ready),

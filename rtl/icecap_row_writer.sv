@@ -4,8 +4,6 @@ module icecap_row_writer (
     input  logic        test_mode,
 
     // frame context
-    input  logic        frame_enabled,
-    input  logic        frame_current,
     input  logic [4:0]  frame_rows,
     input  logic [31:0] frame_dec_write_base,
 
@@ -13,6 +11,7 @@ module icecap_row_writer (
     input  logic        row_done,
     input  logic [6:0]  row_done_index,
     input  logic        row_done_kept,
+    input  logic        row_done_current,
     output logic [7:0]  slot_held,
 
     // decimated current reads
@@ -94,8 +93,7 @@ module icecap_row_writer (
 
     // pending rows, written in order
     // Once a row of a frame is not written, no later row of that frame is.
-    assign row_offered = row_done && frame_current && frame_enabled
-                      && (row_done_index < {frame_rows, 2'b00});
+    assign row_offered = row_done && row_done_current && (row_done_index < {frame_rows, 2'b00});
     assign row_accept = row_offered && row_done_kept
                      && (waiting_count < 4'(MAXIMUM_WAITING))
                      && (!rows_lost || (row_done_index == 7'd0));
