@@ -243,8 +243,8 @@ Each decimated row is written to memory as 160 bytes, pixel i at byte i, at
 ``DEC_BASE + 256 * j`` where ``DEC_BASE`` is the frame's write buffer (see
 Decimated buffers). The remaining 96 bytes of each 256-byte slot are not
 written. A frame cut short writes the rows it finished before the cut, and no
-others. A row whose last sample comes within two ``pix_clk`` cycles of the
-next start of frame may be left unwritten.
+others. A row is finished once its last sample has arrived, however soon the
+next start of frame follows.
 
 Motion search
 -------------
@@ -359,9 +359,10 @@ Acceptance
 
 A start of frame is accepted once the previous accepted frame has finished:
 its last beat has entered the output queue, the reference reads of its patches
-have all been issued, its decimated row writes have been answered and its
-decimated reads have returned. If that is not so at the start of frame and
-does not become so within 2,381 core cycles (one line time), the new frame is
+have all been issued, the writes of its finished decimated rows have been
+answered and its decimated reads have returned. If that is not so at the
+start of frame and does not become so within 2,381 core cycles (one line
+time), the new frame is
 dropped: the block writes and searches nothing for it and sends no beats, and
 ``DROP_COUNT`` and the sticky ``FRAME_DROPPED`` count it. A start of frame
 that arrives while an earlier one waits for acceptance replaces it, and the

@@ -250,7 +250,9 @@ Driven by ``u_line_counter`` from the configuration in force in
        was cut short.
 
 The frame controller raises ``frame_begin`` when it accepts a start of frame
-and the units report idle: ``row_writer_idle`` from ``u_row_writer``,
+and the units report idle: ``row_finishing`` from ``u_decimator`` is low (no
+group that ends a decimated row of the frame in force is in the decimator's
+pipeline or at ``row_done``), ``row_writer_idle`` from ``u_row_writer``,
 ``reference_reader_idle`` from ``u_reference_reader``, ``patch_fetch_idle``
 from ``u_patch_fetch`` (no patch of the previous frame still being issued, since
 the issue stage steps and clips its lines with the frame context), and the
@@ -288,6 +290,11 @@ whether or not the frame is accepted.
    * - ``group_data``
      - 32
      - Pixel 4 * ``group_column`` + n in bits [8n + 7 : 8n].
+   * - ``group_current``
+     - 1
+     - The group belongs to the accepted frame in force, and that frame is
+       processed (``frame_current`` and ``frame_enabled`` when its last
+       sample was taken).
 
 Tokens
 ~~~~~~
@@ -424,7 +431,12 @@ All ten macros are ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind
    * - Decimated current
      - ``u_decimator``
      - 8 decimated rows (two macroblock rows), row j at words (j mod 8) * 40
-       to + 39. Read by ``u_coarse`` and ``u_row_writer``. A row waiting for
+       to + 39. Read by ``u_coarse`` and ``u_row_writer``. A finished row
+       is offered to the row writer (``row_done``) when its last group had
+       ``group_current`` set, carried through the pipeline as
+       ``row_done_current``, so a row whose last sample came just before
+       the next start of frame is still written to its own frame's buffer.
+       A row waiting for
        the write channel holds its slot (``slot_held[7:0]`` from
        ``u_row_writer``), and a later row that finishes there is not stored.
 
