@@ -624,9 +624,11 @@ draw 3 of run ``clock_margin``):
   corner read at most 0.674 of its ss slew by the flow's extraction, so
   150 ps at tt is about 0.223 ns at ss, and the later repairs slowed one
   leaf by a few ps after the split; run ``draw_margins``). It is split
-  across the longer side of its registers' box. The new leaf hangs from a
-  copy of the gate whose latest sink comes before 3.40 ns, so that a late
-  gate takes no more load.
+  across the longer side of its registers' box. The new leaf takes a copy
+  of its own gate copy or mid buffer, placed halfway between that cell and
+  the leaf, so that no driver gains load: on the release layout of 1.12 a
+  gate copy that took a second leaf this way came 94 ps later on average,
+  and its latest sink up to 313 ps later (run ``clock_split``).
 * The sizes are balanced again with the aim 0.15 ns below the latest sink,
   and a cell whose latest sink comes after the aim takes back the larger
   size of its family that brings that sink earliest: sizes chosen at the
@@ -637,6 +639,14 @@ draw 3 of run ``clock_margin``):
   place where delay is added to balance: the small branches of the east
   spine end and of the reference reader reach their smallest sizes and
   still came 0.7 to 0.8 ns before the latest on some draws.
+* A gate copy or mid buffer that drives two or more leaves and whose latest
+  sink still comes after 3.35 ns hands the leaf of that sink to a copy of
+  itself, placed halfway between the two, and the changed nets are routed
+  again ahead of the timing repair. Sign-off's extraction reads the latest
+  register about 0.07 ns later than the flow's, most of it on the root and
+  spine nets, and the repairs that follow moved the latest by up to
+  0.02 ns, so the aim keeps about 0.06 ns to the 3.5 ns target by
+  sign-off's extraction (run ``clock_split``).
 
 The gate copies over the leaf buffers, not over the registers, are set by
 congestion. A gate copy that drives its registers directly must stay within

@@ -20,8 +20,8 @@ remove_fillers
 global_route -start_incremental
 set moves [rehome_late_leaves core_clk slow $clock_gate_pattern $clock_rehome_aim $clock_routed_size_margin]
 puts "core_clk leaf buffers moved to other gate copies: [dict get $moves leaves]"
-set splits [split_slow_leaves core_clk slow $clock_gate_pattern $clock_split_slew $clock_rehome_aim]
-puts "core_clk leaf buffers split: [dict get $splits leaves]"
+set splits [split_slow_leaves core_clk $clock_gate_pattern $clock_split_slew]
+puts "core_clk leaf buffers split: [dict get $splits leaves], with drivers of their own: [dict get $splits drivers]"
 foreach net [concat [dict get $moves nets] [dict get $splits nets]] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -56,6 +56,27 @@ global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -droute_time_limit $route_time_limit -verbose 1
+read_extracted 5_eco
+report_clock_trees {core_clk reg_clk pix_clk} slow
+
+# A gate copy or mid buffer that still brings a sink after the aim hands
+# that sink's leaf to a copy of itself, and the changed nets are routed
+# again ahead of the timing repair.
+global_route -start_incremental
+set relieved [relieve_late_drivers core_clk slow $clock_gate_pattern $clock_relief_aim]
+puts "core_clk late drivers relieved by a copy: [dict get $relieved copies]"
+foreach net [dict get $relieved nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+detailed_placement
+global_route -end_incremental
+if {[dict get $relieved copies]} {
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -droute_time_limit $route_time_limit -verbose 1
+}
 read_extracted 5_eco
 report_clock_trees {core_clk reg_clk pix_clk} slow
 

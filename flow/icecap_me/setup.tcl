@@ -256,6 +256,13 @@ set clock_split_slew 0.215
 # On the routed layout, a clock gate copy of core_clk whose latest sink comes
 # after this aim hands its farthest leaf buffer to another copy of its gate.
 set clock_rehome_aim 3.40
+# On the routed layout, a gate copy or mid buffer of core_clk whose latest
+# sink comes after this aim hands that sink's leaf to a copy of itself.
+# Sign-off's extraction reads the latest register 0.07 ns later than the
+# flow's, most of it on the root and spine nets, and the repairs after this
+# step moved the latest by up to 0.02 ns (run clock_split), so 3.35 ns keeps
+# about 0.06 ns to the 3.5 ns target by sign-off's extraction.
+set clock_relief_aim 3.35
 set clock_wire_cap 0.00021
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 set clock_rule_name clock_spacing

@@ -694,9 +694,8 @@ proc delay_early_clock_branches {clock corner gate_pattern spread margin buffer_
 # nearest to it whose latest sink comes before aim, so that a late gate
 # takes no more load. The leaves are chosen on one timing of the layout.
 # Returns the count of leaves split and the nets whose pins changed.
-proc split_slow_leaves {clock corner gate_pattern pin_slew aim} {
+proc split_slow_leaves {clock gate_pattern pin_slew} {
     set block [ord::get_db_block]
-    lassign [gate_copies $clock $corner $gate_pattern] copies latest
     set slow {}
     foreach cell [get_cells -quiet ${clock}_leaf_*] {
         set inst [$block findInst [get_full_name $cell]]
@@ -711,32 +710,137 @@ proc split_slow_leaves {clock corner gate_pattern pin_slew aim} {
             }
         }
     }
-    set index 0
-    foreach inst [$block getInsts] {
-        if {[regexp "^${clock}_leaf_(\\d+)\$" [$inst getName] -> number] && $number >= $index} {
-            set index [expr {$number + 1}]
-        }
-    }
+    set index [next_clock_index ${clock}_leaf]
+    set mid_index [next_clock_index ${clock}_mid]
+
+    # The new leaf takes a copy of its gate copy or mid buffer, since the
+    # driver's delay grows by about 0.1 ns with a second leaf's wire and
+    # its other sinks would come later with it (run clock_split).
     set nets {}
+    set drivers 0
     foreach inst $slow {
         set copy_nets [split_clock_cell $inst ${clock}_leaf_$index]
         lappend nets {*}$copy_nets
         set copy [$block findInst ${clock}_leaf_$index]
-        set driver [[[$copy findITerm A] getNet] getFirstOutput]
-        if {$driver ne "NULL" && [dict exists $latest [$driver getInst]] && [dict get $latest [$driver getInst]] > $aim} {
-            set gate [$driver getInst]
-            lassign [nearest_gate_copy [inst_centre $copy] $gate \
-                [dict get $copies [[[$gate findITerm GATE] getNet] getName]] $latest $aim] best
-            if {$best ne ""} {
-                set target [[$best findITerm GCLK] getNet]
-                [$copy findITerm A] disconnect
-                [$copy findITerm A] connect $target
-                lappend nets $target
+        set input [$copy findITerm A]
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+            set source [$driver getInst]
+            if {[string match $gate_pattern [[$source getMaster] getName]]} {
+                set name "[$source getName]_split_$index"
+            } elseif {[string match ${clock}_mid_* [$source getName]]} {
+                set name ${clock}_mid_$mid_index
+                incr mid_index
+            } else {
+                set name ""
+            }
+            if {$name ne ""} {
+                lappend nets [$input getNet] {*}[copy_clock_driver $source $input $name]
+                incr drivers
             }
         }
         incr index
     }
-    return [list leaves [llength $slow] nets [lsort -unique $nets]]
+    return [list leaves [llength $slow] drivers $drivers nets [lsort -unique $nets]]
+}
+
+# A gate copy or mid buffer whose latest sink comes after aim, and that
+# drives two or more leaf buffers, hands the leaf with that sink to a copy of
+# itself. Returns the count of copies and the nets to route again.
+proc relieve_late_drivers {clock corner gate_pattern aim} {
+    set block [ord::get_db_block]
+    set latencies [clock_sink_latencies $clock $corner]
+    set leaves [dict create]
+    foreach cell [get_cells -quiet ${clock}_leaf_*] {
+        set inst [$block findInst [get_full_name $cell]]
+        set input [$inst findITerm A]
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set source [$driver getInst]
+        if {![string match $gate_pattern [[$source getMaster] getName]] && ![string match ${clock}_mid_* [$source getName]]} {
+            continue
+        }
+        set latest ""
+        foreach sink [clock_branch_sinks [[lindex [clock_cell_iterms $inst] 1] getNet]] {
+            if {[dict exists $latencies $sink] && ($latest eq "" || [dict get $latencies $sink] > $latest)} {
+                set latest [dict get $latencies $sink]
+            }
+        }
+        if {$latest ne ""} {
+            dict lappend leaves $source [list $input $latest]
+        }
+    }
+
+    set mid_index [next_clock_index ${clock}_mid]
+    set relief_index 0
+    foreach inst [$block getInsts] {
+        if {[regexp {_relief_(\d+)$} [$inst getName] -> number] && $number >= $relief_index} {
+            set relief_index [expr {$number + 1}]
+        }
+    }
+    set copies 0
+    set nets {}
+    dict for {source loads} $leaves {
+        set loads [lsort -real -decreasing -index 1 $loads]
+        lassign [lindex $loads 0] input latest
+        if {[llength $loads] < 2 || $latest <= $aim} {
+            continue
+        }
+        if {[string match ${clock}_mid_* [$source getName]]} {
+            set name ${clock}_mid_$mid_index
+            incr mid_index
+        } else {
+            set name "[$source getName]_relief_$relief_index"
+            incr relief_index
+        }
+        lappend nets [$input getNet] {*}[copy_clock_driver $source $input $name]
+        incr copies
+    }
+    return [list copies $copies nets [lsort -unique $nets]]
+}
+
+# the first free number after the cells named prefix_N
+proc next_clock_index {prefix} {
+    set index 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^${prefix}_(\\d+)\$" [$inst getName] -> number] && $number >= $index} {
+            set index [expr {$number + 1}]
+        }
+    }
+    return $index
+}
+
+# A copy of a clock cell on the same inputs, driving load alone, placed
+# halfway between the cell and the load's cell.
+proc copy_clock_driver {inst load name} {
+    lassign [clone_clock_cell $inst $name] copy net nets
+    $load disconnect
+    $load connect $net
+    lassign [inst_centre $inst] x y
+    lassign [inst_centre [$load getInst]] load_x load_y
+    place_cell $copy [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}]
+    return $nets
+}
+
+# A new clock cell of the same master on the same input nets, with an output
+# net of its own. Returns the cell, that net, and the nets it joined.
+proc clone_clock_cell {inst name} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            lappend nets [$iterm getNet]
+        }
+    }
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [lindex [clock_cell_iterms $copy] 1] connect $net
+    lappend nets $net
+    return [list $copy $net $nets]
 }
 
 # The slowest clock pin on a leaf buffer's output net, at the loaded corners.
@@ -797,28 +901,16 @@ proc upsize_slow_leaves {clock families pin_slew} {
 # half on a net of its own, and the cell and its copy stand at the centres
 # of their halves. Returns the nets whose pins changed.
 proc split_clock_cell {inst name} {
-    set block [ord::get_db_block]
     set output [[lindex [clock_cell_iterms $inst] 1] getNet]
     set items [clock_pin_items $output]
     lassign [item_box $items] width height
     set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
     set cut [expr {[llength $sorted] / 2}]
-    set copy [odb::dbInst_create $block [$inst getMaster] $name]
-    set nets [list $output]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-            lappend nets [$iterm getNet]
-        }
-    }
-    set net [odb::dbNet_create $block ${name}_out]
-    $net setSigType CLOCK
-    [lindex [clock_cell_iterms $copy] 1] connect $net
+    lassign [clone_clock_cell $inst $name] copy net nets
     move_clock_pins [lrange $sorted $cut end] $net
     place_at_centre $inst [lrange $sorted 0 [expr {$cut - 1}]]
     place_at_centre $copy [lrange $sorted $cut end]
-    lappend nets $net
-    return $nets
+    return [concat [list $output] $nets]
 }
 
 # On the extracted layout, a clock gate or gate copy whose latest sink comes
