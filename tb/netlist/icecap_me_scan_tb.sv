@@ -102,9 +102,14 @@ module icecap_me_scan_tb;
         end
 
         // shift: drive with the clock low, strobe at 20% of the period, rise at half
+        // The last fill alternates, so that two neighbours in swapped order always hold
+        // different bits; a random fill leaves half of such swaps unseen.
         for (int cycle = 0; cycle < CYCLES; cycle++) begin
             for (int chain = 0; chain < CHAINS; chain++) begin
                 sent[chain][cycle] = next_bit(chain);
+                if (cycle >= CYCLES - MAX_LENGTH) begin
+                    sent[chain][cycle] = ((CYCLES - CHAIN_LENGTH[chain] - cycle) % 2) == 0;
+                end
                 // a one reaches each chain's end for the gating check below
                 if (cycle == CYCLES - CHAIN_LENGTH[chain]) begin
                     sent[chain][cycle] = 1'b1;
