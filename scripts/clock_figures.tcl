@@ -1,7 +1,9 @@
 # Clock figures of the final layout at one corner and one extraction, for the
 # integration notes: each clock's insertion delay (mean, earliest and latest
 # sink, as the clock tree check counts them) and the worst setup and hold
-# slack of the paths between core_clk and reg_clk, in the functional mode.
+# slack of the paths between registers of core_clk and of reg_clk, in the
+# functional mode. Port paths are left out, since this session also times a
+# scan input into a scan flop's SCD pin, which scan_en holds idle there.
 #
 # Settings from the environment: FIGURES_CORNER (a name for the report),
 # FIGURES_CELL_LIB, FIGURES_SRAM_LIB, FIGURES_DB, FIGURES_SDC, FIGURES_SPEF,
@@ -47,7 +49,7 @@ foreach clock {core_clk reg_clk pix_clk} {
 foreach {from to} {reg_clk core_clk core_clk reg_clk} {
     set line [format "slack %s %s->%s" $corner $from $to]
     foreach {check delay} {setup max hold min} {
-        set paths [find_timing_paths -scenes $corner -from [get_clocks $from] -to [get_clocks $to] \
+        set paths [find_timing_paths -scenes $corner -from [all_registers -clock $from -clock_pins] -to [all_registers -clock $to -data_pins] \
             -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
         if {![llength $paths]} {
             puts "FAIL  slack $from->$to $check: no path"
