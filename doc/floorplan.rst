@@ -956,27 +956,29 @@ slack of those pins, both at ``ss_100C_1v60``. The latest arrival must be
      - Latest arrival at ss (ns)
      - Recovery slack at ss (ns)
    * - ``u_core_reset_sync``
-     - 874
-     - 6
-     - 114
-     - 4.306
-     - 8.395
+     - 875
+     - 7
+     - 117
+     - 5.425
+     - 7.283
    * - ``u_reg_reset_sync``
      - 144
      - 3
-     - 14
-     - 2.572
-     - 24.276
+     - 13
+     - 2.976
+     - 23.902
    * - ``u_pix_reset_sync``
      - 14
      - 5
-     - 6
-     - 3.600
-     - 35.879
+     - 5
+     - 3.693
+     - 35.763
 
 The figures are the final step's, on the flow's extraction of the layout of
-run ``signoff_da86f93``, where no reset net took the buffer of the routed
-layout. The long nets of ``u_pix_reset_sync``'s tree, 500
+run ``signoff_e64ac68``. There the trunk net ``core_reset_trunk3_0_out``
+took the buffer of the routed layout, and the core reset's latest pin comes
+after the 5 ns (Release notes, Known weaknesses); it came at 5.17 ns already
+on the global routes. The long nets of ``u_pix_reset_sync``'s tree, 500
 to 680 um each, are those into reset pins that the repair's coupling
 estimate finds moved most by switching neighbours (up to 0.73 of the
 supply). No sign-off check judges coupling.
@@ -1009,17 +1011,18 @@ placement draws a relief without the bound left 814 and 39,473 detailed
 routing violations, where the same draw without it routed clean (run
 ``layer_relief``). The relief is for the last few edges of a placement.
 
-In run ``signoff_da86f93`` the global route after the clock tree overflows
-by 2,722 tracks and the routes after the repair by 2,759, each edge with
-free tracks on another layer. The relief would move 1,454 nets, past its
-bound, so the 2,759 tracks are kept for detailed routing, which ends with no
-violation. On the same seed release 1.11's netlist kept 933 tracks (run
-``signoff_1384b5d``, 367 of them in the central channel and 501 in the stub
-of channel 4) and release 1.8's 135 (run ``signoff_37104c8``). The figures
-depend on the placement draw: at four other seeds the same flow and netlist
-keep 164 to 970 tracks (run ``frame_repairs``; runs ``draw_routability``,
-``draw_margins`` and ``test_enables`` measure where the demand comes from,
-and the changes tried against it).
+In run ``signoff_e64ac68`` the global route after the clock tree overflows
+by 1,426 tracks and the routes after the repair by 1,375, each edge with
+free tracks on another layer. The relief would move 987 nets, past its
+bound, so the 1,375 tracks are kept for detailed routing, which ends with no
+violation. On the same seed release 1.12's netlist kept 2,759 tracks (run
+``signoff_da86f93``), release 1.11's 933 (run ``signoff_1384b5d``, 367 of
+them in the central channel and 501 in the stub of channel 4) and release
+1.8's 135 (run ``signoff_37104c8``). The figures depend on the placement
+draw: at four other seeds the same flow and netlist keep 152 to 876 tracks
+(run ``clock_split``; runs ``draw_routability``, ``draw_margins`` and
+``test_enables`` measure where the demand comes from, and the changes tried
+against it).
 
 Antenna diodes (``diode_2``) are added on the global routes with a margin of
 30% below the ratios, the detailed router cures what remains, and the repair

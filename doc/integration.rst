@@ -24,8 +24,8 @@ icecap-me is delivered as one hard block, ``icecap_me``, of 2585.20 x
    * - Scan chain order
      - ``icecap_me_scan_chains.txt``
 
-The figures below are those of release run ``signoff_da86f93`` (commit
-da86f93, release 1.12), whose views are listed with their checksums in
+The figures below are those of release run ``signoff_e64ac68`` (commit
+e64ac68, release 1.13), whose views are listed with their checksums in
 ``manifest.txt``, unless a paragraph names another run. The run ended SIGNOFF
 PASS, and every own check of the final layout passes. The SRAMs have a
 typical-only view, which the timing models and every figure below that
@@ -53,15 +53,13 @@ Paths between ``core_clk`` and ``reg_clk`` are timed as synchronous paths, with
 both clocks ideal at the pins and the uncertainty of the constraints (0.4 ns
 setup, 50 ps hold). Any offset between the two rising edges at the pins beyond
 that comes out of the worst slacks of these paths in the table below. With the
-sign-off's extraction, ``reg_clk`` may reach its pin at most 0.209 ns before or
-0.227 ns after ``core_clk`` reaches its own.
+sign-off's extraction, ``reg_clk`` may reach its pin at most 0.177 ns before or
+0.221 ns after ``core_clk`` reaches its own.
 
 The clocks are distributed by inverter lines of ``clkinv_8`` with the same
 eight stages to every sink (Floorplan, Clock trees). The insertion delay of
-``core_clk`` is at most 3.43 ns at the slow corner by the layout's
-extraction, within the specification's 3.5 ns. By sign-off's extraction its
-latest register (``u_patch_fetch.g_ring_line[26].line_data[57]``) is reached
-after 3.5004 ns, 0.4 ps over it.
+``core_clk`` is at most 3.372 ns at the slow corner by the layout's
+extraction and 3.429 ns by sign-off's, within the specification's 3.5 ns.
 The port budgets of the constraints count from the block's own mean clock
 arrival (the sign-off rows of the table), and the clock-to-output arcs of
 the timing models include the distributions.
@@ -74,59 +72,60 @@ the timing models include the distributions.
      - tt 25 C 1.80 V
      - ff -40 C 1.95 V
    * - ``core_clk`` insertion delay, layout extraction
-     - 3.051 (2.833 to 3.433)
-     - 1.654 (1.515 to 1.864)
-     - 1.089 (0.991 to 1.218)
+     - 3.060 (2.846 to 3.372)
+     - 1.654 (1.536 to 1.826)
+     - 1.085 (1.005 to 1.202)
    * - ``core_clk`` insertion delay, sign-off extraction
-     - 3.103 (2.885 to 3.500)
-     - 1.704 (1.572 to 1.924)
-     - 1.124 (1.030 to 1.258)
+     - 3.125 (2.900 to 3.429)
+     - 1.709 (1.585 to 1.877)
+     - 1.123 (1.039 to 1.236)
    * - ``core_clk`` skew, layout / sign-off extraction
-     - 0.599 / 0.616
-     - 0.349 / 0.352
-     - 0.227 / 0.228
+     - 0.526 / 0.530
+     - 0.290 / 0.292
+     - 0.196 / 0.197
    * - ``reg_clk`` insertion delay, layout extraction
-     - 2.934 (2.857 to 2.963)
-     - 1.597 (1.548 to 1.614)
-     - 1.046 (1.007 to 1.057)
+     - 2.958 (2.870 to 2.991)
+     - 1.612 (1.553 to 1.630)
+     - 1.054 (1.010 to 1.066)
    * - ``reg_clk`` insertion delay, sign-off extraction
-     - 3.018 (2.960 to 3.048)
-     - 1.660 (1.621 to 1.678)
-     - 1.087 (1.056 to 1.099)
+     - 3.060 (2.993 to 3.090)
+     - 1.683 (1.638 to 1.700)
+     - 1.100 (1.066 to 1.111)
    * - ``reg_clk`` skew, layout / sign-off extraction
-     - 0.106 / 0.088
-     - 0.066 / 0.056
-     - 0.050 / 0.042
+     - 0.121 / 0.097
+     - 0.077 / 0.061
+     - 0.056 / 0.045
    * - ``pix_clk`` insertion delay, layout extraction
-     - 3.063 (3.005 to 3.196)
-     - 1.689 (1.655 to 1.759)
-     - 1.130 (1.106 to 1.166)
+     - 2.950 (2.899 to 3.058)
+     - 1.607 (1.576 to 1.659)
+     - 1.060 (1.037 to 1.083)
    * - ``pix_clk`` insertion delay, sign-off extraction
-     - 3.099 (3.042 to 3.232)
-     - 1.724 (1.689 to 1.796)
-     - 1.154 (1.129 to 1.193)
+     - 3.030 (2.969 to 3.162)
+     - 1.668 (1.631 to 1.732)
+     - 1.101 (1.075 to 1.131)
    * - ``pix_clk`` skew, layout / sign-off extraction
-     - 0.191 / 0.190
-     - 0.104 / 0.107
-     - 0.061 / 0.064
+     - 0.159 / 0.192
+     - 0.083 / 0.101
+     - 0.045 / 0.056
    * - ``reg_clk`` to ``core_clk``, worst setup / hold slack, sign-off
        extraction
-     - 5.851 / 0.716
-     - 9.236 / 0.341
-     - 10.619 / 0.209
+     - 6.406 / 0.690
+     - 9.623 / 0.281
+     - 10.923 / 0.177
    * - ``core_clk`` to ``reg_clk``, worst setup / hold slack, sign-off
        extraction
-     - 3.191 / 0.845
-     - 4.683 / 0.388
-     - 5.264 / 0.227
+     - 3.950 / 0.849
+     - 8.354 / 0.392
+     - 10.090 / 0.221
 
-All figures are from the final layout of run ``signoff_da86f93`` in the
+All figures are from the final layout of run ``signoff_e64ac68`` in the
 functional mode, written by ``make clock-figures`` (``scripts/clock_figures.tcl``,
-one corner and one extraction a session). An insertion delay is the mean
+one corner and one extraction a session). The slacks are those of paths from
+register to register. An insertion delay is the mean
 over the clock's sinks, with the earliest and latest in parentheses. Each
 sink's delay is the middle of its early and late rising arrival at an
 edge-triggered register clock pin or, for ``core_clk``, at one of the twenty
-SRAM clock pins (17,092 sinks for ``core_clk``, 189 for ``reg_clk``, 175 for
+SRAM clock pins (17,098 sinks for ``core_clk``, 189 for ``reg_clk``, 175 for
 ``pix_clk``). Skew is the latest less the earliest. The layout extraction is
 the flow's own (max rules at ss, nominal at tt, min at ff), as in the views'
 parasitics, which the clock tree check reads at ss. The sign-off extraction
@@ -137,7 +136,7 @@ arrivals of the sign-off report, which also count the lockup latches but not
 the SRAM clock pins. The distributions are the same in scan shift, and the sign-off
 report gives the same arrivals there.
 
-The sign-off report gives a ``core_clk`` skew of 0.616 ns at ss. It counts the
+The sign-off report gives a ``core_clk`` skew of 0.530 ns at ss. It counts the
 two lockup latches on ``core_clk`` (``scan_lockup_0_0`` and
 ``scan_lockup_4_0``), which open on the falling edge, and leaves out the
 SRAM clock pins.
@@ -237,7 +236,7 @@ Power and IR drop
 Power was computed by the sign-off command on the final netlist with its
 parasitics at tt 25 C 1.80 V in the functional mode, from the activity of the
 testbench's workload (``test=workload``, 6.48 ms at the signed-off periods,
-100% of the 212,283 pins annotated), in run ``signoff_da86f93``. The SRAM
+100% of the 213,844 pins annotated), in run ``signoff_e64ac68``. The SRAM
 share rests on the macro's typical-only view, and the sign-off configuration
 adds the specification's 6 mW to each SRAM on top of it, so the total is an
 estimate.
@@ -248,7 +247,7 @@ estimate.
    * - Part
      - Power (mW)
    * - Clock network
-     - 13.2
+     - 13.7
    * - Sequential cells
      - 8.9
    * - Combinational cells
@@ -256,12 +255,12 @@ estimate.
    * - Ten SRAMs, from their typical view with 6 mW each added
      - 101.6
    * - Total
-     - 124.8
+     - 125.3
 
-The static IR drop of that total, with each SRAM at 10.16 mW, is 4.74 mV
-(0.26%) on ``vccd1`` and 5.14 mV (0.29%) on ``vssd1`` at 1.80 V, both in
-the middle of the central channel, at the first spine level's inverters of
-``core_clk``. The decap cells add 1.99 nF between the
+The static IR drop of that total, with each SRAM at 10.16 mW, is 5.45 mV
+(0.30%) on ``vccd1`` and 8.10 mV (0.45%) on ``vssd1`` at 1.80 V, both in
+the middle of the central channel, at a tap inverter of ``core_clk`` and at
+the first spine level of ``pix_clk``. The decap cells add 1.99 nF between the
 supplies (Floorplan, Power grid), which the static figure does not use.
 Within the
 block the central channel's rails are fed from the met4 straps of the vertical
@@ -368,57 +367,58 @@ and ``scan_en`` is low. Capture is not a timed mode.
      - Order from ``scan_in``
      - Lockup latch
    * - 0
-     - 2,179
-     - 2,006 ``core_clk``, 173 ``pix_clk``
+     - 2,180
+     - 2,007 ``core_clk``, 173 ``pix_clk``
      - ``scan_lockup_0_0`` on ``core_clk``
    * - 1
      - 2,180
      - ``core_clk``
      -
    * - 2
-     - 2,179
-     - ``core_clk``
-     -
-   * - 3
      - 2,180
      - ``core_clk``
      -
+   * - 3
+     - 2,181
+     - ``core_clk``
+     -
    * - 4
-     - 2,179
-     - 2,177 ``core_clk``, 2 ``pix_clk``
+     - 2,180
+     - 2,178 ``core_clk``, 2 ``pix_clk``
      - ``scan_lockup_4_0`` on ``core_clk``
    * - 5
      - 2,180
      - 2 ``reg_clk``, 2,178 ``core_clk``
      - ``scan_lockup_5_0`` on ``reg_clk``
    * - 6
-     - 2,179
-     - 173 ``reg_clk``, 2,006 ``core_clk``
+     - 2,180
+     - 185 ``reg_clk``, 1,995 ``core_clk``
      - ``scan_lockup_6_0`` on ``reg_clk``
    * - 7
-     - 2,180
-     - 14 ``reg_clk``, 2,166 ``core_clk``
+     - 2,181
+     - 2 ``reg_clk``, 2,179 ``core_clk``
      - ``scan_lockup_7_0`` on ``reg_clk``
 
 Each lockup latch (``dlxtn_1``) is transparent while the clock of the domain
 that ends is low. The chains are stitched by location, so their contents
 change with every layout. The test program must take them from the chain file
 of the views (``icecap_me_scan_chains.txt``), which lists every element in
-shift order with its clock. In run ``signoff_da86f93`` shift-mode timing met
-setup by 20.1 ns at ss and hold by 0.121 ns at ff, and the scan shift
-simulation of the final netlist passed every chain in 4,460 cycles with the
+shift order with its clock. In run ``signoff_e64ac68`` shift-mode timing met
+setup by 21.3 ns at ss and hold by 0.121 ns at ff, and the scan shift
+simulation of the final netlist passed every chain in 4,462 cycles with the
 resets held high.
 
 Open items
 ----------
 
-The following items of run ``signoff_da86f93`` concern the chip:
+The following items of run ``signoff_e64ac68`` concern the chip:
 
 * Power, IR drop and the SRAM paths of the timing models rest on the SRAM's
   typical-only view and are estimates.
 * Seven address pins of each SRAM (``addr0[8:2]``) are driven from the
-  nearest channel, 140 um or more away, and read up to 0.538 ns of slew at
-  ss against the view's 0.04 ns, which no cell meets; the SRAM timing at
-  those pins rests on the view's tables at that slew.
+  nearest channel, 140 um or more away, and read up to 0.450 ns of slew at
+  ss against the view's 0.04 ns, which no cell meets (the read address pins,
+  driven from beside the pin, up to 0.664 ns); the SRAM timing at those pins
+  rests on the view's tables at that slew.
 * The IR drop assumes a supply that meets every strap along its whole
   length.

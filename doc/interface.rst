@@ -362,9 +362,9 @@ its last beat has entered the output queue, the reference reads of its patches
 have all been issued, the writes of its finished decimated rows have been
 answered and its decimated reads have returned. If that is not so at the
 start of frame and does not become so within 2,381 core cycles (one line
-time), the new frame is
-dropped: the block writes and searches nothing for it and sends no beats, and
-``DROP_COUNT`` and the sticky ``FRAME_DROPPED`` count it. A start of frame
+time), the new frame is dropped: the block writes and searches nothing for it
+and sends no beats, and ``DROP_COUNT`` and the sticky ``FRAME_DROPPED`` count
+it. A start of frame
 that arrives while an earlier one waits for acceptance replaces it, and the
 earlier one is dropped. At every start of frame, macroblocks of the previous
 frame that have not yet started their refinement are marked ``skipped`` (see

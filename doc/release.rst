@@ -1,6 +1,61 @@
 Release notes
 =============
 
+Release 1.13
+------------
+
+Release 1.13 is commit e64ac68. Its release run is ``signoff_e64ac68``:
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of e64ac68 with an
+empty ``build/`` and the whole lock folder beside it, then ``make views
+VIEWS_RUN=signoff_e64ac68``, ``make clock-figures`` with the figure script of
+commit 439a8f8, ``make picture`` and ``make views
+VIEWS_RUN=signoff_e64ac68`` once more on the same build (run
+``signoff_e64ac68``). The commits after e64ac68 record that run. Against
+release 1.12 the outline, macros, regions and constraints are the same.
+Changed are:
+
+* the RTL: a decimated row whose last sample comes just before the next
+  start of frame is written to its own frame's buffer, and acceptance waits
+  for it (run ``frame_tail``);
+* the testbench: runs ``edges`` and ``cut_frame`` send the next start of
+  frame in the ``pix_clk`` cycle after a frame's last sample, and fail on
+  release 1.12's RTL (run ``frame_tail``);
+* the repair stage: a split leaf takes a copy of its gate copy or mid
+  buffer, and a driver whose latest sink still comes after 3.35 ns hands
+  that leaf to a copy of itself (run ``clock_split``);
+* the scan shift check fills the chains last with an alternating pattern,
+  since its own bad case of two swapped flops passed on this layout with
+  the random fill.
+
+Sign-off passed all 29 of its checks that had something to judge, the lock
+compared with both of its items, and every own check passes. Measured
+against 1.12 (run ``signoff_da86f93``):
+
+* setup +1.073 ns at ss (+1.019), tt +3.577, ff +4.571; shift mode +21.3;
+* hold +0.121 ns at ff (+0.121), the same in both modes;
+* recovery +7.283 ns at ss (+8.290), the core reset's latest pin 5.43 ns
+  after the synchronizer's clock pin by the flow's extraction (4.31), over
+  the 5 ns that Floorplan, Reset distribution sets;
+* ``core_clk`` insertion delay 3.372 ns at most (3.433), mean 3.060
+  (3.051), spread 0.526 ns (0.599), own check at ss, and 3.429 ns at most
+  by sign-off's extraction (3.5004), within the specification's 3.5 ns by
+  both; hold buffers 1.53% (1.26%);
+* ``reg_clk`` 0.067 ns before ``core_clk`` by sign-off's extraction (0.087
+  ns before);
+* clock pins at tt 134.1 ps at most (135.5) against 150;
+* global-route overflow 1,426 tracks after the tree (2,722), 1,375 after the
+  repair and ahead of detailed routing (2,759); detailed routing ends with
+  no violation;
+* 37,301 cells (37,349), cell area 0.816 mm2 (0.812), power 125.3 mW
+  (124.8), IR drop 0.45% (0.29%).
+
+On placement draws 2 to 5 of the same netlist (run ``clock_split``) every
+draw routes and passes sign-off's timing, electrical, clock and routing
+checks, with setup +1.015 to +1.265 ns at ss, the latest ``core_clk``
+register at 3.25 to 3.41 ns by the own check and 3.32 to 3.42 ns by
+sign-off's extraction, and overflow of 152 to 876 tracks ahead of detailed
+routing. The known weaknesses are listed in Known weaknesses.
+
 Release 1.12
 ------------
 
@@ -358,13 +413,22 @@ routed clock repair whose result depended on the routes.
 Known weaknesses
 ----------------
 
-These weaknesses apply to release 1.12 (run ``signoff_da86f93``). Its
-placement draws 2 to 5 are in run ``frame_repairs``; where an item rests on
+These weaknesses apply to release 1.13 (run ``signoff_e64ac68``). Its
+placement draws 2 to 5 are in run ``clock_split``; where an item rests on
 release 1.11's netlist, it names run ``test_enables``.
 
-* The global route keeps overflow for detailed routing on every draw: 2,759
-  tracks on the release draw and 164 to 970 on seeds 2 to 5, against 522 to
-  4,139 with release 1.11's netlist and 73 to 588 with release 1.8's flow.
+* The core reset's latest pin comes 5.43 ns after the synchronizer's clock
+  pin on the release draw by the flow's extraction, over the 5 ns that
+  Floorplan, Reset distribution sets, with 7.283 ns of recovery slack at ss.
+  It was 5.17 ns at the global route, and the buffer that the routed layout
+  put on the trunk net ``core_reset_trunk3_0_out`` for slew added a level.
+  On seeds 2 to 5 it came at 4.17 to 4.93 ns. The same draw with release
+  1.12's clock repair read 5.42 ns, so the repair is not the cause; the
+  netlist of 1.13 placed differently. No change was tried.
+* The global route keeps overflow for detailed routing on every draw: 1,375
+  tracks on the release draw and 152 to 876 on seeds 2 to 5, against 164 to
+  2,759 with release 1.12's netlist, 522 to 4,139 with release 1.11's and
+  73 to 588 with release 1.8's flow.
   It sits in the central channel, whose 48 gcell rows of met1 and met3
   carry every east-west wire of the datapath, and in the datapath stubs of
   channels 2 and 4; on release 1.11's netlist the central channel was 65%
@@ -382,27 +446,22 @@ release 1.11's netlist, it names run ``test_enables``.
 * Seven address pins of each SRAM (``addr0[8:2]``) lie on the short side
   that stands flush with the core edge, so their buffers stand in the
   nearest channel, 140 um or more away, and not beside the pin as for every
-  other address and mask pin. The worst of these 70 pins reads 0.538 ns of
-  slew at ss (``addr0[3]`` of ring bank 4, run ``signoff_da86f93``), the
-  block's worst slew, within the constraints' 1.0 ns that holds them in
-  place of the view's 0.04 ns, which no cell meets.
-* The clock's insertion delay keeps 0.067 ns to the specification's 3.5 ns
-  on the release draw by the own check (3.433 ns), and by sign-off's
-  extraction its latest register
-  (``u_patch_fetch.g_ring_line[26].line_data[57]``) is reached after 3.5004
-  ns, 0.4 ps over it (``make clock-figures``). The own check, which judges
-  the target, passes. On seeds 2 to 5 the latest register came 3.26 to 3.47
-  ns after the edge by the own check; sign-off's extraction was not read
-  for them.
+  other address and mask pin. The worst of these 70 pins reads 0.450 ns of
+  slew at ss (``addr0[6]`` of ring bank 4, run ``signoff_e64ac68``), within
+  the constraints' 1.0 ns that holds them in place of the view's 0.04 ns,
+  which no cell meets. The block's worst slew, 0.664 ns at ss, is at a read
+  address pin (``addr1[1]`` of ring bank 7).
+* Sign-off's extraction reads the latest ``core_clk`` register about
+  0.06 ns later than the flow's, most of it on the root and spine nets
+  (run ``clock_split``); the repair aims at 3.35 ns by the flow's to keep
+  the 3.5 ns by sign-off's. On the five draws of 1.13 the latest came at
+  3.25 to 3.41 ns by the flow's extraction and 3.32 to 3.43 ns by
+  sign-off's. The own check judges the flow's.
 * While the write channel holds a decimated row back for more than about
   32 line times, the row keeps its slot in the decimated current memory,
   and the row eight after it, which finishes there, is neither stored nor
   written, so the coarse search of its macroblock row reads an older row
   and its vectors may be poor; the SAD sent stays exact.
-* A decimated row whose last sample comes within about two ``pix_clk``
-  cycles of the next start of frame may be left unwritten (Interface
-  specification, The decimated picture). This is read from the RTL and was
-  not simulated.
 * A frame waits for the reference reads of the previous frame's last patch
   to be issued, also when that macroblock was sent skipped; with a fabric
   that holds the read address channel back for more than a line time, the
@@ -410,19 +469,23 @@ release 1.11's netlist, it names run ``test_enables``.
 * The testbench runs only the 80-lane build, since it may not override
   parameters. Run by hand at 64 lanes, its workload reaches a macroblock
   interval of 101 core cycles, one over the limit of 100, the same as
-  release 1.11's RTL at 64 lanes, and the late refinement of run
-  ``overlap`` does not reach the ring collision there (run
-  ``frame_repairs``). The release is the 80-lane build.
+  releases 1.11 and 1.12 at 64 lanes, and the late refinement of run
+  ``overlap`` does not reach the ring collision there (runs
+  ``frame_repairs`` and ``frame_tail``). The release is the 80-lane build.
+* The testbench sends a start of frame with no idle ``pix_clk`` cycle
+  after a frame's last sample, but not with one or two, and it does not
+  report a cut frame that writes a row it never finished (run
+  ``frame_tail``).
 * The scoreboard lets a frame that starts while decimated write responses
   are outstanding be dropped without checking the acceptance window, and its
   model of drops leaves out the patch fetch's issue and the decimated reads.
-* The testbench's twelve runs take about 90 s of simulation in all, over the
+* The testbench's twelve runs take 75 to 92 s of simulation in all, over the
   40 s that keeps the gate-level and mutant runs short.
 * The reset distributions' wire estimate is the half perimeter of each
   group's box, which a net between two vertical channels, or one that the
   router leads round a crowded stub, exceeds. After the last repair such a
-  net takes one buffer halfway (two trunk nets on seed 5 of release 1.11's
-  netlist, none on the five draws of 1.12's), but the buffer's
+  net takes one buffer halfway (one trunk net on the release draw of 1.13,
+  two on seed 2 and one on seed 4), but the buffer's
   own routes are judged by sign-off alone, and the branch then has one
   buffer more in series than the others.
 * The routed repairs hold setup to 0.85 ns by the flow's extraction on the
@@ -431,12 +494,12 @@ release 1.11's netlist, it names run ``test_enables``.
   On draw 3 the margin left +0.526 ns.
 * The clock-pin slew is held by a ratio measured on three draws (the
   typical corner's slew at most 0.674 of the slow corner's). On
-  draws 1 to 5 the last repair stage counted 2, 4, 0, 1 and 3 leaves still
-  over the split's 0.215 ns at ss after the resize; sign-off read 132.7 to
-  135.5 ps at the clock pins of the five draws.
+  draws 1 to 5 the last repair stage counted 10, 3, 9, 5 and 1 leaves still
+  over the split's 0.215 ns at ss after the resize; sign-off read 130.9 to
+  135.6 ps at the clock pins of the five draws.
 * ``reg_clk``'s root chain moves its mean arrival in steps of 0.2 to 0.4 ns
   at ss, so the alignment lands anywhere within half a step of its aim; on
-  the release layout ``reg_clk`` arrives 0.087 ns before ``core_clk`` by
+  the release layout ``reg_clk`` arrives 0.067 ns before ``core_clk`` by
   sign-off's extraction, against 0.2 ns allowed.
 * The register file's registers that the patch fetch and the row writer read
   stay in channel 4; letting them follow their readers took the search
@@ -446,11 +509,12 @@ release 1.11's netlist, it names run ``test_enables``.
   which no sign-off check judges.
 * The decap capacitance is that of the cells' schematics at the typical
   corner, without the layout's parasitics, and was not measured again on
-  the layouts of 1.9 to 1.12.
+  the layouts of 1.9 to 1.13.
 * Five mutants survive, each listed with its reason (Surviving mutants of
-  run signoff_588750d).
+  run signoff_588750d). The draw of 1.13 numbers that record's mutant 108
+  as 109, the same change at ``icecap_patch_fetch`` line 494.
 * SRAM timing, power and IR figures rest on the macro's typical-only view
-  and are estimates (run ``signoff_da86f93``).
+  and are estimates (run ``signoff_e64ac68``).
 * The antenna areas of the SRAM LEF are assumed (Floorplan, Macro
   placement).
 * The IR drop is computed with the supply fed over all of the block's met5
@@ -889,8 +953,9 @@ which puts the starting utilization 1.1 points under the planned 45%
 (Floorplan, Outline). From the freeze on, an RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit.
 
-Release 1.12 changes the RTL by four repairs, each named with its failing
+Release 1.12 changed the RTL by four repairs, each named with its failing
 testbench run in its commit (52edafe, b3c99c8, 0a14568, 29994d1; run
-``frame_repairs``). Its netlist has 37,369 cells by the unit report (37,349
-by sign-off's count), 17,436 of them flip-flops, and keeps the frozen
-outline.
+``frame_repairs``). Release 1.13 changes it by one repair, named with its
+two failing testbench runs in its commit (5f5ef3f; run ``frame_tail``). Its
+netlist has 37,311 cells by the unit report (37,301 by sign-off's count),
+17,442 of them flip-flops, and keeps the frozen outline.

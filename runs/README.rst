@@ -531,3 +531,53 @@ whole run, which the sign-off's ``record`` check compares.
      - 0
      - 0.812 mm2 of cells
      - ``signoff_da86f93.rst``
+   * - ``frame_tail``
+     - cb45c5b to 5f5ef3f: testbench runs ``edges`` and ``cut_frame`` with
+       the next start of frame right after a frame's last sample, on
+       d87711c's RTL and on the repair, both lane counts
+     - testbench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``frame_tail.rst``
+   * - ``clock_split``
+     - d87711c's release layout, then ff9b2e4: the latest ``core_clk``
+       register by both extractions, routed trials on that layout, the new
+       repair on seed 1, and ``make draw`` on seeds 2 to 5
+     - final layout and sign-off's slack, electrical, clocks and routing
+       checks for seed 1 and every draw, all passing
+     - +1.015 to +1.265 (seeds 2 to 5)
+     - 0
+     - +0.113 to +0.137
+     - 152 to 876 ahead of detailed routing on seeds 2 to 5
+     - 0
+     - 0.816 mm2 of cells on seed 1
+     - ``clock_split.rst``, ``draw_table_e64ac68.rst``
+   * - ``signoff_ff9b2e4``
+     - ff9b2e4
+     - ``make signoff`` from a clean checkout with the whole lock beside it:
+       SIGNOFF PASS with the lock's two items compared, but the own check
+       ``scan-shift-selftest`` failed (its swapped-flops bad case passed)
+     - +1.073
+     - 0
+     - +0.121
+     - 1,426 after the tree, 1,375 before detailed routing
+     - 0
+     - 0.816 mm2 of cells
+     - ``signoff_e64ac68.rst``
+   * - ``signoff_e64ac68``
+     - e64ac68
+     - ``make signoff``, ``make views``, ``make clock-figures`` and ``make
+       picture`` from a clean checkout with the whole lock beside it,
+       recorded: the release run of 1.13, SIGNOFF PASS with the lock's two
+       items compared and every own check passing
+     - +1.073
+     - 0
+     - +0.121
+     - 1,426 after the tree, 1,375 before detailed routing
+     - 0
+     - 0.816 mm2 of cells
+     - ``signoff_e64ac68.rst``
